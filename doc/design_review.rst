@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each hunting one kind of failure across the whole
+design. A second set of cases, found by reading the plan and the requirements,
+came later (S1 to S3). Each finding below was worked through as a concrete
+case. The plan carries every fix, and no requirement was eased.
+
+Status is that of the last bench or flow run named in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A read with the merge buffer empty reached ``host_rd_valid`` at edge 10
+       (decoded beat at 6, assembled at 7, buffer write at 8, read at 9),
+       against a limit of 8 at the block's ports.
+     - high
+     - Latency counted from ``dram<k>_rd_`` to ``host_rd_``. One lane decode
+       stage removed and a merge-buffer bypass used while the buffer is empty,
+       giving 7 cycles and one spare for wake-up.
+     - every top bench run that reads prints ``decode_latency_cycles``, from
+       idle included; lane bench likewise
+   * - R2
+     - Host writes on uniformly random channels with one converter per lane
+       block the port behind a busy lane: 0.80 lines a cycle (A, A, B, B gives
+       0.67).
+     - high
+     - A write queue per lane, its depth chosen with the top model: one line a
+       cycle on interleaved streams, at least 0.97 on random channels.
+     - top model unit test; top bench workload and random-channel runs
+   * - R3
+     - A two-beat line followed two cycles later by a one-beat line: the
+       shorter decode put both on ``rd_`` in one cycle.
+     - medium
+     - Every line takes the same decode time; a one-beat line waits a cycle at
+       the input.
+     - lane bench run alternating one- and two-beat lines at full rate
+   * - R4
+     - FPC of an incompressible line is 16 x 35 bits = 70 bytes, so a 6-bit
+       size or a bound at 64 wraps.
+     - low
+     - Bound of 70 bytes, 7-bit size fields, FPC chosen only when smaller than
+       raw.
+     - model unit test; lane bench incompressible lines
+   * - R5
+     - Power-up with ``rst_n`` low: root gates stay shut because the lane
+       looks empty, so valid flops behind them are never reset and a phantom
+       line reaches DRAM.
+     - high
+     - The registered reset, ``test_mode`` and ``mbist_mode`` force every
+       root gate open; the minimum reset length covers synchronizer, copies,
+       gate latch and pipeline.
+     - four-state simulation after reset; bench access in the first cycle
+       after each reset
+   * - R6
+     - ``rst_n`` falls while ``host_wr_valid`` is high: the registered ready
+       completes the handshake at the edge that resets the queue, so the line
+       is lost without completion; a lane reset one edge later still accepts
+       on ``dram_rd_``.
+     - high
+     - One registered reset copy per domain and level gates every ready and
+       valid; a domain is in reset from the first edge that samples it.
+     - top and lane bench reset runs in each cycle of a transfer
+   * - R7
+     - ``aresetn`` alone mid-traffic returned channel select and gate control
+       to defaults while the core kept steering, so lines went to the wrong
+       channel.
+     - high
+     - Core settings and counters are ``clk`` registers reset by ``rst_n``
+       alone; core-register access during ``rst_n`` gives SLVERR.
+     - top bench run pulsing ``aresetn`` alone during traffic with
+       non-default settings
+   * - R8
+     - An ``aclk`` counter of ``clk`` events counts only even edges: three
+       error lines on odd edges count 0.
+     - medium
+     - Counters count in ``clk``; reads take a snapshot stable across the
+       access.
+     - top bench error burst on both phases, counts checked exactly
+   * - R9
+     - FPC line with 16 uncompressed prefixes in two beats: header and data
+       are 560 bits but 512 arrived, and words 14 and 15 come from beyond the
+       line without an error.
+     - medium
+     - Size and FPC prefix sum checked against the beats delivered and fixed
+       sizes checked for other encodings; a mismatch gives a zero line with
+       ``rd_err``.
+     - lane bench malformed-input run, each kind
+   * - R10
+     - A 39 um top strip with upright banks leaves about 870 horizontal tracks
+       across the bank block for 1,200 to 1,700 nets.
+     - high
+     - Strip height set by its busiest routing cut (first estimate 60 um),
+       banks in the north of the strip with a full-stack band below.
+     - first top placement and global route (overflow and congestion map in
+       runs/)
+   * - R11
+     - The register lists give about 10,500 flops a lane and 12,000 at the
+       top, so the lane core and the chain counts were undersized.
+     - high
+     - Floorplan and chain counts derived from counted flops; planned sizes
+       corrected from the first synthesis.
+     - first synthesis counts; floorplan and scan target check in CI
+   * - R12
+     - A top tree balanced to the lanes' insertion was said to eat the host
+       output budget. Rejected as stated, because budgets count from the mean
+       clock arrival; the real limit is that every port register lies within
+       47 ps of that mean.
+     - medium
+     - Top tree balanced to the lanes' insertion; port-register skew
+       budgeted.
+     - skew script and flat timing at every corner; sign-off clocks check
+   * - R13
+     - Nothing bounded the ``aclk`` pin offset, and a divider flop alone adds
+       34 to 44 ps at FF against 8 ps of hold uncertainty; in shift ``aclk``
+       cannot be ``clk`` divided by two.
+     - medium
+     - Offset window in the integration notes, applied with
+       ``set_clock_latency -source -early/-late``; both clocks 10 ns from the
+       tester in shift.
+     - flat timing of the ``clk``/``aclk`` crossings at SS and FF
+   * - S1
+     - Only the synchronizer flops had an asynchronous reset, so an assertion
+       of ``rst_n`` reached the registered copy at any point in the cycle and
+       could land in its setup window; part of the AXI4-Lite slave could see
+       the reset and part not.
+     - high
+     - Both synchronizers are two plain flops without asynchronous clear, so
+       assertion and release are both synchronized; the minimum reset length
+       counts those cycles.
+     - bench reset runs at minimum length; crossings check of the
+       synchronizers
+   * - S2
+     - A reset between the two beats of a DRAM write: a memory controller that
+       was not reset pairs the unfinished beat with the next line's first
+       beat, and the lane reports the next line complete.
+     - high
+     - The interface requires every memory controller to drop an unfinished
+       write line when ``rst_n`` is asserted.
+     - top bench reset between two DRAM write beats, with a memory controller
+       model that otherwise keeps its state
+   * - S3
+     - A scan capture pulsing both ``clk`` and ``aclk`` relies on zero tester
+       skew between them, so short crossing paths can capture the new value.
+     - medium
+     - Each capture cycle pulses only ``clk`` or only ``aclk`` (integration
+       notes and scan hand-off).
+     - scan capture simulation of each kind, with the scan shift simulation

@@ -1,0 +1,390 @@
+Nairn-LCE plan
+==============
+
+Nairn-LCE compresses cache lines between the CXL transaction layer and the
+four DDR5 memory controllers of a memory expander. Writes arrive from the host
+link as 512-bit lines, one a cycle, are steered to one of four lanes by
+channel, encoded there, and leave toward the memory controller in one or two
+256-bit beats. Reads come back from each memory controller as encoded beats,
+are decoded in the lane, and are merged into one return stream for the host
+link. The design is ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with hold
+also closed at FF.
+
+This note is the specification of the design: its units, pipelines,
+floorplan, clocking, resets and test. What is seen at the ports and registers,
+including the exact encoded formats, is in "Nairn-LCE interface", and how the
+block is wired into the chip is in "Nairn-LCE integration notes".
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+     - planned cells
+   * - lane partition, hardened
+     - ``nairn_lane``
+     - ``u_lane0`` to ``u_lane3``, all R0
+     - 4
+     - 26,000 (limit in synthesis 78,000)
+   * - top
+     - ``nairn_lce``
+     - 1
+     - 8
+     - 16,000 (limit in synthesis 48,000)
+
+The lane is synthesized and laid out once and placed four times, so one set
+of lane constraints holds in every placement. Its parameters come from
+``nairn_pkg`` and are never overridden at an instance.
+
+Lane
+----
+
+Write path
+~~~~~~~~~~
+
+Beats enter on ``wr_`` (beat 0 carries the line address and tag) into an
+input register, and each beat is written into the line buffer. The buffer is
+four ``fakeregfile_128x64`` banks side by side (256 bits by 128 entries). A
+line takes two entries (beat ``b`` of slot ``s`` at entry ``2s+b``), so the
+buffer holds 64 lines. Slots are taken in order. A slot is freed in order once
+the line's completion has left the lane on ``cmp_``, which is never before the
+memory controller has accepted the last beat of the line's encoded form.
+Address and tag wait in a 64-entry flop FIFO beside the banks, because the
+banks hold data only.
+
+The reader fetches the oldest unread line one beat a cycle. Each read goes
+from the bank's read port through the collar's bypass mux straight into the
+512-bit assembly register, which is the encoder's input register, in one
+cycle. The encoder takes a line every second cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E1
+     - zero-line, repeated-value, six BDI and FPC encoders in parallel on the whole line
+   * - E2
+     - candidate sizes, FPC word-size prefix sum
+   * - E3
+     - size comparison over the nine candidates against raw, FPC payload placement
+   * - E4
+     - decision register, replicated to cut its fanout, then the first level of the selection tree
+   * - E5
+     - second level of the selection tree into the output beat register
+
+The raw line travels with the candidates, so an incompressible line leaves raw
+without a second read of the buffer (the read port is busy feeding the
+encoder at full rate). FPC placement packs the variable-length word fields
+with a compaction network: each word's kept bits are first moved to the
+bottom of its 32-bit slot, and the slots are then shifted down by the prefix
+sum of the bits dropped before them, one power of two a level. Every field is
+a whole number of nibbles, so the network works on nibbles.
+
+The output is one beat for an encoded size up to 32 bytes, else two. When the
+last beat of a line is accepted on ``dram_wr_`` the lane queues its tag for
+``cmp_``, so the host link sends its write completion only once the memory
+controller holds the line.
+
+The number of BDI configurations is the package parameter ``BDI_CONFIGS``,
+planned 6 and allowed 3 to 6. Fewer configurations lower the compression ratio
+but never the throughput. It is set from the first synthesis to bring the lane
+nearest 26,000 cells.
+
+Read path
+~~~~~~~~~
+
+Encoded beats enter on ``dram_rd_`` into the decoder's input register. The
+decoder expands BDI deltas in a parallel adder array and places FPC words by
+a prefix sum of their sizes (the inverse of the compaction network above). The
+decoded line leaves on ``rd_`` as two beats with its tag and error flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - work
+   * - 0
+     - first beat accepted on ``dram_rd_``
+   * - 1
+     - second beat accepted; a one-beat line waits here too, so every line takes the same time and none overtakes another
+   * - 2
+     - FPC prefix decode and size prefix sum, BDI base select, malformed-line checks
+   * - 3
+     - placement crossbar and BDI adder array
+   * - 4
+     - output select
+   * - 5
+     - first decoded beat valid on ``rd_``
+   * - 6
+     - top: first beat in the return assembly register, second beat on ``rd_``
+   * - 7
+     - top: both beats into the ``host_rd_`` register through the merge-buffer bypass, ``host_rd_valid`` high
+
+Decode latency at the block's ports is therefore 7 cycles against the
+specification's 8, which leaves one cycle for a wake-up from idle. The lane's
+own figure (edge 0 to edge 5) is reported by the lane testbench.
+
+Clock gate
+~~~~~~~~~~
+
+Each lane has one root clock gate, ``u_root_gate``, next to its clock pin.
+The lane's reset copy and the gate control stay on the free-running clock,
+and everything else, banks included, sits behind the gate. The gate opens on
+any valid input or any line in flight and closes once the lane is empty. The
+lane's reset copy, ``test_mode``, ``mbist_mode`` and ``cfg_gate_force`` force
+it open, so every flop behind it sees clock edges during reset, scan and
+MBIST.
+
+Top
+---
+
+* **Host writes.** The host line enters an input register with a registered
+  ready, and moves to its lane's write queue of ``WQ_LINES`` lines, whose head
+  is sent to the lane as two beats. A single converter per lane would block
+  the port behind any line whose lane is busy (0.80 lines a cycle on uniformly
+  random channels), so the depth is chosen with the top model
+  (``model/nairn_top.py``).
+* **Write completions.** The four ``cmp_`` streams are merged round-robin onto
+  ``host_cmp_``.
+* **Read returns.** Each lane's first decoded beat waits in an assembly
+  register beside the merge buffer until its second beat arrives, so 256-bit
+  beats rather than whole lines cross the strip. A round-robin arbiter moves
+  one whole line a cycle into the ``host_rd_`` register while the merge buffer
+  is empty and no older line waits, or else into the merge buffer: eight banks
+  side by side (512 bits by 128 lines), with tag and error in a 128-entry flop
+  FIFO. The buffer drains to ``host_rd_`` one line a cycle.
+* **Registers.** A 32-bit AXI4-Lite slave on ``aclk``. Settings and counters
+  are ``clk``-domain registers reset by ``rst_n`` alone, reached over the
+  synchronous crossing between ``aclk`` and ``clk``.
+* **MBIST controller.** It runs on ``clk`` and drives all 24 collars at once
+  over a registered broadcast bus.
+* **Clock gates.** The top's write path and read path each sit behind a root
+  gate of their own, opened by traffic and forced open by reset, test mode,
+  MBIST mode and ``GATE_CTRL``.
+
+Every valid/ready port has a registered ready, and no combinational path runs
+from an input port to an output port at either level.
+
+Memories
+--------
+
+All 24 macros are ``fakeregfile_128x64`` (8.36 by 33.6 um, pins on one long
+edge on M4, typical Liberty only, empty GDS). Each sits in the wrapper
+``nairn_sram_bank`` with its collar: input muxes for MBIST, a bypass mux on
+read data for scan (read data is replaced by the bank's write data while
+``test_mode`` is high), a local comparator and a sticky fail flag. The kit's
+Verilog model has the wrong ports, so the project keeps its own
+(``tb/models/fakeregfile_128x64.sv``).
+
+The bank's read data reaches the encoder's assembly register after 218 ps of
+clock to output, 240 ps with the 10% derate for a typical-only view, plus the
+collar's bypass mux. That leaves several hundred picoseconds against the
+60 ps of setup slack that every functional path to or from a bank pin must
+keep with the MBIST logic in place. The bank input pins need about 50 ps of
+hold at every corner, so hold buffers are expected there.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func and mbist
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 943 ps
+     - 10 ns
+   * - ``aclk``
+     - ``aclk``
+     - 1886 ps, generated from ``clk`` by two, rising with it
+     - 10 ns, driven by the tester in phase with ``clk``
+
+``aclk`` comes from the chip's clock controller. The func and mbist
+constraints declare it a generated clock of ``clk`` and apply the pin-offset
+window of the integration notes with ``set_clock_latency -source -early/-late``,
+so the crossings are timed against it at both corners. Crossings between the
+two clocks are synchronous paths and need no synchronizers. The lane has
+``clk`` alone.
+
+Timing budget at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 943
+   * - setup uncertainty
+     - 28
+   * - scan flop clock to QN, typical load
+     - about 85
+   * - scan flop setup
+     - about 45
+   * - 5% derate on data and clock
+     - about 45
+   * - left for logic and wire
+     - about 740
+
+At 25 to 35 ps a gate at SS, a stage holds about 22 levels of logic with room
+for wire. Every port is registered at both levels, so the lane boundary costs
+no more than a wire.
+
+Port budgets at the top are the specification's: host 470 ps, DRAM 380 ps,
+AXI4-Lite 850 ps in func and mbist, and every port 4 ns in shift, counted from
+the mean clock arrival at the port registers. Every port register, the top's
+host registers and the lanes' DRAM registers alike, lies within 47 ps (5% of
+the period) of that mean at every corner. The lane's own budgets are derived
+from the top's timing in "Lane port budgets", the note beside the lane
+constraints.
+
+Resets
+------
+
+Both resets are synchronized by two plain flip-flops without an asynchronous
+clear, so assertion and release both pass two stages before the domain's
+registered copy. ASAP7's scan flops have no asynchronous reset, so every flop
+but the synchronizers resets synchronously from that copy. Each lane registers
+the top's core copy once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - path to the deepest flop
+     - minimum length
+   * - ``rst_n``
+     - 2 synchronizer stages, top copy, lane copy, one clearing edge: 5 ``clk`` edges
+     - 8 ``clk`` cycles
+   * - ``aresetn``
+     - 2 synchronizer stages, copy, one clearing edge: 4 ``aclk`` edges
+     - 4 ``aclk`` cycles
+
+A reset pulse shorter than two ``clk`` cycles may be missed by the
+synchronizer. The minimum length covers the synchronizer, the registered
+copies, the clock-gate latches (forced open by the copy) and one edge for
+every pipeline register, since every register clears at one edge.
+
+A domain is in reset from the first edge that samples its registered copy.
+Every ready and valid of its ports is gated by the same copy, so no port
+completes a transfer in the edge at which its logic is reset. A reset of
+``rst_n`` alone drops every line, beat and completion held in the core and
+returns settings and counters to their reset values, while the AXI4-Lite slave
+keeps running and answers core-register accesses with SLVERR. A reset of
+``aresetn`` alone drops the access in progress and leaves the core, its
+settings and its traffic untouched.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+     - purpose
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - mission mode
+   * - ``shift``
+     - 1
+     - free
+     - 0
+     - scan shift at 100 MHz and capture, every clock gate open
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - memories owned by the controller, gates open, data ports idle
+
+``test_mode`` and ``mbist_mode`` are static pins, changed only while both
+resets are asserted and held for at least their minimum length afterwards.
+The MBIST result is read over AXI4-Lite before that reset.
+
+Test
+----
+
+Scan
+~~~~
+
+Chains hold at most 700 flops and never leave their level. The chain count is
+fixed at the first synthesis as the flop count over 600, rounded up, so that
+closure can add flops. First plan: 18 chains a lane and 20 at the top, 92 in
+all. Each lane's chains start and end at lane ports, which the top wires to
+``scan_in`` and ``scan_out``. ``aclk`` flops are on chains of their own.
+Scan outputs are held low outside ``test_mode``. ASAP7's scan flop has only an
+inverted output, so chains invert. In a capture cycle only one of ``clk`` and
+``aclk`` pulses (integration notes), because no pin offset is defined between
+them in shift mode.
+
+MBIST
+~~~~~
+
+The controller broadcasts operation, address and data background on a
+registered bus to the four lanes and to the top's collars. Each collar checks
+its own read data. March C- over a solid and a checkerboard background takes
+2 x 10 x 128 = 2,560 operations with all 24 macros in parallel, one a cycle,
+against 10,000 cycles allowed. Fail flags come back as the 24-bit
+``MBIST_FAIL`` register.
+
+Power
+-----
+
+Idle standard-cell power is held under 14% of full load by the root gates in
+each lane and on the top's datapath. Flops and clock buffers are RVT, logic
+LVT, and SLVT only where timing needs it, at most 28% of cells.
+
+Floorplan
+---------
+
+The first estimate counts flops from the register lists (0.3645 um2 a scan
+flop) and the rest at about 0.085 um2 a cell. A lane then needs about
+3,800 um2 of flops, 1,400 um2 of other cells and 1,124 um2 of macros, so 54%
+utilization gives a core of about 11,400 um2, planned as 88 um wide and 130 um
+tall. The first synthesis replaces these figures.
+
+* **Die.** Four lanes in a row along the south, 10 um plain channels between
+  them, and a top strip above them across the full width. The strip's height
+  is set by its busiest routing cut: its horizontal tracks carry the host
+  write buses to the lane queues, the return beats to the assembly registers,
+  and the MBIST, settings and scan nets past the merge banks, which block M1
+  to M4 wherever they stand. The first estimate is a 60 um strip, which gives
+  a die of about 390 by 198 um (2:1) with 4 um margins.
+* **Lane.** Two banks stand on the west edge of the lane's north half, pins
+  facing east, and two on the east edge, pins facing west. Write logic and
+  encoders fill the middle from the banks down to the south edge. The decoder
+  sits in the south half next to ``dram_rd_``.
+* **Top strip.** AXI4-Lite, reset synchronizers and the MBIST controller sit
+  at the west end. Each lane's write queue sits right above it. The eight
+  merge-buffer banks sit at the centre in the north part of the strip, with
+  the return assembly registers, the arbiter and the host read registers
+  beside them, and a full-stack band below them for the east-west buses.
+* **Pins.** Lane: ``wr_``, ``cmp_`` and ``rd_`` on the north edge,
+  ``dram_wr_`` and ``dram_rd_`` on the south edge, ``cfg_``, ``stat_``,
+  ``bist_``, scan and test pins on the north edge toward the west corner,
+  ``clk`` and ``rst_n`` at the north centre. Top: host on the north edge,
+  ordered by bit across the centre; DRAM pins on the south edge under the
+  matching lane pins; AXI4-Lite, scan and test on the west edge; ``clk`` and
+  ``rst_n`` at the north centre.
+* **Layers.** The lane routes on M1 to M6, the top on M1 to M7; M8 and M9
+  carry power. The lane's grid has M1 and M2 rails, M5 and M6 straps and its
+  power pins on M6. The top adds M7 ties and an M8 and M9 mesh, fed at
+  modelled bump points on M9. Static drop is shared as 0.8% in the lane and
+  1.7% at the top, 2.5% in all, with 1.5 mW a macro.
+* **Clock.** ``clk`` enters at the north centre and runs along the strip to
+  the four lane clock pins, the top's gates and the top's banks. The top tree
+  is balanced against the lanes' own insertion delay. ``aclk`` has a short
+  tree in the AXI4-Lite block, balanced to ``clk`` at the crossing registers.
