@@ -57,7 +57,7 @@ package nairn_pkg;
 
   // TOP
   localparam int LANES        = 4;
-  localparam int WQ_LINES     = 2;              // write queue a lane
+  localparam int WQ_LINES     = 3;              // write queue a lane, from the top model
   localparam int MERGE_LINES  = 128;
   localparam int MERGE_BANKS  = 8;
   localparam int MBIST_MACROS = LANES * LANE_BANKS + MERGE_BANKS;

@@ -1,0 +1,248 @@
+// Merge buffer of 128 lines in eight banks with its tag and error FIFO.
+module lce_merge_buffer
+  import nairn_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             gated_clk,
+  input  logic                             core_reset,
+  input  logic                             test_mode,
+  input  logic                             mbist_mode,
+  input  logic                             write_valid,
+  input  logic [LINE_BITS-1:0]             write_data,
+  input  logic [TAG_BITS-1:0]              write_tag,
+  input  logic                             write_err,
+  input  logic                             read_valid,
+  output logic [LINE_BITS-1:0]             read_data,      // in the cycle after read_valid
+  output logic [TAG_BITS-1:0]              read_tag,
+  output logic                             read_err,
+  output logic [$clog2(MERGE_LINES+1)-1:0] line_count,
+  output logic                             empty,
+  input  logic                             bist_wen,
+  input  logic                             bist_ren,
+  input  logic [BANK_ADDR-1:0]             bist_addr,
+  input  logic [1:0]                       bist_pattern,
+  input  logic                             bist_check,
+  input  logic                             bist_clear,
+  output logic [MERGE_BANKS-1:0]           bist_fail
+);
+
+  localparam int COUNT_BITS = $clog2(MERGE_LINES + 1);
+
+  logic [BANK_ADDR-1:0]  write_ptr;
+  logic [BANK_ADDR-1:0]  read_ptr;
+  logic [TAG_BITS:0]     side_entry [MERGE_LINES];   // {err, tag} of each line
+
+  logic                  bist_wen_reg;
+  logic                  bist_ren_reg;
+  logic [BANK_ADDR-1:0]  bist_addr_reg;
+  logic [1:0]            bist_pattern_reg;
+  logic                  bist_check_reg;
+  logic                  bist_clear_reg;
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      line_count <= '0;
+    end else begin
+      line_count <= line_count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_valid);
+      if (write_valid) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (read_valid) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+  end
+
+  assign empty = (line_count == '0);
+
+  // TAG AND ERROR FIFO
+  // Read out through a register so that tag and error line up with the bank
+  // read data.
+  always_ff @(posedge gated_clk) begin
+    if (write_valid) begin
+      side_entry[write_ptr] <= {write_err, write_tag};
+    end
+    if (read_valid) begin
+      {read_err, read_tag} <= side_entry[read_ptr];
+    end
+  end
+
+  // MBIST BUS
+  // Registered once here to match the register inside each lane, so every
+  // collar sees the bus in the same cycle.
+  always_ff @(posedge gated_clk) begin
+    if (core_reset) begin
+      bist_wen_reg <= 1'b0;
+      bist_ren_reg <= 1'b0;
+      bist_addr_reg <= '0;
+      bist_pattern_reg <= '0;
+      bist_check_reg <= 1'b0;
+      bist_clear_reg <= 1'b0;
+    end else begin
+      bist_wen_reg <= bist_wen;
+      bist_ren_reg <= bist_ren;
+      bist_addr_reg <= bist_addr;
+      bist_pattern_reg <= bist_pattern;
+      bist_check_reg <= bist_check;
+      bist_clear_reg <= bist_clear;
+    end
+  end
+
+  // BANKS
+  // Bank j holds line bits 64j+63:64j.
+  nairn_sram_bank u_bank0 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[63:0]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[63:0]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[0])
+  );
+
+  nairn_sram_bank u_bank1 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[127:64]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[127:64]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[1])
+  );
+
+  nairn_sram_bank u_bank2 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[191:128]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[191:128]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[2])
+  );
+
+  nairn_sram_bank u_bank3 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[255:192]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[255:192]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[3])
+  );
+
+  nairn_sram_bank u_bank4 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[319:256]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[319:256]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[4])
+  );
+
+  nairn_sram_bank u_bank5 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[383:320]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[383:320]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[5])
+  );
+
+  nairn_sram_bank u_bank6 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[447:384]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[447:384]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[6])
+  );
+
+  nairn_sram_bank u_bank7 (
+    .clk          (gated_clk),
+    .test_mode    (test_mode),
+    .mbist_mode   (mbist_mode),
+    .wen          (write_valid),
+    .waddr        (write_ptr),
+    .wdata        (write_data[511:448]),
+    .ren          (read_valid),
+    .raddr        (read_ptr),
+    .rdata        (read_data[511:448]),
+    .bist_wen     (bist_wen_reg),
+    .bist_ren     (bist_ren_reg),
+    .bist_addr    (bist_addr_reg),
+    .bist_pattern (bist_pattern_reg),
+    .bist_check   (bist_check_reg),
+    .bist_clear   (bist_clear_reg),
+    .bist_fail    (bist_fail[7])
+  );
+
+endmodule

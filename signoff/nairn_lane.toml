@@ -1,0 +1,29 @@
+include = "signoff/nairn_lane.limits.toml"
+design = "designs/nairn_lane.json"
+
+[files]
+synth = "build/flow/nairn_lane/results/asap7/nairn_lane/base/1_2_yosys.v"
+odb = "build/flow/nairn_lane/results/asap7/nairn_lane/base/6_final.odb"
+gds = "build/flow/nairn_lane/results/asap7/nairn_lane/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nairn_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nairn_lane/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/nairn_lane/mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
