@@ -489,7 +489,14 @@ every ``clk`` event, wrap, and are reset by ``rst_n``.
   pending in the same ``aclk`` cycle, the read is served first, so a read of
   the register being written returns its old value.
 * A counter read returns the counter's value at one ``clk`` edge within the
-  access, and the value stays stable for the rest of the read.
+  access, and the value stays stable for the rest of the read. An event
+  appears in its counter at most three ``clk`` cycles after it took place.
+* Starting an MBIST run clears ``MBIST_CTRL[1]`` and ``MBIST_FAIL``.
+  ``MBIST_CYCLES`` counts up during the run and holds its final value after
+  it. Only byte 0 of a register write carries writable bits.
+* A write caught by ``aresetn`` takes effect if the core side saw it before
+  the reset reached the slave, and is lost otherwise. Either way no response
+  is sent.
 * Writing 1 to ``MBIST_CTRL[0]`` outside ``mbist`` mode has no effect.
 
 MBIST macro map
