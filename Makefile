@@ -1,0 +1,34 @@
+# BUILD
+# Every result under build/ is rebuilt from committed files; build/ may be a link.
+SHELL := /bin/bash
+PYTHON ?= python3
+
+include flow/flow.mk
+-include flow/top.mk
+
+.PHONY: test model-test bench signoff lane-signoff top-signoff cases
+
+# The landing checks: model tests, benches and mutants, the lane flow through
+# global placement with its checks, and early sign-off of both levels.
+test:
+	$(PYTHON) scripts/run_ci.py
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests -t . -v
+
+# Test inputs are generated from the reference model and committed.
+cases:
+	$(PYTHON) tests/gen_lane_cases.py
+	$(PYTHON) tests/gen_top_cases.py
+
+bench:
+	signoff run signoff/nairn_lane.toml --only lock,design,bench --out build/signoff/bench_lane
+	signoff run signoff/nairn_lce.toml --only lock,design,bench --out build/signoff/bench_top
+
+lane-signoff:
+	signoff run signoff/nairn_lane.toml --out build/signoff/nairn_lane
+
+top-signoff: lane-signoff
+	signoff run signoff/nairn_lce.toml --out build/signoff/nairn_lce
+
+signoff: top-signoff
