@@ -351,7 +351,8 @@ with ``err`` high, when any of these holds:
 3. its size differs from the fixed size of a raw, zero, repeated-value or BDI
    line, or, for FPC, lies outside 6 to 70;
 4. for FPC, ``ceil((48 + total data bits) / 8)``, from the header that arrived,
-   exceeds its size.
+   exceeds its size or 64, whichever is smaller (the beats deliver at most 64
+   bytes, so a size of 65 to 70 is always malformed in practice).
 
 A malformed line takes the same time and the same place in order as any other
 line, and never stalls the port.
