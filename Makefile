@@ -14,7 +14,7 @@ test:
 	$(PYTHON) scripts/run_ci.py
 
 model-test:
-	$(PYTHON) -m unittest discover -s tests -t . -v
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
 
 # Test inputs are generated from the reference model and committed.
 cases:

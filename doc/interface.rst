@@ -351,8 +351,8 @@ with ``err`` high, when any of these holds:
 3. its size differs from the fixed size of a raw, zero, repeated-value or BDI
    line, or, for FPC, lies outside 6 to 70;
 4. for FPC, ``ceil((48 + total data bits) / 8)``, from the header that arrived,
-   exceeds its size or 64, whichever is smaller (the beats deliver at most 64
-   bytes, so a size of 65 to 70 is always malformed in practice).
+   exceeds its size or 64, whichever is smaller, because two beats deliver at
+   most 64 bytes.
 
 A malformed line takes the same time and the same place in order as any other
 line, and never stalls the port.
@@ -526,7 +526,8 @@ Resets
 Both resets are sampled by two plain flip-flops on their own clock, with no
 asynchronous clear, so assertion and release are both synchronous. The
 synchronizer output is registered once more as the domain's reset. Each lane
-registers the top's copy again. A domain is in reset from the first edge that
+registers the core synchronizer's output itself, at the same edge as the
+top's copy, so both levels enter and leave reset together. A domain is in reset from the first edge that
 samples its registered copy, and in that edge no port of the domain completes
 a transfer: every ready and valid of the domain is held low while its copy is
 asserted.
@@ -545,7 +546,7 @@ asserted.
      - the AXI4-Lite slave drops the access in progress (its response is not sent) and returns to idle; the core and its settings are untouched
 
 The first access after either reset ends may come in the first cycle after
-the domain's registered copy falls. When ``rst_n`` is asserted, each memory
+the domain's registered copy is released. When ``rst_n`` is asserted, each memory
 controller must drop an unfinished write line (a beat with ``last`` low whose
 line did not end) and must not resume a read line part way, because the lane
 restarts at a line boundary. ``test_mode`` and ``mbist_mode`` change only
@@ -662,13 +663,18 @@ Lane timing
 
 * ``wr_`` accepts one beat a cycle. ``wr_ready`` is low during reset, in
   ``mbist`` mode, while ``cfg_enable`` is low at a line boundary, and while
-  the line buffer has no free slot.
-* The lane sends one line every two cycles at most to ``dram_wr_``, in the
-  order received.
-* ``dram_rd_`` accepts one beat a cycle. The first decoded beat of a line is
-  valid on ``rd_`` five edges after its first encoded beat was accepted, and
-  the second beat follows in the next cycle, when ``rd_ready`` stays high. A
-  one-beat line takes the same time as a two-beat one.
+  the line buffer has no free slot. After ``cfg_enable`` falls, the lane
+  takes at most one more line.
+* The lane sustains one line every two cycles to ``dram_wr_``, in the order
+  received. One-beat lines that queued up behind a stall may leave on
+  consecutive cycles.
+* ``dram_rd_`` accepts one beat a cycle, except that ``dram_rd_ready`` is low
+  for the cycle after a one-beat line, which holds every line's place in
+  time. The first decoded beat of a line is valid on ``rd_`` five edges after
+  its first encoded beat was accepted, and the second beat follows in the next
+  cycle, when ``rd_ready`` stays high and the line's beats arrive back to back.
+* ``stat_busy`` is a status bit and may trail the lane's state by a few
+  cycles. The root clock gate uses its own terms.
 
 MBIST bus
 ~~~~~~~~~

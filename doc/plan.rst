@@ -254,7 +254,9 @@ Both resets are synchronized by two plain flip-flops without an asynchronous
 clear, so assertion and release both pass two stages before the domain's
 registered copy. ASAP7's scan flops have no asynchronous reset, so every flop
 but the synchronizers resets synchronously from that copy. Each lane registers
-the top's core copy once more.
+the core synchronizer's output itself, at the same edge as the top's copy, so
+a lane never accepts a beat on its DRAM ports after the top's ports have
+entered reset (review case R6).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +265,7 @@ the top's core copy once more.
      - path to the deepest flop
      - minimum length
    * - ``rst_n``
-     - 2 synchronizer stages, top copy, lane copy, one clearing edge: 5 ``clk`` edges
+     - 2 synchronizer stages, the top's and the lanes' copies, one clearing edge: 4 ``clk`` edges
      - 8 ``clk`` cycles
    * - ``aresetn``
      - 2 synchronizer stages, copy, one clearing edge: 4 ``aclk`` edges

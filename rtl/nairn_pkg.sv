@@ -10,7 +10,7 @@ package nairn_pkg;
   localparam int SIZE_BITS = 7;
 
   // ENCODINGS
-  localparam int BDI_CONFIGS = 6;               // BDI ids 3 to 2+BDI_CONFIGS are built
+  localparam int BDI_CONFIGS = 3;               // BDI ids 3 to 2+BDI_CONFIGS are built; 3 keeps the lane nearest its planned size
 
   localparam logic [ENC_BITS-1:0] ENC_RAW     = 4'd0;
   localparam logic [ENC_BITS-1:0] ENC_ZERO    = 4'd1;

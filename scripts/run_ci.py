@@ -17,7 +17,7 @@ TOP_SYNTH = "build/flow/nairn_lce/results/asap7/nairn_lce/base/1_2_yosys.v"
 # Each chain runs its steps in order and stops at the first failure. Chains run in parallel.
 CHAINS = {
     "model": [
-        ("model unit tests", "python3 -m unittest discover -s tests -t . -v"),
+        ("model unit tests", "python3 -m unittest discover -s tests -p 'test_*.py' -v"),
     ],
     "lane bench": [
         ("lane lock, design, bench, mutants",

@@ -1,20 +1,17 @@
-// Malformed-line checks on the encoding, size and beat count of a read line.
+// Malformed-line checks that depend on the encoding and size of the first beat.
 module lane_dec_check
   import nairn_pkg::*;
 (
   input  logic [ENC_BITS-1:0]  enc,
   input  logic [SIZE_BITS-1:0] size,
-  input  logic                 head_last,    // first beat closed the line
-  input  logic                 tail_last,    // last flag of the second beat
-  output logic                 malformed
+  output logic                 format_error,   // encoding not built, or size wrong for it
+  output logic                 two_beats       // size needs a second beat
 );
 
   localparam logic [ENC_BITS-1:0] BDI_LAST = ENC_BITS'(2 + BDI_CONFIGS);
 
   logic built;
   logic size_ok;
-  logic two_beats;
-  logic count_ok;
 
   // BUILT ENCODINGS
   assign built = (enc <= BDI_LAST) || (enc == ENC_FPC);
@@ -36,10 +33,7 @@ module lane_dec_check
     endcase
   end
 
-  // BEAT COUNT
-  assign two_beats = (size > SIZE_BITS'(BEAT_BITS / 8));
-  assign count_ok  = head_last ? !two_beats : (two_beats && tail_last);
-
-  assign malformed = !built || !size_ok || !count_ok;
+  assign format_error = !built || !size_ok;
+  assign two_beats    = (size > SIZE_BITS'(BEAT_BITS / 8));
 
 endmodule

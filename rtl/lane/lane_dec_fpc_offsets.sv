@@ -1,9 +1,9 @@
-// FPC prefix decode and the running sums of the word data sizes, in nibbles.
+// FPC word data sizes and their running sums, in nibbles, for each half line.
 module lane_dec_fpc_offsets
   import nairn_pkg::*;
 (
   input  logic [FPC_HEADER_BITS-1:0]  header,
-  output logic [FPC_WORDS-1:0][6:0]   offset,   // nibbles ahead of word i within its half
+  output logic [FPC_WORDS-1:0][5:0]   offset,   // nibbles ahead of word i within its half
   output logic [1:0][6:0]             total     // nibbles in words 0 to 7 and 8 to 15
 );
 
@@ -25,26 +25,34 @@ module lane_dec_fpc_offsets
     end
   end
 
-  // RUNNING SUMS PER HALF
-  // Each sum is written as one multi-operand addition so that it maps to a
-  // carry-save tree. The upper half is rebased onto total[0] a cycle later.
+  // PREFIX TREE PER HALF
+  // Pair and quad sums are shared, so no running sum is more than three
+  // additions deep.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    for (genvar k = 0; k <= HALF; k++) begin : g_sum
-      logic [6:0] running;
+    logic [3:0][4:0] pair;
+    logic [1:0][5:0] quad;
+    logic [4:0]      pair_and_next;
 
-      always_comb begin
-        running = '0;
-        for (int j = 0; j < k; j++) begin
-          running = running + 7'(length[HALF*half + j]);
-        end
-      end
-
-      if (k < HALF) begin : g_offset
-        assign offset[HALF*half + k] = running;
-      end else begin : g_total
-        assign total[half] = running;
-      end
+    for (genvar j = 0; j < 4; j++) begin : g_pair
+      assign pair[j] = 5'(length[HALF*half + 2*j]) + 5'(length[HALF*half + 2*j + 1]);
     end
+
+    for (genvar j = 0; j < 2; j++) begin : g_quad
+      assign quad[j] = 6'(pair[2*j]) + 6'(pair[2*j + 1]);
+    end
+
+    assign pair_and_next = pair[2] + 5'(length[HALF*half + 6]);
+
+    assign offset[HALF*half + 0] = '0;
+    assign offset[HALF*half + 1] = 6'(length[HALF*half]);
+    assign offset[HALF*half + 2] = 6'(pair[0]);
+    assign offset[HALF*half + 3] = 6'(pair[0]) + 6'(length[HALF*half + 2]);
+    assign offset[HALF*half + 4] = quad[0];
+    assign offset[HALF*half + 5] = quad[0] + 6'(length[HALF*half + 4]);
+    assign offset[HALF*half + 6] = quad[0] + 6'(pair[2]);
+    assign offset[HALF*half + 7] = quad[0] + 6'(pair_and_next);
+
+    assign total[half] = 7'(quad[0]) + 7'(quad[1]);
   end
 
 endmodule

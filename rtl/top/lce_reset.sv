@@ -5,6 +5,7 @@ module lce_reset (
   input  logic aclk,
   input  logic aresetn,        // asynchronous pin
   output logic core_reset,     // clk domain registered copy, active high
+  output logic lane_reset_n,   // synchronizer output, registered again in each lane
   output logic axi_reset       // aclk domain registered copy, active high
 );
 
@@ -18,9 +19,14 @@ module lce_reset (
     .reset_n_sync  (core_reset_n_sync)
   );
 
+  // The lanes take the synchronizer output and register it themselves, so both
+  // levels enter reset at the same edge and no DRAM port accepts a beat after the
+  // top's ports have stopped.
   always_ff @(posedge clk) begin
     core_reset <= !core_reset_n_sync;
   end
+
+  assign lane_reset_n = core_reset_n_sync;
 
   // AXI DOMAIN
   nairn_reset_sync u_axi_sync (

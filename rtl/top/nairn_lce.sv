@@ -171,12 +171,13 @@ module nairn_lce
   logic                                  read_clk;
 
   lce_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .aclk       (aclk),
-    .aresetn    (aresetn),
-    .core_reset (core_reset),
-    .axi_reset  (axi_reset)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .aclk         (aclk),
+    .aresetn      (aresetn),
+    .core_reset   (core_reset),
+    .lane_reset_n (lane_rst_n),
+    .axi_reset    (axi_reset)
   );
 
   lce_control u_control (
@@ -222,8 +223,6 @@ module nairn_lce
   );
 
   // Each lane registers the inverted copy again as its own reset.
-  assign lane_rst_n = ~core_reset;
-
   // SCAN
   // The top chains are stitched later in the flow.
   assign scan_out = {TOP_SCAN_CHAINS'(0), lane_scan_out};
