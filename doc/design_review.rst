@@ -7,7 +7,8 @@ design. A second set of cases, found by reading the plan and the requirements,
 came later (S1 to S3). Each finding below was worked through as a concrete
 case. The plan carries every fix, and no requirement was eased.
 
-Status is that of the last bench or flow run named in runs/.
+Runs named i1 are the sign-off bench runs recorded in runs/ ("Integration
+run i1").
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ Status is that of the last bench or flow run named in runs/.
      - Latency counted from ``dram<k>_rd_`` to ``host_rd_``. One lane decode
        stage removed and a merge-buffer bypass used while the buffer is empty,
        giving 7 cycles and one spare for wake-up.
-     - every top bench run that reads prints ``decode_latency_cycles``, from
-       idle included; lane bench likewise
+     - top bench, every run that reads (``decode_latency_cycles`` 7, run
+       i1); lane bench likewise (5)
    * - R2
      - Host writes on uniformly random channels with one converter per lane
        block the port behind a busy lane: 0.80 lines a cycle (A, A, B, B gives
@@ -35,21 +36,23 @@ Status is that of the last bench or flow run named in runs/.
      - high
      - A write queue per lane, its depth chosen with the top model: one line a
        cycle on interleaved streams, at least 0.97 on random channels.
-     - top model unit test; top bench workload and random-channel runs
+     - top model unit tests; top bench ``test=workload`` (1,000 lines a
+       kcycle) and ``test=random`` (993 against the model's 992), run i1
    * - R3
      - A two-beat line followed two cycles later by a one-beat line: the
        shorter decode put both on ``rd_`` in one cycle.
      - medium
      - Every line takes the same decode time; a one-beat line waits a cycle at
        the input.
-     - lane bench run alternating one- and two-beat lines at full rate
+     - lane bench ``test=beats``, run i1
    * - R4
      - FPC of an incompressible line is 16 x 35 bits = 70 bytes, so a 6-bit
        size or a bound at 64 wraps.
      - low
      - Bound of 70 bytes, 7-bit size fields, FPC chosen only when smaller than
        raw.
-     - model unit test; lane bench incompressible lines
+     - model unit tests ``test_fpc_incompressible_is_70_bytes`` and
+       ``test_fpc_64_ties_to_raw``; lane bench ``test=workload``
    * - R5
      - Power-up with ``rst_n`` low: root gates stay shut because the lane
        looks empty, so valid flops behind them are never reset and a phantom
@@ -58,8 +61,8 @@ Status is that of the last bench or flow run named in runs/.
      - The registered reset, ``test_mode`` and ``mbist_mode`` force every
        root gate open; the minimum reset length covers synchronizer, copies,
        gate latch and pipeline.
-     - four-state simulation after reset; bench access in the first cycle
-       after each reset
+     - four-state (Icarus) benches ``lane_tb_xcheck`` and ``lce_tb_xcheck``;
+       lane ``test=reset`` and top ``test=reset_core``
    * - R6
      - ``rst_n`` falls while ``host_wr_valid`` is high: the registered ready
        completes the handshake at the edge that resets the queue, so the line
@@ -68,7 +71,9 @@ Status is that of the last bench or flow run named in runs/.
      - high
      - One registered reset copy per domain and level gates every ready and
        valid; a domain is in reset from the first edge that samples it.
-     - top and lane bench reset runs in each cycle of a transfer
+     - top ``test=reset_core`` (24 offsets in mid-traffic), lane
+       ``test=reset``; the lanes now take the synchronizer output so the DRAM
+       ports stop at the same edge as the host ports
    * - R7
      - ``aresetn`` alone mid-traffic returned channel select and gate control
        to defaults while the core kept steering, so lines went to the wrong
@@ -76,15 +81,14 @@ Status is that of the last bench or flow run named in runs/.
      - high
      - Core settings and counters are ``clk`` registers reset by ``rst_n``
        alone; core-register access during ``rst_n`` gives SLVERR.
-     - top bench run pulsing ``aresetn`` alone during traffic with
-       non-default settings
+     - top ``test=reset_axi``, run i1
    * - R8
      - An ``aclk`` counter of ``clk`` events counts only even edges: three
        error lines on odd edges count 0.
      - medium
      - Counters count in ``clk``; reads take a snapshot stable across the
        access.
-     - top bench error burst on both phases, counts checked exactly
+     - top ``test=axi``, run i1
    * - R9
      - FPC line with 16 uncompressed prefixes in two beats: header and data
        are 560 bits but 512 arrived, and words 14 and 15 come from beyond the
@@ -93,7 +97,8 @@ Status is that of the last bench or flow run named in runs/.
      - Size and FPC prefix sum checked against the beats delivered and fixed
        sizes checked for other encodings; a mismatch gives a zero line with
        ``rd_err``.
-     - lane bench malformed-input run, each kind
+     - lane ``test=malformed`` (seven kinds) and top ``test=malformed``, run
+       i1
    * - R10
      - A 39 um top strip with upright banks leaves about 870 horizontal tracks
        across the bank block for 1,200 to 1,700 nets.
@@ -136,8 +141,8 @@ Status is that of the last bench or flow run named in runs/.
      - Both synchronizers are two plain flops without asynchronous clear, so
        assertion and release are both synchronized; the minimum reset length
        counts those cycles.
-     - bench reset runs at minimum length; crossings check of the
-       synchronizers
+     - top ``test=reset_core`` and ``test=reset_axi`` at minimum length; the
+       sign-off crossings check of the synchronizers has not run yet
    * - S2
      - A reset between the two beats of a DRAM write: a memory controller that
        was not reset pairs the unfinished beat with the next line's first
@@ -145,12 +150,13 @@ Status is that of the last bench or flow run named in runs/.
      - high
      - The interface requires every memory controller to drop an unfinished
        write line when ``rst_n`` is asserted.
-     - top bench reset between two DRAM write beats, with a memory controller
-       model that otherwise keeps its state
+     - top ``test=reset_core``: its memory controller model drops only the
+       unfinished line and otherwise keeps its state
    * - S3
      - A scan capture pulsing both ``clk`` and ``aclk`` relies on zero tester
        skew between them, so short crossing paths can capture the new value.
      - medium
      - Each capture cycle pulses only ``clk`` or only ``aclk`` (integration
        notes and scan hand-off).
-     - scan capture simulation of each kind, with the scan shift simulation
+     - not built yet: the capture simulation of each kind comes with the scan
+       shift simulation once chains are stitched
