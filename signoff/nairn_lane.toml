@@ -27,3 +27,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+
+# Port budgets, derived from the top's timing in "Lane port budgets" beside the
+# lane constraints. The first entry that matches a port binds.
+[[timing.port]]
+name = "dram_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

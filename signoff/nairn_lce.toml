@@ -39,3 +39,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+
+# Scan pins carry no mission timing. Outside shift they get the host budget,
+# which the SDC applies to them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
