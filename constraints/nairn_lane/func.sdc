@@ -1,0 +1,9 @@
+# MODE PINS
+# mission timing, scan and test logic idle
+set_case_analysis 0 [get_ports test_mode]
+# functional D inputs on every scan flop
+set_case_analysis 0 [get_ports scan_en]
+# memories belong to the datapath
+set_case_analysis 0 [get_ports mbist_mode]
+
+source constraints/nairn_lane/mission.sdc

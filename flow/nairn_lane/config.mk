@@ -1,0 +1,45 @@
+export DESIGN_NAME = nairn_lane
+export DESIGN_NICKNAME = nairn_lane
+export PLATFORM = asap7
+NAIRN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export NAIRN_ROOT
+
+# SOURCES
+export VERILOG_FILES ?= $(NAIRN_ROOT)/rtl/nairn_pkg.sv \
+  $(sort $(wildcard $(NAIRN_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(NAIRN_ROOT)/rtl/lane/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(NAIRN_ROOT)/constraints/nairn_lane/func.sdc
+
+# BANKS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_SCRIPT = $(NAIRN_ROOT)/flow/synth.tcl
+export NAIRN_CLOCK_GATES ?= 1
+export NAIRN_CLOCK_GATE_MIN_FLOPS = 8
+
+# FLOORPLAN
+export DIE_AREA = 0 0 118.80 183.60
+export CORE_AREA = 2.16 2.16 116.64 181.44
+export MAX_ROUTING_LAYER = M6
+export IO_CONSTRAINTS = $(NAIRN_ROOT)/flow/nairn_lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(NAIRN_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(NAIRN_ROOT)/flow/nairn_lane/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(NAIRN_ROOT)/flow/nairn_lane/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(NAIRN_ROOT)/flow/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NAIRN_ROOT)/flow/post_place.tcl

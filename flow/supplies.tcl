@@ -1,0 +1,2 @@
+# New buffers and resized cells join the supply nets.
+global_connect

@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of ``make lane-place`` on the lane. Timing is at SS
+with ideal clocks before the tree, in func mode. Hold is the worst hold slack
+at the same corner. Area is the design area of the placed lane (cells, taps
+and banks), and utilization is that area over the core. Overflow and DRC
+count only once the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - state
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - `lane-place-1 <lane-place-1.rst>`_
+     - ``e26088c`` and working-tree encoder and decoder (inputs ``19bc4759``)
+     - place
+     - -185.4
+     - -5,048.7
+     - 14.2
+     - not routed
+     - not routed
+     - 14,326
+     - 59.2%
+   * - lane-place-2
+     - ``3bd9fca`` and working-tree decoder (inputs ``3b21489d``)
+     - place
+     - -0.7
+     - -0.7
+     - 14.2
+     - not routed
+     - not routed
+     - 13,458
+     - 55.6%
+   * - lane-place-3
+     - ``3bd9fca`` and working-tree decoder (inputs ``e4a73fc6``)
+     - place
+     - 0.0 (worst path +21.6)
+     - 0.0
+     - 14.2
+     - not routed
+     - not routed
+     - 13,443
+     - 55.5%
+   * - `lane-place-4 <lane-place-4.rst>`_
+     - ``09af8b3``, ``BDI_CONFIGS = 3`` (inputs ``a8ab8588``)
+     - place
+     - 0.0 (worst path +63.5)
+     - 0.0
+     - 14.2
+     - not routed
+     - not routed
+     - 11,326
+     - 55.2%
+   * - lane-place-5
+     - ``09af8b3`` RTL, pins in bus order (inputs ``af29b365``)
+     - place
+     - 0.0 (worst path +46.1)
+     - 0.0
+     - 14.2
+     - not routed
+     - not routed
+     - 11,221
+     - 54.7%
+   * - lane-place-6
+     - ``0673dca`` and working-tree encoder (inputs ``cd8d00a6``)
+     - place
+     - 0.0 (worst path +85.1)
+     - 0.0
+     - 14.2
+     - not routed
+     - not routed
+     - 11,320
+     - 55.2%
+
+Runs 4 and 5 synthesized the same RTL into 69,118 and 68,131 cells, so
+synthesis on this machine varies by about 1.5% from run to run.
