@@ -128,9 +128,9 @@ run i1").
        34 to 44 ps at FF against 8 ps of hold uncertainty; in shift ``aclk``
        cannot be ``clk`` divided by two.
      - medium
-     - Offset window in the integration notes, applied with
-       ``set_clock_latency -source -early/-late``; both clocks 10 ns from the
-       tester in shift.
+     - Offset window (20 to 80 ps) in the integration notes, applied as a
+       50 ps edge shift with 30 ps of added uncertainty between the clocks;
+       both clocks 10 ns from the tester in shift.
      - flat timing of the ``clk``/``aclk`` crossings at SS and FF
    * - S1
      - Only the synchronizer flops had an asynchronous reset, so an assertion

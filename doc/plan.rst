@@ -210,8 +210,11 @@ Clocks
 
 ``aclk`` comes from the chip's clock controller. The func and mbist
 constraints declare it a generated clock of ``clk`` and apply the pin-offset
-window of the integration notes with ``set_clock_latency -source -early/-late``,
-so the crossings are timed against it at both corners. Crossings between the
+window of the integration notes (20 to 80 ps) as its midpoint, a 50 ps edge
+shift, plus 30 ps of uncertainty between the two clocks, so every crossing is
+timed against the whole window at both corners. A source latency on the
+generated clock would have done the same, but the sign-off command replaces
+the latency of a generated clock with the one it measures. Crossings between the
 two clocks are synchronous paths and need no synchronizers. The lane has
 ``clk`` alone.
 
