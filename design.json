@@ -60,9 +60,10 @@
     "inc": [],
     "data": [
       "tests/cases/top_lines.hex",
-      "tests/cases/top_reads.hex"
+      "tests/cases/top_reads.hex",
+      "tests/cases/top_edges.hex"
     ],
-    "seconds": 16,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

@@ -5,11 +5,17 @@ module nairn_lce_tb;
 
   localparam int CASE_BITS   = 32 + LINE_BITS + 2 * BEAT_BITS;
   localparam int MAX_LINES   = 1024;
+  localparam int MAX_EDGES   = 3072;
+  localparam int EDGE_BASE   = MAX_LINES;          // first edge line in line_cases
   localparam int MAX_READS   = 256;
   localparam int HISTORY     = 256;
   localparam int LAT_LIMIT   = 8;
   localparam longint NEVER    = 64'h1000_0000_0000_0000;
   localparam int MODEL_RANDOM_KLINES = 992;       // nairn_top.py, depth 3, uniform random channels
+  localparam int MARCH_OPS   = 2 * 10 * BANK_WORDS; // March C- over two backgrounds, one bus operation a cycle
+
+  // An odd step keeps tags unique over 65,536 lines and toggles every tag bit within a few lines.
+  localparam logic [TAG_BITS-1:0] TAG_STEP = 16'h9E37;
 
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_CHAN_SEL     = 12'h004;
@@ -211,9 +217,10 @@ module nairn_lce_tb;
   endtask
 
   // CASE TABLES
-  logic [CASE_BITS-1:0] line_cases [MAX_LINES];
+  logic [CASE_BITS-1:0] line_cases [MAX_LINES + MAX_EDGES];
   logic [CASE_BITS-1:0] read_cases [MAX_READS];
   int line_count;
+  int edge_count;
   int read_count;
   int two_beat_case;                      // first line sent as two beats
 
@@ -232,17 +239,23 @@ module nairn_lce_tb;
   task automatic load_cases();
     $readmemh("tests/cases/top_lines.hex", line_cases);
     $readmemh("tests/cases/top_reads.hex", read_cases);
+    $readmemh("tests/cases/top_edges.hex", line_cases, EDGE_BASE);
     line_count = 0;
     while (line_count < MAX_LINES && case_meta(line_cases[line_count]) != 32'hFFFF_FFFF)
       line_count++;
+    edge_count = 0;
+    while (edge_count < MAX_EDGES && case_meta(line_cases[EDGE_BASE + edge_count]) != 32'hFFFF_FFFF)
+      edge_count++;
     two_beat_case = 0;
     while (two_beat_case < line_count - 1 && ((case_meta(line_cases[two_beat_case]) >> 12) & 15) != 2)
       two_beat_case++;
     read_count = 0;
     while (read_count < MAX_READS && case_meta(read_cases[read_count]) != 32'hFFFF_FFFF)
       read_count++;
-    if (line_count < 100 || line_count == MAX_LINES || read_count < 20 || read_count == MAX_READS)
-      fail($sformatf("case files not read (%0d lines, %0d reads)", line_count, read_count));
+    if (line_count < 100 || line_count == MAX_LINES || read_count < 20 || read_count == MAX_READS
+        || edge_count < 100 || edge_count == MAX_EDGES)
+      fail($sformatf("case files not read (%0d lines, %0d reads, %0d edge lines)", line_count, read_count,
+                     edge_count));
   endtask
 
   // CLOCK GENERATION
@@ -415,6 +428,8 @@ module nairn_lce_tb;
   int  wr_index;                          // case of the line on host_wr_
   bit  wr_record;
   int  wr_record_channels [$];
+  bit  wr_edges;                          // offer each edge line LANES times in a row
+  int  wr_edge_next;
 
   bit  rd_run [LANES];
   int  rd_left [LANES];
@@ -423,6 +438,8 @@ module nairn_lce_tb;
   int  rd_case_next;
   int  rd_bad_next;
   logic [TAG_BITS-1:0] rd_tag_next;
+  bit  rd_edges;                          // every lane reads the edge lines in order
+  int  rd_edge_next [LANES];
 
   int  cmp_ready_pct;
   int  rd_ready_pct;
@@ -476,11 +493,16 @@ module nairn_lce_tb;
     else
       channel = wr_channel;
     wr_sequence++;
-    index = wr_case_next % line_count;
-    wr_case_next++;
+    if (wr_edges) begin
+      index = EDGE_BASE + wr_edge_next / LANES % edge_count;
+      wr_edge_next++;
+    end else begin
+      index = wr_case_next % line_count;
+      wr_case_next++;
+    end
     host_wr_addr = address_for(channel, chan_sel_pending ? chan_sel_next : chan_sel);
     host_wr_tag = wr_tag_next;
-    wr_tag_next++;
+    wr_tag_next += TAG_STEP;
     host_wr_data = case_line(line_cases[index]);
     wr_index = index;
     host_wr_valid = 1'b1;
@@ -565,6 +587,9 @@ module nairn_lce_tb;
     if (rd_bad_pct > 0 && $urandom_range(99) < rd_bad_pct) begin
       word = read_cases[rd_bad_next % read_count];
       rd_bad_next++;
+    end else if (rd_edges) begin
+      word = line_cases[EDGE_BASE + rd_edge_next[lane] % edge_count];
+      rd_edge_next[lane]++;
     end else begin
       word = line_cases[rd_case_next % line_count];
       rd_case_next++;
@@ -580,7 +605,7 @@ module nairn_lce_tb;
     item.line = case_line(word);
     item.err = meta[20];
     item.tag = rd_tag_next;
-    rd_tag_next++;
+    rd_tag_next += TAG_STEP;
     read_source[lane].push_back(item);
   endtask
 
@@ -598,7 +623,7 @@ module nairn_lce_tb;
     item.line = case_line(line_cases[line.index]);
     item.err = 1'b0;
     item.tag = rd_tag_next;
-    rd_tag_next++;
+    rd_tag_next += TAG_STEP;
     read_source[lane].push_back(item);
   endtask
 
@@ -1130,6 +1155,30 @@ module nairn_lce_tb;
       rd_run[k] = 1'b0;
   endtask
 
+  // Each edge line is offered LANES times in a row on interleaved channels, so
+  // it passes every lane's encoder, and every lane decodes the whole list.
+  // Completions are held back at times so that they wait in the merge.
+  task automatic edge_sweep();
+    int sent;
+    traffic_defaults();
+    sent = wr_total;
+    wr_edges = 1'b1;
+    wr_edge_next = 0;
+    wr_pattern = 0;
+    wr_left = LANES * edge_count;
+    wr_run = 1'b1;
+    cmp_ready_pct = 70;
+    rd_edges = 1'b1;
+    for (int k = 0; k < LANES; k++)
+      rd_edge_next[k] = 0;
+    reads_on(edge_count, 0);
+    drain(10 * LANES * edge_count, "edge lines");
+    wr_edges = 1'b0;
+    rd_edges = 1'b0;
+    traffic_defaults();
+    $display("edge lines: %0d written, %0d decoded on each lane", wr_total - sent, edge_count);
+  endtask
+
   function automatic bit all_done();
     if (host_wr_valid || wr_run && wr_left != 0)
       return 1'b0;
@@ -1366,6 +1415,9 @@ module nairn_lce_tb;
       fail($sformatf("one-channel write rate %0d lines per kcycle, below 495", rate));
     wr_run = 1'b0;
     drain();
+
+    // BDI fit boundaries and wide FPC lines on every lane
+    edge_sweep();
 
     // gaps in both directions, then read back what the memory controllers hold
     wr_pattern = 1;
@@ -1881,20 +1933,22 @@ module nairn_lce_tb;
     print_latency();
   endtask
 
-  task automatic test_mbist(bit expect_fail);
+  // One MBIST run from the start write to done, with its results checked.
+  task automatic mbist_run(bit expect_fail, output int run_cycles);
     logic [31:0] data;
     longint started;
     longint measured;
     int polls;
-    start(1'b1);
-    check_reg(REG_MBIST_CTRL, 0);
     started = cycle;
     write_reg(REG_MBIST_CTRL, 1);
+    check_reg(REG_MBIST_FAIL, 0);
     read_reg(REG_STATUS, data);
     if (data[5] !== 1'b1)
       fail($sformatf("STATUS %h does not show MBIST running", data));
-    polls = 0;
-    data = 0;
+    read_reg(REG_MBIST_CTRL, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("MBIST_CTRL %h just after the start write", data));
+    polls = 1;
     while (data[1] !== 1'b1 && polls < 6000) begin
       read_reg(REG_MBIST_CTRL, data);
       polls++;
@@ -1903,15 +1957,29 @@ module nairn_lce_tb;
     if (data[1] !== 1'b1 || data[0] !== 1'b0)
       fail($sformatf("MBIST_CTRL %h after %0d cycles", data, measured));
     read_reg(REG_MBIST_CYCLES, data);
-    $display("MBIST done within %0d cycles of the start write, MBIST_CYCLES %0d", measured, data[15:0]);
-    $display("FIGURE mbist_cycles %0d", data[15:0]);
-    if (data[15:0] == 0 || data[15:0] > measured || data[15:0] > 10000)
-      fail($sformatf("MBIST_CYCLES %0d, measured at most %0d", data[15:0], measured));
+    run_cycles = int'(data[15:0]);
+    $display("MBIST done within %0d cycles of the start write, MBIST_CYCLES %0d", measured, run_cycles);
+    if (run_cycles < MARCH_OPS || run_cycles > measured || run_cycles > 10000)
+      fail($sformatf("MBIST_CYCLES %0d, expected %0d to %0d", run_cycles, MARCH_OPS, measured));
     if (expect_fail)
       check_reg(REG_MBIST_FAIL, 32'h0000_0200);
     else
       check_reg(REG_MBIST_FAIL, 0);
     check_reg(REG_STATUS, 32'h10);
+  endtask
+
+  // Two runs in one stay in mbist mode. The second must start from the solid
+  // background again and clear the results of the first.
+  task automatic test_mbist(bit expect_fail);
+    int first_cycles;
+    int second_cycles;
+    start(1'b1);
+    check_reg(REG_MBIST_CTRL, 0);
+    mbist_run(expect_fail, first_cycles);
+    $display("FIGURE mbist_cycles %0d", first_cycles);
+    mbist_run(expect_fail, second_cycles);
+    if (second_cycles != first_cycles)
+      fail($sformatf("second MBIST run took %0d cycles, the first %0d", second_cycles, first_cycles));
     if (!expect_fail) begin
       change_mode(1'b0);
       wr_left = 200;
@@ -1962,6 +2030,7 @@ module nairn_lce_tb;
       dram_rd_last[k] = 1'b0;
       rd_fire[k] = 1'b0;
       rd_beat[k] = 0;
+      rd_edge_next[k] = 0;
       dram_partial[k] = 1'b0;
       dram_prev_valid[k] = 1'b0;
       dram_prev_fire[k] = 1'b0;
@@ -1986,6 +2055,9 @@ module nairn_lce_tb;
     wr_case_next = 0;
     wr_tag_next = 16'h1000;
     wr_record = 1'b0;
+    wr_edges = 1'b0;
+    wr_edge_next = 0;
+    rd_edges = 1'b0;
     rd_case_next = 0;
     rd_bad_next = 0;
     rd_tag_next = 16'h8000;
@@ -2002,8 +2074,8 @@ module nairn_lce_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     load_cases();
-    $display("nairn_lce_tb: test %s, seed %0d, clk %.3f ns, %0d lines and %0d read cases",
-             test_name, seed, period_ns, line_count, read_count);
+    $display("nairn_lce_tb: test %s, seed %0d, clk %.3f ns, %0d lines, %0d edge lines and %0d read cases",
+             test_name, seed, period_ns, line_count, edge_count, read_count);
 
     case (test_name)
       "workload":     test_workload();

@@ -12,6 +12,7 @@ CASES = os.path.join(HERE, "cases")
 SEED = 20
 LINES_PER_ENCODING = 24
 RANDOM_LINES = 64
+EDGE_SEED = 21
 END_MARK = 0xFFFFFFFF
 
 BEAT_MASK = (1 << codec.BEAT_BITS) - 1
@@ -268,6 +269,245 @@ def make_reads(rng, lines):
     return words
 
 
+# BDI FIT BOUNDARIES
+# With a base whose low part has its top bit set, an element that fits and
+# wraps its low part has the upper part of the base plus one, else minus one.
+# The carry run of that neighbour is set by the trailing ones (zeros) of the
+# base upper part, so each run length gets lines of its own.
+
+class BdiShape:
+    def __init__(self, enc):
+        self.enc = enc
+        self.base_bytes, self.delta_bytes = codec.BDI_SHAPES[enc]
+        self.count = 64 // self.base_bytes
+        self.element_bits = 8 * self.base_bytes
+        self.delta_bits = 8 * self.delta_bytes
+        self.upper_bits = self.element_bits - self.delta_bits
+        self.low_mask = (1 << self.delta_bits) - 1
+        self.element_mask = (1 << self.element_bits) - 1
+        self.delta_max = (1 << (self.delta_bits - 1)) - 1
+        self.delta_min = -(1 << (self.delta_bits - 1))
+
+    def base(self, rng, sign, run, negative):
+        if run == self.upper_bits:
+            upper = (1 << (run - 1)) - 1 if sign else 1 << (run - 1)
+        else:
+            high = rng.getrandbits(self.upper_bits - run)
+            top = self.upper_bits - run - 1
+            high = high & ~(1 << top) | int(negative) << top
+            tail = (1 << (run - 1)) - 1 if sign else 1 << (run - 1)
+            upper = high << run | tail
+        if sign:
+            lower = rng.choice([self.delta_max + 2, self.low_mask, rng.randrange(self.delta_max + 2, self.low_mask + 1)])
+        else:
+            lower = rng.choice([0, self.delta_max, rng.randrange(0, self.delta_max + 1)])
+        return upper << self.delta_bits | lower
+
+    def neighbour(self, base, sign):
+        upper = base >> self.delta_bits
+        return (upper + 1 if sign else upper - 1) % (1 << self.upper_bits)
+
+    def crossing(self, rng, base, sign, boundary):
+        lower = base & self.low_mask
+        if sign:
+            low, high = self.low_mask + 1 - lower, self.delta_max
+        else:
+            low, high = self.delta_min, -lower - 1
+        delta = (high if sign else low) if boundary else rng.randrange(low, high + 1)
+        return (base + delta) & self.element_mask
+
+    def level(self, rng, base, sign, boundary):
+        lower = base & self.low_mask
+        if sign:
+            low, high = self.delta_min, self.low_mask - lower
+        else:
+            low, high = -lower, self.delta_max
+        delta = (low if sign else high) if boundary else rng.randrange(low, high + 1)
+        return (base + delta) & self.element_mask
+
+    def immediate(self, rng):
+        value = rng.choice([self.delta_min, self.delta_max, 0, -1, rng.randrange(self.delta_min, self.delta_max + 1)])
+        return value & self.element_mask
+
+    def is_immediate(self, value):
+        return codec.fits(value, self.delta_bits, self.element_bits)
+
+    def line(self, values):
+        return pack(values, self.base_bytes)
+
+    def applies(self, values):
+        return codec.encode_bdi(self.line(values), self.base_bytes, self.delta_bytes) is not None
+
+
+def bdi_fit_line(rng, shape, sign, run, base_at):
+    """Base at base_at after immediates, every later element a wrapping or level fit."""
+    base = shape.base(rng, sign, run, rng.random() < 0.5)
+    values = [shape.immediate(rng) for _ in range(base_at)] + [base]
+    for index in range(base_at + 1, shape.count):
+        kind = (index + run) % 4 if base_at else 0
+        if kind == 3:
+            values.append(shape.immediate(rng))
+        elif kind == 2:
+            values.append(shape.level(rng, base, sign, index % 2 == 0))
+        else:
+            values.append(shape.crossing(rng, base, sign, index % 2 == 1))
+    return values, base
+
+
+def bdi_miss_line(rng, shape, sign, run, position, miss, bit=0):
+    """One element at position misses a fit: by one upper bit, one delta step, or on the wrong side of the base."""
+    values, base = bdi_fit_line(rng, shape, sign, run, 0)
+    low_part = shape.crossing(rng, base, sign, False) & shape.low_mask
+    if miss == "over":
+        values[position] = (base + shape.delta_max + 1) & shape.element_mask
+    elif miss == "under":
+        values[position] = (base + shape.delta_min - 1) & shape.element_mask
+    elif miss == "opposite":
+        upper = shape.neighbour(base, not sign)
+        values[position] = upper << shape.delta_bits | low_part
+    else:
+        upper = shape.neighbour(base, sign) ^ 1 << bit
+        values[position] = upper << shape.delta_bits | low_part
+    return values
+
+
+def bdi_edge_lines(rng):
+    lines = []
+    for enc in codec.built_encodings():
+        if enc not in codec.BDI_SHAPES:
+            continue
+        shape = BdiShape(enc)
+        later = shape.count - 1
+        for sign in (0, 1):
+            for run in range(1, shape.upper_bits + 1):
+                for base_at in (0, 1 + run % 3):
+                    lines.append(retry(rng, lambda: fit_check(shape, bdi_fit_line(rng, shape, sign, run, base_at)[0])))
+                miss = ("over", "under", "opposite")[run % 3]
+                position = 1 + run % later
+                lines.append(retry(rng, lambda: miss_check(shape, bdi_miss_line(rng, shape, sign, run, position, miss))))
+            # one upper bit off the neighbour, at the top of the carry run, inside it and above it
+            for bit in range(shape.upper_bits):
+                placements = [(bit + 1, 1 + bit % later)]
+                if bit + 2 <= shape.upper_bits:
+                    placements.append((rng.randrange(bit + 2, shape.upper_bits + 1), 1 + (bit + 2) % later))
+                if bit > 0:
+                    placements.append((rng.randrange(1, bit + 1), 1 + (bit + 4) % later))
+                for run, position in placements:
+                    # Off the neighbour of a base at the sign change in its top bit, the element is an immediate.
+                    if run == shape.upper_bits and bit == run - 1:
+                        continue
+                    lines.append(retry(rng, lambda: miss_check(shape, bdi_miss_line(rng, shape, sign, run, position,
+                                                                                    "bit", bit))))
+    return lines
+
+
+def fit_check(shape, values):
+    line = shape.line(values)
+    return line if codec.encode(line)[0] == shape.enc else None
+
+
+def miss_check(shape, values):
+    return None if shape.applies(values) else shape.line(values)
+
+
+def retry(rng, make, tries=200):
+    for _ in range(tries):
+        line = make()
+        if line is not None:
+            return line
+    raise AssertionError("no edge line after %d tries" % tries)
+
+
+# FPC WITH WIDE HIGH WORDS
+# Words 8 to 15 carry 208 to 256 data bits, placed after 0 to 56 nibbles of
+# words 0 to 7, so their fields cross every step of the placement shifter.
+# Long runs of dropped nibbles ahead of a raw word reach the top step of the
+# writer's compaction network.
+
+FPC_NIBBLES = (0, 1, 2, 4, 8)
+
+
+def fpc_word_of(rng, nibbles):
+    for _ in range(1000):
+        if nibbles == 0:
+            word = 0
+        elif nibbles == 1:
+            word = rng.choice([value for value in range(-8, 8) if value]) & 0xFFFFFFFF
+        elif nibbles == 2:
+            word = rng.choice([rng.randrange(-128, -8), rng.randrange(8, 128), rng.randrange(9, 256) * 0x01010101])
+            word &= 0xFFFFFFFF
+        elif nibbles == 4:
+            word = rng.choice([rng.randrange(-32768, 32768), rng.getrandbits(16) << 16,
+                               (rng.randrange(-128, 128) & 0xFFFF) << 16 | rng.randrange(-128, 128) & 0xFFFF])
+            word &= 0xFFFFFFFF
+        else:
+            word = rng.getrandbits(32)
+        if codec.fpc_classify(word)[1] == 4 * nibbles:
+            return word
+    raise AssertionError("no FPC word of %d nibbles" % nibbles)
+
+
+def nibble_sums(words):
+    reachable = [{0}]
+    for _ in range(words):
+        reachable.append({total + part for total in reachable[-1] for part in FPC_NIBBLES})
+    return reachable
+
+
+def nibble_split(rng, total, words):
+    reachable = nibble_sums(words)
+    parts = []
+    left = total
+    for remaining in range(words, 0, -1):
+        part = rng.choice([part for part in FPC_NIBBLES if left - part in reachable[remaining - 1]])
+        parts.append(part)
+        left -= part
+    return parts
+
+
+def fpc_wide_line(rng, shift, narrow):
+    low = [fpc_word_of(rng, part) for part in nibble_split(rng, shift, 8)]
+    narrow_at = rng.sample(range(8), narrow)
+    high = [fpc_word_of(rng, 4 if index in narrow_at else 8) for index in range(8)]
+    return low, high
+
+
+def fpc_edge_lines(rng):
+    lines = []
+    for narrow, last_shift in ((0, 50), (1, 52), (2, 56)):
+        for shift in sorted(nibble_sums(8)[8] & set(range(last_shift + 1))):
+            low, high = fpc_wide_line(rng, shift, narrow)
+            lines.append(pack(low + high, 4))
+            # the same shift with the raw words inverted, so every placed bit is seen at 0 and 1
+            if narrow == 0:
+                low = [fpc_word_of(rng, codec.fpc_classify(word)[1] // 4) for word in low]
+                high = [word ^ 0xFFFFFFFF for word in high]
+                if all(codec.fpc_classify(word)[1] == 32 for word in high):
+                    lines.append(pack(low + high, 4))
+    # 64 or more nibbles dropped ahead of a raw word, for every drop that its position allows
+    for position in range(8, codec.FPC_WORDS):
+        sums = nibble_sums(position)[position]
+        for drop in range(64, 8 * position + 1):
+            if 8 * position - drop not in sums:
+                continue
+            low = [fpc_word_of(rng, part) for part in nibble_split(rng, 8 * position - drop, position)]
+            high = [fpc_word_of(rng, 8)] + [fpc_word(rng) for _ in range(codec.FPC_WORDS - position - 1)]
+            lines.append(pack(low + high, 4))
+    for line in lines:
+        assert codec.encode(line)[0] == codec.ENC_FPC, "wide FPC line"
+    return lines
+
+
+def make_edges():
+    rng = random.Random(EDGE_SEED)
+    lines = bdi_edge_lines(rng) + fpc_edge_lines(rng)
+    words = []
+    for line in lines:
+        enc, size, beats, lasts = encoded(line)
+        words.append(case_word(enc, size, beats, lasts, line, False, 0))
+    return words
+
+
 def main():
     rng = random.Random(SEED)
     os.makedirs(CASES, exist_ok=True)
@@ -275,7 +515,10 @@ def main():
     read_words = make_reads(rng, lines)
     write_file("top_lines.hex", line_words, f"{len(line_words)} lines with their encoded form.")
     write_file("top_reads.hex", read_words, f"{len(read_words)} encoded read lines, malformed ones included.")
-    print(f"top_lines.hex {len(line_words)} lines, top_reads.hex {len(read_words)} reads")
+    edge_words = make_edges()
+    write_file("top_edges.hex", edge_words, f"{len(edge_words)} BDI lines at the fit boundaries and wide FPC lines.")
+    print(f"top_lines.hex {len(line_words)} lines, top_reads.hex {len(read_words)} reads, "
+          f"top_edges.hex {len(edge_words)} edge lines")
 
 
 if __name__ == "__main__":
