@@ -3,8 +3,8 @@ module lane_enc_fpc
   import nairn_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           load_e1,
-  input  logic                           load_e2,
+  input  logic [1:0]                     load_e1,     // prefixes, pair sums
+  input  logic [2:0]                     load_e2,     // header, drops of words 1 to 7, the rest
   input  logic [LINE_BITS-1:0]           line,
   output logic [FPC_HEADER_BITS-1:0]     header_e2,   // prefix of word i at bits 3i+2:3i
   output logic [FPC_WORDS-1:1][6:0]      drop_e2,     // nibbles dropped ahead of word i
@@ -77,8 +77,13 @@ module lane_enc_fpc
   logic [FPC_WORDS-1:0][4:0] pair_sum_e1;
 
   always_ff @(posedge clk) begin
-    if (load_e1) begin
+    if (load_e1[0]) begin
       prefix_e1 <= prefix;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_e1[1]) begin
       pair_sum_e1 <= pair_sum;
     end
   end
@@ -129,9 +134,20 @@ module lane_enc_fpc
   end
 
   always_ff @(posedge clk) begin
-    if (load_e2) begin
+    if (load_e2[0]) begin
       header_e2 <= prefix_e1;
-      drop_e2 <= drop_before;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_e2[1]) begin
+      drop_e2[7:1] <= drop_before[7:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_e2[2]) begin
+      drop_e2[FPC_WORDS-1:8] <= drop_before[FPC_WORDS-1:8];
       last_pair_e2 <= pair_sum_e1[FPC_WORDS-1];
     end
   end

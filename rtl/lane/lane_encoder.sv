@@ -62,14 +62,40 @@ module lane_encoder
     return bits;
   endfunction
 
+  // E2 enable copies of the configurations ahead of this one, a payload slice each and
+  // one for the fit flags.
+  function automatic int bdi_copy_offset(int index);
+    int copies;
+    copies = 0;
+    for (int other = 0; other < index; other++) begin
+      copies += (8 * int'(bdi_size(other)) + 63) / 64 + 1;
+    end
+    return copies;
+  endfunction
+
   localparam int BDI_PAYLOAD_BITS = bdi_payload_max();
   localparam int FPC_PAYLOAD_BITS = 8 * (int'(SIZE_RAW) - 1);
   localparam int GROUPS           = 4;                          // decision copies, one a 64-bit group
   localparam int GROUP_BITS       = BEAT_BITS / GROUPS;
 
   // PIPELINE CONTROL
-  // Every wide enable comes from the skid flag, which is a register. out_ready reaches
-  // only the output and skid flags, in_ready and the output register enables.
+  // Every wide enable comes from a register. out_ready reaches only the output and skid
+  // flags, in_ready, the enable copies and the output register enables.
+  // Every enable copy serves about 64 flops, because the fanout repair chains its
+  // buffers on wider nets.
+  localparam int LINE_GROUPS = LINE_BITS / 64;
+  localparam int COPY_FLAGS  = LINE_GROUPS;                   // address, flags and decision
+  localparam int COPY_FPC    = LINE_GROUPS + 1;
+  localparam int COPY_BDI_E1 = LINE_GROUPS + 3;
+  localparam int COPY_BDI_E2 = LINE_GROUPS + 4;
+  localparam int E1_COPIES   = COPY_BDI_E1 + 2 * BDI_CONFIGS;
+  localparam int E2_COPIES   = COPY_BDI_E2 + bdi_copy_offset(BDI_CONFIGS);
+  localparam int FPC_SLICES  = (FPC_PAYLOAD_BITS + 63) / 64;
+  localparam int BDI_SLICES  = (BDI_PAYLOAD_BITS + 63) / 64;
+  localparam int COPY_FPC_E3 = LINE_GROUPS + 1;
+  localparam int COPY_BDI_E3 = COPY_FPC_E3 + FPC_SLICES;
+  localparam int E3_COPIES   = COPY_BDI_E3 + BDI_SLICES;
+
   logic valid_e1;
   logic valid_e2;
   logic valid_e3;
@@ -78,23 +104,22 @@ module lane_encoder
   logic skid_valid;
   logic advance;
   logic accept;
-  logic load_e1;
-  logic load_e2;
-  logic load_e3;
   logic push;
   logic last_beat;
   logic take;
-  logic out_load;
+  logic skid_next;
+  logic in_ready_next;
+  logic load_e3_next;
+
+  logic [E1_COPIES-1:0] load_e1;                            // copies of in_ready
+  logic [E2_COPIES-1:0] load_e2;                            // copies of advance
+  logic [E3_COPIES-1:0] load_e3;                            // copies of advance and valid_e2
 
   assign advance = !skid_valid;
   assign accept = in_valid && in_ready;
-  assign load_e1 = accept;
-  assign load_e2 = advance && valid_e1;
-  assign load_e3 = advance && valid_e2;
   assign push = advance && valid_e3;
   assign last_beat = second_beat_e3 || !two_beats_e3;
   assign take = out_ready || !out_valid;
-  assign out_load = take && (skid_valid || push);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -110,24 +135,99 @@ module lane_encoder
     end
   end
 
-  // A new line is taken only while E1 is empty and the pipeline moves, which leaves a
-  // bubble behind every line. E3 relies on it to send a second beat.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= !(!take && (skid_valid || push)) && !(advance ? accept : valid_e1);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       out_valid <= take ? (skid_valid || push) : out_valid;
-      skid_valid <= !take && (skid_valid || push);
+      skid_valid <= skid_next;
     end
+  end
+
+  // A new line is taken only while E1 is empty and the pipeline moves, which leaves a
+  // bubble behind every line. E3 relies on it to send a second beat.
+  assign skid_next = !take && (skid_valid || push);
+  assign in_ready_next = !skid_next && !(advance ? accept : valid_e1);
+  assign load_e3_next = !skid_next && (advance ? valid_e1 : valid_e2);
+
+  // The stage registers load on registered copies of their enables. E1 loads whenever
+  // in_ready is high and E2 whenever the pipeline moves, valid or not, because the
+  // stage behind has already taken the line they hold. Each copy is a process of its
+  // own with keep, because yosys merges identical bits of one flop and identical flops.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= in_ready_next;
+    end
+  end
+
+  for (genvar copy = 0; copy < E1_COPIES; copy++) begin : g_load_e1
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        load_e1[copy] <= 1'b0;
+      end else begin
+        load_e1[copy] <= in_ready_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < E2_COPIES; copy++) begin : g_load_e2
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        load_e2[copy] <= 1'b1;
+      end else begin
+        load_e2[copy] <= !skid_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < E3_COPIES; copy++) begin : g_load_e3
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        load_e3[copy] <= 1'b0;
+      end else begin
+        load_e3[copy] <= load_e3_next;
+      end
+    end
+  end
+
+  // OUTPUT STAGE COPIES
+  // The output and skid registers take their selects and enables from copies, so the
+  // only wide net left behind out_ready is one gate for each slice.
+  localparam int OUT_COPIES     = 4;
+  localparam int OUT_SLICE_BITS = BEAT_BITS / OUT_COPIES;
+
+  logic                  valid_e3_next;
+  logic [OUT_COPIES-1:0] skid_copy;                          // skid_valid
+  logic [OUT_COPIES-1:0] out_valid_copy;                     // out_valid
+  logic [OUT_COPIES-1:0] pending_copy;                       // skid_valid or valid_e3
+  logic [OUT_COPIES-1:0] push_copy;                          // push
+  logic [OUT_COPIES-1:0] out_load_slice;
+
+  assign valid_e3_next = advance ? (valid_e2 || (valid_e3 && !last_beat)) : valid_e3;
+
+  for (genvar copy = 0; copy < OUT_COPIES; copy++) begin : g_out_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        skid_copy[copy] <= 1'b0;
+        out_valid_copy[copy] <= 1'b0;
+        pending_copy[copy] <= 1'b0;
+        push_copy[copy] <= 1'b0;
+      end else begin
+        skid_copy[copy] <= skid_next;
+        out_valid_copy[copy] <= take ? (skid_valid || push) : out_valid;
+        pending_copy[copy] <= skid_next || valid_e3_next;
+        push_copy[copy] <= !skid_next && valid_e3_next;
+      end
+    end
+
+    assign out_load_slice[copy] = (out_ready || !out_valid_copy[copy]) && pending_copy[copy];
   end
 
   assign busy = valid_e1 || valid_e2 || valid_e3 || out_valid || skid_valid;
@@ -140,16 +240,34 @@ module lane_encoder
   logic [ADDR_BITS-1:0] addr_e2;
   logic [ADDR_BITS-1:0] addr_e3;
 
+  for (genvar group = 0; group < LINE_GROUPS; group++) begin : g_line
+    always_ff @(posedge clk) begin
+      if (load_e1[group]) begin
+        line_e1[64*group +: 64] <= in_line[64*group +: 64];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_e2[group]) begin
+        line_e2[64*group +: 64] <= line_e1[64*group +: 64];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_e3[group]) begin
+        line_e3[64*group +: 64] <= line_e2[64*group +: 64];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (load_e1) begin
-      line_e1 <= in_line;
+    if (load_e1[COPY_FLAGS]) begin
       addr_e1 <= in_addr;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_e2) begin
-      line_e2 <= line_e1;
+    if (load_e2[COPY_FLAGS]) begin
       addr_e2 <= addr_e1;
     end
   end
@@ -171,14 +289,14 @@ module lane_encoder
   end
 
   always_ff @(posedge clk) begin
-    if (load_e1) begin
+    if (load_e1[COPY_FLAGS]) begin
       zero_e1 <= zero_line;
       repeated_e1 <= repeated;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_e2) begin
+    if (load_e2[COPY_FLAGS]) begin
       zero_e2 <= zero_e1;
       repeated_e2 <= repeated_e1;
     end
@@ -198,8 +316,8 @@ module lane_encoder
       .DELTA_BYTES (bdi_delta_bytes(index))
     ) u_bdi (
       .clk           (clk),
-      .load_e1       (load_e1),
-      .load_e2       (load_e2),
+      .load_e1       (load_e1[COPY_BDI_E1+2*index +: 2]),
+      .load_e2       (load_e2[COPY_BDI_E2+bdi_copy_offset(index) +: bdi_copy_offset(index+1)-bdi_copy_offset(index)]),
       .line          (in_line),
       .line_e1       (line_e1),
       .applicable    (bdi_applicable[index]),
@@ -216,8 +334,8 @@ module lane_encoder
 
   lane_enc_fpc u_fpc (
     .clk          (clk),
-    .load_e1      (load_e1),
-    .load_e2      (load_e2),
+    .load_e1      (load_e1[COPY_FPC +: 2]),
+    .load_e2      (load_e2[COPY_FPC +: 3]),
     .line         (in_line),
     .header_e2    (fpc_header_e2),
     .drop_e2      (fpc_drop_e2),
@@ -332,14 +450,33 @@ module lane_encoder
   logic [SIZE_BITS-1:0]        size_e3;
 
   always_ff @(posedge clk) begin
-    if (load_e3) begin
-      line_e3 <= line_e2;
+    if (load_e3[COPY_FLAGS]) begin
       addr_e3 <= addr_e2;
-      bdi_payload_e3 <= bdi_payload;
-      fpc_payload_e3 <= fpc_payload;
       enc_e3 <= enc;
       size_e3 <= size;
       two_beats_e3 <= size > SIZE_BITS'(BEAT_BITS / 8);
+    end
+  end
+
+  for (genvar slice = 0; slice < FPC_SLICES; slice++) begin : g_fpc_slice
+    localparam int LOW   = 64 * slice;
+    localparam int WIDTH = (FPC_PAYLOAD_BITS - LOW < 64) ? FPC_PAYLOAD_BITS - LOW : 64;
+
+    always_ff @(posedge clk) begin
+      if (load_e3[COPY_FPC_E3+slice]) begin
+        fpc_payload_e3[LOW +: WIDTH] <= fpc_payload[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < BDI_SLICES; slice++) begin : g_bdi_slice
+    localparam int LOW   = 64 * slice;
+    localparam int WIDTH = (BDI_PAYLOAD_BITS - LOW < 64) ? BDI_PAYLOAD_BITS - LOW : 64;
+
+    always_ff @(posedge clk) begin
+      if (load_e3[COPY_BDI_E3+slice]) begin
+        bdi_payload_e3[LOW +: WIDTH] <= bdi_payload[LOW +: WIDTH];
+      end
     end
   end
 
@@ -348,7 +485,7 @@ module lane_encoder
     select_t select;
 
     (* keep *) always_ff @(posedge clk) begin
-      if (load_e3) begin
+      if (load_e3[COPY_FLAGS]) begin
         select.raw_low <= pick_raw || ((group == 0) && pick_repeated);
         select.raw_high <= 1'b0;
         select.bdi_low <= pick_bdi;
@@ -369,7 +506,7 @@ module lane_encoder
       logic bdi_high;
 
       (* keep *) always_ff @(posedge clk) begin
-        if (load_e3) begin
+        if (load_e3[COPY_FLAGS]) begin
           bdi_high <= 1'b0;
         end else if (push) begin
           bdi_high <= select.bdi_low;
@@ -411,8 +548,7 @@ module lane_encoder
   logic [ADDR_BITS-1:0] skid_addr;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data <= beat_data;
+    if (push_copy[0]) begin
       skid_enc <= enc_e3;
       skid_size <= size_e3;
       skid_last <= last_beat;
@@ -421,9 +557,8 @@ module lane_encoder
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= skid_valid ? skid_data : beat_data;
-      out_addr <= skid_valid ? skid_addr : addr_e3;
+    if (out_load_slice[0]) begin
+      out_addr <= skid_copy[0] ? skid_addr : addr_e3;
     end
   end
 
@@ -432,10 +567,27 @@ module lane_encoder
       out_enc <= ENC_RAW;
       out_size <= '0;
       out_last <= 1'b0;
-    end else if (out_load) begin
-      out_enc <= skid_valid ? skid_enc : enc_e3;
-      out_size <= skid_valid ? skid_size : size_e3;
-      out_last <= skid_valid ? skid_last : last_beat;
+    end else if (out_load_slice[0]) begin
+      out_enc <= skid_copy[0] ? skid_enc : enc_e3;
+      out_size <= skid_copy[0] ? skid_size : size_e3;
+      out_last <= skid_copy[0] ? skid_last : last_beat;
+    end
+  end
+
+  for (genvar slice = 0; slice < OUT_COPIES; slice++) begin : g_out
+    localparam int LOW = slice * OUT_SLICE_BITS;
+
+    always_ff @(posedge clk) begin
+      if (push_copy[slice]) begin
+        skid_data[LOW +: OUT_SLICE_BITS] <= beat_data[LOW +: OUT_SLICE_BITS];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_load_slice[slice]) begin
+        out_data[LOW +: OUT_SLICE_BITS] <= skid_copy[slice] ? skid_data[LOW +: OUT_SLICE_BITS]
+                                                            : beat_data[LOW +: OUT_SLICE_BITS];
+      end
     end
   end
 
