@@ -32,3 +32,19 @@ top-signoff: lane-signoff
 	signoff run signoff/nairn_lce.toml --out build/signoff/nairn_lce
 
 signoff: top-signoff
+
+# The floorplan check must fail on a layout with a pin on the wrong edge:
+# wr_data[0] is moved from the north edge to the south edge in a copy of the DEF.
+LANE_BAD_DEF := $(LANE_WORK)/bad_pin.def
+
+lane-floorplan-check-bad: $(LANE_RESULTS)/3_place.odb
+	sed '/^ *- wr_data\[0\] + NET/,/FIXED/ s/+ FIXED ( \([0-9]*\) [0-9]* ) N/+ FIXED ( \1 96 ) N/' \
+	  $(LANE_RESULTS)/3_place.def > $(LANE_BAD_DEF)
+	! cmp -s $(LANE_BAD_DEF) $(LANE_RESULTS)/3_place.def
+	if python3 scripts/check_floorplan.py --level nairn_lane --def $(LANE_BAD_DEF) --config $(LANE_CONFIG); then \
+	  echo "check_floorplan.py passed a pin on the wrong edge"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed on the bad DEF, as it must"; \
+	fi
+
+.PHONY: lane-floorplan-check-bad

@@ -11,7 +11,7 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 LOGS = os.path.join(ROOT, "build", "ci")
 
-LANE_PLACED = "build/flow/nairn_lane/results/asap7/nairn_lane/base/3_3_place_gp.odb"
+LANE_PLACED = "build/flow/nairn_lane/results/asap7/nairn_lane/base/3_place.odb"
 TOP_SYNTH = "build/flow/nairn_lce/results/asap7/nairn_lce/base/1_2_yosys.v"
 
 # Each chain runs its steps in order and stops at the first failure. Chains run in parallel.
@@ -28,7 +28,7 @@ CHAINS = {
          "signoff run signoff/nairn_lce.toml --only lock,design,bench -j 3 --out build/signoff/ci_top"),
     ],
     "lane flow": [
-        ("lane flow through global placement", "make lane-global-place"),
+        ("lane flow through placement", "make lane-place"),
         ("lane placement checks in every mode", "make lane-check"),
         ("lane floorplan and scan targets", "make lane-floorplan-check"),
         ("floorplan check fails on a bad input", "make lane-floorplan-check-bad"),
