@@ -32,18 +32,25 @@ module lce_host_write
   logic                 line_valid;
   logic [LANES-1:0]     line_lane;
   logic                 next_valid;
-  logic [LANES-1:0]     next_lane;
+  logic                 incoming_room;
+  logic                 holding_room;
   logic                 ready_next;
 
-  // CHANNEL OF THE INCOMING LINE
-  // The shift is written as an AND-OR of a decoded select to keep the
-  // host_wr_addr input path shallow.
-  always_comb begin
-    for (int i = 0; i < ADDR_BITS; i++) begin
-      select_bit[i] = (cfg_chan_sel == 6'(i));
+  // CHANNEL SELECT
+  // The decoded select is registered, so host_wr_addr meets only the AND-OR
+  // below. A new CHAN_SEL then applies one edge later, which is still at
+  // least one edge before the write response can complete.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      select_bit <= ADDR_BITS'(1);
+    end else begin
+      for (int i = 0; i < ADDR_BITS; i++) begin
+        select_bit[i] <= (cfg_chan_sel == 6'(i));
+      end
     end
   end
 
+  // CHANNEL OF THE INCOMING LINE
   assign addr_extended = {1'b0, host_wr_addr};
   assign incoming_channel[0] = |(addr_extended[ADDR_BITS-1:0] & select_bit);
   assign incoming_channel[1] = |(addr_extended[ADDR_BITS:1] & select_bit);
@@ -56,15 +63,18 @@ module lce_host_write
 
   // HANDSHAKE
   // ready_reg is high only when the input register is empty or its line moves
-  // to its queue in this cycle, so a new line can always be taken.
+  // to its queue in this cycle, so a new line can always be taken. The room
+  // for a new line and for the held line are found apart and selected last,
+  // to keep the late queue_not_full_next close to the register.
   assign host_wr_ready = ready_reg & ~core_reset;
   assign accept = host_wr_valid & host_wr_ready;
 
   assign queue_push = line_lane & queue_not_full & {LANES{line_valid}};
 
   assign next_valid = ready_reg ? host_wr_valid : line_valid;
-  assign next_lane = ready_reg ? incoming_lane : line_lane;
-  assign ready_next = ~next_valid | ((next_lane & queue_not_full_next) != '0);
+  assign incoming_room = ~host_wr_valid | queue_not_full_next[incoming_channel];
+  assign holding_room = ~line_valid | ((line_lane & queue_not_full_next) != '0);
+  assign ready_next = ready_reg ? incoming_room : holding_room;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -32,6 +32,8 @@ module lce_read_return
 
   localparam int ENTRY_BITS = LINE_BITS + TAG_BITS + 1;
   localparam int COUNT_BITS = $clog2(MERGE_LINES + 1);
+  localparam int SLICE_BITS = BANK_BITS;
+  localparam int SLICES     = LINE_BITS / SLICE_BITS + 1;   // the last slice holds tag and err
 
   logic                            block;
 
@@ -49,20 +51,26 @@ module lce_read_return
   logic                            merge_space;
   logic [LANES-1:0]                grant_next;
 
-  logic                            line_moves;
+  logic [LANES-1:0][ENTRY_BITS-1:0] lane_entry;
+  logic [ENTRY_BITS-1:0]           merge_entry;
   logic [ENTRY_BITS-1:0]           line_entry;
+  logic [ENTRY_BITS-1:0]           out_entry;
+  logic                            line_moves;
   logic                            read_pending;   // bank data arrives this cycle
   logic                            bypass_open;
   logic                            bypass;
 
   logic                            in_valid;
-  logic [ENTRY_BITS-1:0]           in_entry;
   logic                            out_valid;
   logic                            out_free;
+  logic                            out_valid_next;
   logic [1:0]                      skid_count;
+  logic [1:0]                      skid_count_next;
   logic                            skid_write_ptr;
+  logic                            skid_write_ptr_next;
   logic                            skid_read_ptr;
-  logic [ENTRY_BITS-1:0]           skid_entry [2];
+  logic                            skid_read_ptr_next;
+  logic [1:0]                      skid_load_next;
   logic                            skid_has;
   logic                            skid_push;
   logic                            skid_pop;
@@ -80,9 +88,12 @@ module lce_read_return
   assign line_taken = beat_taken & asm_valid;
   assign asm_valid_next = (asm_valid & ~line_taken) | first_beat;
 
+  // An empty assembly register loads on every edge, because whatever it
+  // takes without a beat is ignored while asm_valid stays low. This keeps
+  // lane_rd_valid off the enable of its 273 flops.
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (first_beat[k]) begin
+      if (!asm_valid[k]) begin
         asm_data[k] <= lane_rd_data[k];
         asm_tag[k] <= lane_rd_tag[k];
         asm_err[k] <= lane_rd_err[k];
@@ -118,14 +129,6 @@ module lce_read_return
     end
   end
 
-  // LINE SELECT
-  always_comb begin
-    line_entry = '0;
-    for (int k = 0; k < LANES; k++) begin
-      line_entry = line_entry | ({asm_err[k], asm_tag[k], lane_rd_data[k], asm_data[k]} & {ENTRY_BITS{grant[k]}});
-    end
-  end
-
   assign line_moves = (line_taken != '0);
 
   // BYPASS OR MERGE BUFFER
@@ -150,11 +153,10 @@ module lce_read_return
     end
   end
 
-  // OUTPUT STAGE
+  // OUTPUT STAGE CONTROL
   // host_rd_ready only enables the output register and steps the skid
-  // pointers. The skid entries are written without regard to it.
+  // pointers.
   assign in_valid = read_pending | bypass;
-  assign in_entry = read_pending ? {merge_read_err, merge_read_tag, merge_read_data} : line_entry;
 
   assign host_rd_valid = out_valid & ~core_reset;
   assign pop = host_rd_valid & host_rd_ready;
@@ -162,6 +164,17 @@ module lce_read_return
   assign skid_has = (skid_count != 2'd0);
   assign skid_push = in_valid & ~(out_free & ~skid_has);
   assign skid_pop = out_free & skid_has;
+
+  assign out_valid_next = out_free ? (skid_has | in_valid) : out_valid;
+  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  assign skid_write_ptr_next = skid_write_ptr ^ skid_push;
+  assign skid_read_ptr_next = skid_read_ptr ^ skid_pop;
+
+  // A free skid entry is rewritten on every edge, which is harmless because
+  // only entries counted in skid_count are ever read. Only the entry at the
+  // write pointer is free once both hold lines.
+  assign skid_load_next[0] = ~skid_write_ptr_next & (skid_count_next != 2'd2);
+  assign skid_load_next[1] = skid_write_ptr_next & (skid_count_next != 2'd2);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -172,29 +185,94 @@ module lce_read_return
       ev_rd_line <= 1'b0;
       ev_rd_err <= 1'b0;
     end else begin
-      if (out_free) begin
-        out_valid <= skid_has | in_valid;
-      end
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
-      if (skid_push) begin
-        skid_write_ptr <= ~skid_write_ptr;
-      end
-      if (skid_pop) begin
-        skid_read_ptr <= ~skid_read_ptr;
-      end
+      out_valid <= out_valid_next;
+      skid_count <= skid_count_next;
+      skid_write_ptr <= skid_write_ptr_next;
+      skid_read_ptr <= skid_read_ptr_next;
       ev_rd_line <= pop;
       ev_rd_err <= pop & host_rd_err;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (out_free) begin
-      {host_rd_err, host_rd_tag, host_rd_data} <= skid_has ? skid_entry[skid_read_ptr] : in_entry;
-    end
-    if (in_valid & (out_valid | skid_has)) begin
-      skid_entry[skid_write_ptr] <= in_entry;
+  // LINE SOURCES
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_entry[k] = {asm_err[k], asm_tag[k], lane_rd_data[k], asm_data[k]};
     end
   end
+
+  assign merge_entry = {merge_read_err, merge_read_tag, merge_read_data};
+
+  // LINE MUX AND OUTPUT STAGE BY SLICE
+  // Every 64-bit slice has its own registered copies of the grant and of the
+  // output-stage state, loaded from the same next values as the originals.
+  // Each select then drives about 64 loads, and the line mux is a single
+  // AND-OR of the one-hot grant. The keep attribute stops synthesis from
+  // merging the copies.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW   = s * SLICE_BITS;
+    localparam int WIDTH = (s < SLICES - 1) ? SLICE_BITS : ENTRY_BITS - LOW;
+
+    logic [LANES-1:0] grant_copy;
+    logic             pending_copy;
+    logic             out_valid_copy;
+    logic             skid_has_copy;
+    logic             skid_read_copy;
+    logic [1:0]       skid_load_copy;
+
+    logic [WIDTH-1:0] line_part;
+    logic [WIDTH-1:0] in_part;
+    logic [WIDTH-1:0] skid_part;
+    logic [WIDTH-1:0] out_part;
+    logic [WIDTH-1:0] skid_part_entry [2];
+    logic             out_free_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        grant_copy <= '0;
+        pending_copy <= 1'b0;
+        out_valid_copy <= 1'b0;
+        skid_has_copy <= 1'b0;
+        skid_read_copy <= 1'b0;
+        skid_load_copy <= 2'b01;
+      end else begin
+        grant_copy <= grant_next;
+        pending_copy <= merge_read;
+        out_valid_copy <= out_valid_next;
+        skid_has_copy <= (skid_count_next != 2'd0);
+        skid_read_copy <= skid_read_ptr_next;
+        skid_load_copy <= skid_load_next;
+      end
+    end
+
+    always_comb begin
+      line_part = '0;
+      for (int k = 0; k < LANES; k++) begin
+        line_part = line_part | (lane_entry[k][LOW +: WIDTH] & {WIDTH{grant_copy[k]}});
+      end
+    end
+
+    assign line_entry[LOW +: WIDTH] = line_part;
+    assign in_part = pending_copy ? merge_entry[LOW +: WIDTH] : line_part;
+    assign skid_part = skid_read_copy ? skid_part_entry[1] : skid_part_entry[0];
+    assign out_free_copy = ~out_valid_copy | host_rd_ready;
+
+    always_ff @(posedge gated_clk) begin
+      if (out_free_copy) begin
+        out_part <= skid_has_copy ? skid_part : in_part;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (skid_load_copy[i]) begin
+          skid_part_entry[i] <= in_part;
+        end
+      end
+    end
+
+    assign out_entry[LOW +: WIDTH] = out_part;
+  end
+
+  assign {host_rd_err, host_rd_tag, host_rd_data} = out_entry;
 
   assign busy = (lane_rd_valid != '0) | (asm_valid != '0) | read_pending | out_valid | skid_has;
 
