@@ -13,7 +13,8 @@ module lce_host_write
   input  logic [TAG_BITS-1:0]   host_wr_tag,
   input  logic [LINE_BITS-1:0]  host_wr_data,
   input  logic [LANES-1:0]      queue_not_full,
-  input  logic [LANES-1:0]      queue_not_full_next,
+  input  logic [LANES-1:0]      queue_room_if_push,
+  input  logic [LANES-1:0]      queue_room_if_idle,
   output logic [LANES-1:0]      queue_push,
   output logic [ADDR_BITS-1:0]  line_addr,
   output logic [TAG_BITS-1:0]   line_tag,
@@ -31,6 +32,7 @@ module lce_host_write
   logic                 accept;
   logic                 line_valid;
   logic [LANES-1:0]     line_lane;
+  logic [LANES-1:0]     queue_room;
   logic                 next_valid;
   logic                 incoming_room;
   logic                 holding_room;
@@ -64,16 +66,19 @@ module lce_host_write
   // HANDSHAKE
   // ready_reg is high only when the input register is empty or its line moves
   // to its queue in this cycle, so a new line can always be taken. The room
-  // for a new line and for the held line are found apart and selected last,
-  // to keep the late queue_not_full_next close to the register.
+  // for a new line and for the held line are found apart and selected last.
   assign host_wr_ready = ready_reg & ~core_reset;
   assign accept = host_wr_valid & host_wr_ready;
 
   assign queue_push = line_lane & queue_not_full & {LANES{line_valid}};
 
+  // The push is applied here rather than in the queues to avoid a round trip
+  // to queues placed up to 400 um away within one cycle.
+  assign queue_room = (queue_push & queue_room_if_push) | (~queue_push & queue_room_if_idle);
+
   assign next_valid = ready_reg ? host_wr_valid : line_valid;
-  assign incoming_room = ~host_wr_valid | queue_not_full_next[incoming_channel];
-  assign holding_room = ~line_valid | ((line_lane & queue_not_full_next) != '0);
+  assign incoming_room = ~host_wr_valid | queue_room[incoming_channel];
+  assign holding_room = ~line_valid | ((line_lane & queue_room) != '0);
   assign ready_next = ready_reg ? incoming_room : holding_room;
 
   always_ff @(posedge clk) begin

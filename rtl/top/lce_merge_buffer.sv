@@ -28,22 +28,25 @@ module lce_merge_buffer
 
   localparam int COUNT_BITS = $clog2(MERGE_LINES + 1);
 
-  logic [BANK_ADDR-1:0]  write_ptr;
-  logic [BANK_ADDR-1:0]  read_ptr;
-  logic [TAG_BITS:0]     side_entry [MERGE_LINES];   // {err, tag} of each line
+  logic [BANK_ADDR-1:0]   write_ptr;
+  logic [BANK_ADDR-1:0]   read_ptr;
+  logic [MERGE_LINES-1:0] read_select;                 // one-hot copy of read_ptr
+  logic [TAG_BITS:0]      side_entry [MERGE_LINES];    // {err, tag} of each line
+  logic [TAG_BITS:0]      side_head;
 
-  logic                  bist_wen_reg;
-  logic                  bist_ren_reg;
-  logic [BANK_ADDR-1:0]  bist_addr_reg;
-  logic [1:0]            bist_pattern_reg;
-  logic                  bist_check_reg;
-  logic                  bist_clear_reg;
+  logic                   bist_wen_reg;
+  logic                   bist_ren_reg;
+  logic [BANK_ADDR-1:0]   bist_addr_reg;
+  logic [1:0]             bist_pattern_reg;
+  logic                   bist_check_reg;
+  logic                   bist_clear_reg;
 
   // POINTERS
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_ptr <= '0;
       read_ptr <= '0;
+      read_select <= MERGE_LINES'(1);
       line_count <= '0;
     end else begin
       line_count <= line_count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_valid);
@@ -52,6 +55,7 @@ module lce_merge_buffer
       end
       if (read_valid) begin
         read_ptr <= read_ptr + 1'b1;
+        read_select <= {read_select[MERGE_LINES-2:0], read_select[MERGE_LINES-1]};
       end
     end
   end
@@ -59,6 +63,16 @@ module lce_merge_buffer
   assign empty = (line_count == '0);
 
   // TAG AND ERROR FIFO
+  // The head entry is picked by the one-hot read_select as a flat AND-OR.
+  // A binary read_ptr would drive a 128-way mux tree whose select bits fan
+  // out to over a thousand mux inputs.
+  always_comb begin
+    side_head = '0;
+    for (int i = 0; i < MERGE_LINES; i++) begin
+      side_head = side_head | (side_entry[i] & {(TAG_BITS + 1){read_select[i]}});
+    end
+  end
+
   // Read out through a register so that tag and error line up with the bank
   // read data.
   always_ff @(posedge gated_clk) begin
@@ -66,7 +80,7 @@ module lce_merge_buffer
       side_entry[write_ptr] <= {write_err, write_tag};
     end
     if (read_valid) begin
-      {read_err, read_tag} <= side_entry[read_ptr];
+      {read_err, read_tag} <= side_head;
     end
   end
 

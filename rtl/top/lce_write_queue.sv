@@ -10,7 +10,8 @@ module lce_write_queue
   input  logic [TAG_BITS-1:0]   push_tag,
   input  logic [LINE_BITS-1:0]  push_data,
   output logic                  not_full,
-  output logic                  not_full_next,
+  output logic                  room_if_push,     // room at the next edge if pushed now
+  output logic                  room_if_idle,     // room at the next edge if not pushed
   output logic                  busy,
   output logic                  wr_valid,
   input  logic                  wr_ready,
@@ -31,6 +32,7 @@ module lce_write_queue
   logic [PTR_BITS-1:0]   tail;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
+  logic                  spare;            // count below WQ_LINES - 1
   logic                  head_beat;        // 1 while beat 1 of the head line is offered
   logic                  beat_taken;
   logic                  pop;
@@ -41,18 +43,27 @@ module lce_write_queue
   assign pop = beat_taken & head_beat;
 
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-  assign not_full = (count < COUNT_BITS'(WQ_LINES));
-  assign not_full_next = (count_next < COUNT_BITS'(WQ_LINES));
   assign busy = wr_valid;
+
+  // ROOM FLAGS
+  // Both answers are formed without push, which arrives from the centre of
+  // the strip, and lce_host_write picks one. Only the local pop follows the
+  // registered flags.
+  assign room_if_push = spare | (not_full & pop);
+  assign room_if_idle = not_full | pop;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       head <= '0;
       tail <= '0;
       count <= '0;
+      not_full <= 1'b1;
+      spare <= (WQ_LINES > 1);
       head_beat <= 1'b0;
     end else begin
       count <= count_next;
+      not_full <= (count_next < COUNT_BITS'(WQ_LINES));
+      spare <= (count_next < COUNT_BITS'(WQ_LINES - 1));
       if (beat_taken) begin
         head_beat <= ~head_beat;
       end

@@ -144,7 +144,8 @@ module nairn_lce
   // WRITE PATH
   logic [LANES-1:0]                      queue_push;
   logic [LANES-1:0]                      queue_not_full;
-  logic [LANES-1:0]                      queue_not_full_next;
+  logic [LANES-1:0]                      queue_room_if_push;
+  logic [LANES-1:0]                      queue_room_if_idle;
   logic [LANES-1:0]                      queue_busy;
   logic [ADDR_BITS-1:0]                  line_addr;
   logic [TAG_BITS-1:0]                   line_tag;
@@ -257,7 +258,8 @@ module nairn_lce
     .host_wr_tag         (host_wr_tag),
     .host_wr_data        (host_wr_data),
     .queue_not_full      (queue_not_full),
-    .queue_not_full_next (queue_not_full_next),
+    .queue_room_if_push  (queue_room_if_push),
+    .queue_room_if_idle  (queue_room_if_idle),
     .queue_push          (queue_push),
     .line_addr           (line_addr),
     .line_tag            (line_tag),
@@ -275,7 +277,8 @@ module nairn_lce
     .push_tag      (line_tag),
     .push_data     (line_data),
     .not_full      (queue_not_full[0]),
-    .not_full_next (queue_not_full_next[0]),
+    .room_if_push  (queue_room_if_push[0]),
+    .room_if_idle  (queue_room_if_idle[0]),
     .busy          (queue_busy[0]),
     .wr_valid      (lane_wr_valid[0]),
     .wr_ready      (lane_wr_ready[0]),
@@ -293,7 +296,8 @@ module nairn_lce
     .push_tag      (line_tag),
     .push_data     (line_data),
     .not_full      (queue_not_full[1]),
-    .not_full_next (queue_not_full_next[1]),
+    .room_if_push  (queue_room_if_push[1]),
+    .room_if_idle  (queue_room_if_idle[1]),
     .busy          (queue_busy[1]),
     .wr_valid      (lane_wr_valid[1]),
     .wr_ready      (lane_wr_ready[1]),
@@ -311,7 +315,8 @@ module nairn_lce
     .push_tag      (line_tag),
     .push_data     (line_data),
     .not_full      (queue_not_full[2]),
-    .not_full_next (queue_not_full_next[2]),
+    .room_if_push  (queue_room_if_push[2]),
+    .room_if_idle  (queue_room_if_idle[2]),
     .busy          (queue_busy[2]),
     .wr_valid      (lane_wr_valid[2]),
     .wr_ready      (lane_wr_ready[2]),
@@ -329,7 +334,8 @@ module nairn_lce
     .push_tag      (line_tag),
     .push_data     (line_data),
     .not_full      (queue_not_full[3]),
-    .not_full_next (queue_not_full_next[3]),
+    .room_if_push  (queue_room_if_push[3]),
+    .room_if_idle  (queue_room_if_idle[3]),
     .busy          (queue_busy[3]),
     .wr_valid      (lane_wr_valid[3]),
     .wr_ready      (lane_wr_ready[3]),
