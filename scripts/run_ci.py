@@ -24,8 +24,8 @@ CHAINS = {
          "signoff run signoff/nairn_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_lane"),
     ],
     "top bench": [
-        ("top lock, design, bench",
-         "signoff run signoff/nairn_lce.toml --only lock,design,bench -j 3 --out build/signoff/ci_top"),
+        ("top lock, design, bench, mutants",
+         "signoff run signoff/nairn_lce.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_top"),
     ],
     "lane flow": [
         ("lane flow through placement", "make lane-place"),
