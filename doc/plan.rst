@@ -37,6 +37,40 @@ Levels
      - 8
      - 16,000 (limit in synthesis 48,000)
 
+The first synthesis replaced the planned sizes (nothing was padded or cut):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells in synthesis
+     - logic cells (buffers and ties aside)
+     - flops
+     - run
+   * - lane, six BDI configurations
+     - 86,616
+     -
+     - 12,383
+     - lane-place-1
+   * - lane, three BDI configurations
+     - 69,536
+     - 64,093
+     - 12,352
+     - lane-place-4, sign-off size check
+   * - top, lanes as black boxes
+     - 48,530 placed
+     -
+     - 12,855
+     - top-4
+
+The encoder alone came to 50,600 cells at six BDI configurations and 36,300
+at three, so ``BDI_CONFIGS`` is 3, the value that brings the lane nearest its
+planned 26,000 cells. The lane is still 2.7 times that estimate and the top 3
+times its own, mostly because the FPC placement networks, the wide pipeline
+registers and ASAP7's lack of enable flops (a mux per register bit) were not
+in the estimate. Both levels stay within the 1.5 times the planned cells that
+synthesis may hold.
+
 The lane is synthesized and laid out once and placed four times, so one set
 of lane constraints holds in every placement. Its parameters come from
 ``nairn_pkg`` and are never overridden at an instance.
@@ -327,8 +361,10 @@ Scan
 
 Chains hold at most 700 flops and never leave their level. The chain count is
 fixed at the first synthesis as the flop count over 600, rounded up, so that
-closure can add flops. First plan: 18 chains a lane and 20 at the top, 92 in
-all. Each lane's chains start and end at lane ports, which the top wires to
+closure can add flops. The first plan was 18 chains a lane and 20 at the top,
+92 in all. The counted flops (12,352 a lane, about 13,000 at the top) give 21
+a lane and 22 at the top, 106 in all. The scan ports still carry the first
+plan's widths and change with the chain stitching. Each lane's chains start and end at lane ports, which the top wires to
 ``scan_in`` and ``scan_out``. ``aclk`` flops are on chains of their own.
 Scan outputs are held low outside ``test_mode``. ASAP7's scan flop has only an
 inverted output, so chains invert. In a capture cycle only one of ``clk`` and
@@ -355,11 +391,14 @@ LVT, and SLVT only where timing needs it, at most 28% of cells.
 Floorplan
 ---------
 
-The first estimate counts flops from the register lists (0.3645 um2 a scan
-flop) and the rest at about 0.085 um2 a cell. A lane then needs about
-3,800 um2 of flops, 1,400 um2 of other cells and 1,124 um2 of macros, so 54%
-utilization gives a core of about 11,400 um2, planned as 88 um wide and 130 um
-tall. The first synthesis replaces these figures.
+The first estimate counted flops from the register lists (0.3645 um2 a scan
+flop) and the rest at about 0.085 um2 a cell, which gave a lane core of about
+11,400 um2 (88 by 130 um). The first synthesis at three BDI configurations
+gave 10,270 um2 of cells and banks, and the swap to scan flops adds 891 um2,
+so the core must hold 11,161 um2, or 20,670 um2 at 54%. Kept to a 2:1 die with
+the top strip, that is a lane core of 114.48 by 179.28 um inside a die of
+118.80 by 183.60 um, on a 2.16 um grid that lines up rows and M4 tracks (run
+lane-place-4). It placed at 55.2%.
 
 * **Die.** Four lanes in a row along the south, 10 um plain channels between
   them, and a top strip above them across the full width. The strip's height
