@@ -128,10 +128,13 @@ run i1").
        34 to 44 ps at FF against 8 ps of hold uncertainty; in shift ``aclk``
        cannot be ``clk`` divided by two.
      - medium
-     - Offset window (20 to 80 ps) in the integration notes, applied as a
-       50 ps edge shift with 30 ps of added uncertainty between the clocks;
-       both clocks 10 ns from the tester in shift.
-     - flat timing of the ``clk``/``aclk`` crossings at SS and FF
+     - Offset window (20 to 80 ps) in the integration notes, applied as
+       80 ps of added uncertainty between the clocks on the side it hurts
+       (setup from ``aclk`` to ``clk``, hold from ``clk`` to ``aclk``); both
+       clocks 10 ns from the tester in shift.
+     - placed top at SS (run top-6 database, scratch STA): crossings
+       +650 ps and +22 ps setup, -20 ps hold before the tree; flat timing at
+       SS and FF is not run yet
    * - S1
      - Only the synchronizer flops had an asynchronous reset, so an assertion
        of ``rst_n`` reached the registered copy at any point in the cycle and

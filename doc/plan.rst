@@ -243,12 +243,14 @@ Clocks
      - 10 ns, driven by the tester in phase with ``clk``
 
 ``aclk`` comes from the chip's clock controller. The func and mbist
-constraints declare it a generated clock of ``clk`` and apply the pin-offset
-window of the integration notes (20 to 80 ps) as its midpoint, a 50 ps edge
-shift, plus 30 ps of uncertainty between the two clocks, so every crossing is
-timed against the whole window at both corners. A source latency on the
-generated clock would have done the same, but the sign-off command replaces
-the latency of a generated clock with the one it measures. Crossings between the
+constraints declare it a generated clock of ``clk`` with coincident edges and
+put the pin-offset window of the integration notes (``aclk`` 20 to 80 ps late)
+into the uncertainty between the two clocks, on the side where it hurts: 80 ps
+more setup uncertainty from ``aclk`` to ``clk`` and 80 ps more hold
+uncertainty from ``clk`` to ``aclk``. The early end of the window is not
+credited. A source latency on the generated clock would be replaced by the
+latency that the sign-off command measures, and an edge shift would time a
+``clk`` launch against the ``aclk`` edge 50 ps after it. Crossings between the
 two clocks are synchronous paths and need no synchronizers. The lane has
 ``clk`` alone.
 

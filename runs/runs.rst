@@ -83,3 +83,83 @@ count only once the design is routed.
 
 Runs 4 and 5 synthesized the same RTL into 69,118 and 68,131 cells, so
 synthesis on this machine varies by about 1.5% from run to run.
+
+Top runs
+--------
+
+Each row is one run of the top flow (``make top-place``, then
+``make top-global-route``). Timing is at SS with ideal clocks, in the flow's
+mode (``flow/nairn_lce/flow.sdc`` from top-2 on), on placement estimates and,
+where routed, on global-route estimates. Area is the standard-cell area
+without taps, and utilization counts cells, taps, lanes and banks over the
+core. Overflow is that of the first global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - state
+     - lane
+     - stage
+     - placed WNS (ps)
+     - routed WNS (ps)
+     - overflow
+     - area (um2)
+     - utilization
+   * - top-1
+     - ``65018fa`` and working tree, ``func.sdc`` in the flow
+     - 127.44 by 200.88
+     - stopped in placement repair
+     - -1,096.5 (mode-net slews)
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - top-2
+     - as top-1, mode pins free
+     - 127.44 by 200.88
+     - stopped in global placement (RSZ-2008)
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - top-3
+     - as top-2, write-queue fences
+     - 127.44 by 200.88
+     - stopped in detailed placement (DPL-0400)
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - `top-4 <top-4.rst>`_
+     - as top-3, fences released before legalization
+     - 127.44 by 200.88
+     - global route
+     - -0.6
+     - -190.8
+     - 87
+     - 8,496
+     - 76.4%
+   * - top-5
+     - ``aff52ea`` and working tree, ABC buffers removed at floorplan (inputs ``64f81999``)
+     - 118.80 by 183.60
+     - stopped in global route
+     - -273.6 (clk -164.9)
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - `top-6 <top-6.rst>`_
+     - ``aff52ea`` and working tree (inputs ``bdd9d097``)
+     - 118.80 by 183.60
+     - global route, stopped after routing
+     - -272.4 (clk -0.8)
+     - not written
+     - 281
+     - 8,403
+     - 75.3%
+
+From top-5 on, every ``aclk`` failure is the ``clk`` to ``aclk`` crossing,
+which the edge shift in ``clocks.sdc`` checks in a 50 ps window.

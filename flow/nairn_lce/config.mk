@@ -1,0 +1,62 @@
+export DESIGN_NAME = nairn_lce
+export DESIGN_NICKNAME = nairn_lce
+export PLATFORM = asap7
+NAIRN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export NAIRN_ROOT
+
+# SOURCES
+# The lane RTL is read only to resolve its ports, since the lane is a black box here.
+export VERILOG_FILES = $(NAIRN_ROOT)/rtl/nairn_pkg.sv \
+  $(sort $(wildcard $(NAIRN_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(NAIRN_ROOT)/rtl/lane/*.sv)) \
+  $(sort $(wildcard $(NAIRN_ROOT)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = nairn_lane
+export SDC_FILE = $(NAIRN_ROOT)/flow/nairn_lce/flow.sdc
+
+# MACROS
+# Synthesis runs without the lane abstract (NAIRN_LANE_ABSTRACT=0), so that it
+# works from a clean checkout before the lane is placed.
+LANE_LEF = $(NAIRN_ROOT)/build/flow/nairn_lane/results/asap7/nairn_lane/base/nairn_lane.lef
+LANE_SLOW_LIB = $(NAIRN_ROOT)/build/flow/nairn_lane/views/nairn_lane_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+ifneq ($(NAIRN_LANE_ABSTRACT),0)
+export ADDITIONAL_LEFS += $(LANE_LEF)
+export ADDITIONAL_LIBS += $(LANE_SLOW_LIB)
+endif
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_SCRIPT = $(NAIRN_ROOT)/flow/synth.tcl
+export NAIRN_CLOCK_GATES ?= 1
+export NAIRN_CLOCK_GATE_MIN_FLOPS = 8
+
+# FLOORPLAN
+export DIE_AREA = 0 0 513.504 256.752
+export CORE_AREA = 1.08 1.08 512.424 255.672
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(NAIRN_ROOT)/flow/nairn_lce/layer_rc.tcl
+export POST_FLOORPLAN_TCL = $(NAIRN_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(NAIRN_ROOT)/flow/nairn_lce/macros.tcl
+# Pins follow the lane pins, so they are placed once the lanes stand.
+export POST_MACRO_PLACE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/pins.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(NAIRN_ROOT)/flow/nairn_lce/pdn.tcl
+
+# PLACEMENT
+# Timing-driven global placement stops in its rebuffering pass on the
+# test_mode net (RSZ-2008, wire step options empty), so the placement is
+# wirelength-driven and timing is left to the repair steps.
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/release_fences.tcl
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(NAIRN_ROOT)/flow/supplies.tcl

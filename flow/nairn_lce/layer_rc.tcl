@@ -1,0 +1,6 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis (PSM-0021). Values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03
