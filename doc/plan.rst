@@ -407,15 +407,19 @@ lane-place-4). It placed at 55.2%.
   is set by its busiest routing cut: its horizontal tracks carry the host
   write buses to the lane queues, the return beats to the assembly registers,
   and the MBIST, settings and scan nets past the merge banks, which block M1
-  to M4 wherever they stand. The first estimate is a 60 um strip, which gives
-  a die of about 390 by 198 um (2:1) with 4 um margins.
+  to M4 wherever they stand. The first estimate was a 60 um strip. With the
+  counted lane (118.80 by 183.60 um) the die is 513.504 by 256.752 um (2:1),
+  with 10.08 um channels, 4.032 um side margins and a 69.1 um strip, whose
+  centre cut the first global routes show to be full (runs top-4 and top-6).
+  The derivation is in the top floorplan note beside the top's flow scripts.
 * **Lane.** Two banks stand on the west edge of the lane's north half, pins
   facing east, and two on the east edge, pins facing west. Write logic and
   encoders fill the middle from the banks down to the south edge. The decoder
   sits in the south half next to ``dram_rd_``.
 * **Top strip.** AXI4-Lite, reset synchronizers and the MBIST controller sit
   at the west end. Each lane's write queue sits right above it. The eight
-  merge-buffer banks sit at the centre in the north part of the strip, with
+  merge-buffer banks stand in one row at the north edge of the strip, turned
+  so that their pins face south toward the read logic, with
   the return assembly registers, the arbiter and the host read registers
   beside them, and a full-stack band below them for the east-west buses.
 * **Pins.** Lane: ``wr_``, ``cmp_`` and ``rd_`` on the north edge,
