@@ -163,3 +163,18 @@ run i1").
        notes and scan hand-off).
      - not built yet: the capture simulation of each kind comes with the scan
        shift simulation once chains are stitched
+   * - C1
+     - Found by the first lane clock tree, not by the review: the root gate's
+       enable took ``wr_valid`` and ``dram_rd_valid`` straight from the ports,
+       but the gate is clocked about 370 ps before the registers whose mean
+       arrival the port budgets count from, so the enable missed its setup by
+       258 ps at SS.
+     - high
+     - A free-running wake register takes the valids, every enable term is a
+       register, and the lane's readies stay low until the gate is sure to
+       open; the first transfer after idle waits one cycle. Reviewed against
+       the same cases as R1, R5 and R6: decode latency counts from the
+       accepting edge, reset still forces the gate open, and no port accepts
+       while the gate is shut.
+     - run lane-cts-4 (the failing path); lane and top benches on the change,
+       run i6; the tree has not been rebuilt on it yet

@@ -673,6 +673,11 @@ Lane timing
   time. The first decoded beat of a line is valid on ``rd_`` five edges after
   its first encoded beat was accepted, and the second beat follows in the next
   cycle, when ``rd_ready`` stays high and the line's beats arrive back to back.
+* While the lane is idle its root clock gate is shut, and ``wr_ready`` and
+  ``dram_rd_ready`` are low. A valid on ``wr_`` or ``dram_rd_`` wakes the lane
+  through a register, so the first beat after an idle stretch is accepted one
+  cycle after its valid rises at the earliest. Latency counts from the
+  accepting edge, so the wake-up does not enter it.
 * ``stat_busy`` is a status bit and may trail the lane's state by a few
   cycles. The root clock gate uses its own terms.
 

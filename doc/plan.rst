@@ -171,9 +171,17 @@ Each lane has one root clock gate, ``u_root_gate``, next to its clock pin.
 The lane's reset copy and the gate control stay on the free-running clock,
 and everything else, banks included, sits behind the gate. The gate opens on
 any valid input or any line in flight and closes once the lane is empty. The
-lane's reset copy, ``test_mode``, ``mbist_mode`` and ``cfg_gate_force`` force
-it open, so every flop behind it sees clock edges during reset, scan and
-MBIST.
+lane's reset copy, ``test_mode`` (on the gate's test enable), ``mbist_mode``
+and ``cfg_gate_force`` force it open, so every flop behind it sees clock
+edges during reset, scan and MBIST.
+
+The gate cell is clocked near the top of the lane's tree, about 370 ps ahead
+of the registers at SS (run lane-cts-4), so an input valid with a 350 to
+430 ps port budget cannot reach its enable within the cycle. Every enable
+term is therefore a register: a valid on ``wr_`` or ``dram_rd_`` sets a wake
+register, and the lane's readies stay low until the gate is sure to pass the
+next edge. The first transfer after an idle stretch waits one cycle, which
+the decode latency, counted from the accepting edge, does not see.
 
 Top
 ---

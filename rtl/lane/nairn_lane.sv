@@ -59,17 +59,33 @@ module nairn_lane
   logic reset;
   logic busy_q;
   logic busy_next;
+  logic wake_q;
+  logic force_q;
   logic gate_enable;
   logic lane_clk;
   logic port_hold;
+  logic port_block;
 
   // The port hold is its own register so that no path runs from mbist_mode to an output port.
   always_ff @(posedge clk) begin
     reset     <= ~rst_n;
     port_hold <= ~rst_n | mbist_mode;
+    force_q   <= cfg_gate_force | mbist_mode;
   end
 
-  assign gate_enable = reset | test_mode | mbist_mode | cfg_gate_force | busy_q | wr_valid | dram_rd_valid;
+  // The root gate is clocked near the top of the tree, several hundred picoseconds
+  // ahead of the registers, so an input port cannot reach its enable in time. A
+  // valid therefore wakes the lane through a register, and the ports stay closed
+  // until the gate is sure to pass the next edge. The transfer then waits one cycle.
+  always_ff @(posedge clk) begin
+    if (reset)
+      wake_q <= 1'b0;
+    else
+      wake_q <= wr_valid | dram_rd_valid;
+  end
+
+  assign gate_enable = reset | port_hold | force_q | busy_q | wake_q;
+  assign port_block  = port_hold | ~(force_q | busy_q | wake_q);
 
   nairn_clock_gate u_root_gate (
     .clk         (clk),
@@ -78,8 +94,7 @@ module nairn_lane
     .gated_clk   (lane_clk)
   );
 
-  // The port handshakes of this cycle are included so that the gate stays open at the next edge
-  // and a lane waking from idle loses no cycle.
+  // The port handshakes of this cycle are included so that the gate stays open at the next edge.
   logic write_busy;
   logic write_accept;
   logic encoder_busy;
@@ -141,7 +156,7 @@ module nairn_lane
     .gated_clk    (lane_clk),
     .reset        (reset),
     .test_mode    (test_mode),
-    .port_hold    (port_hold),
+    .port_hold    (port_block),
     .cfg_enable   (cfg_enable),
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),
@@ -191,8 +206,8 @@ module nairn_lane
   logic encoder_ready;
   logic last_beat_sent;
 
-  assign dram_wr_valid  = encoder_valid & ~port_hold;
-  assign encoder_ready  = dram_wr_ready & ~port_hold;
+  assign dram_wr_valid  = encoder_valid & ~port_block;
+  assign encoder_ready  = dram_wr_ready & ~port_block;
   assign last_beat_sent = dram_wr_valid & dram_wr_ready & dram_wr_last;
 
   lane_encoder u_encoder (
@@ -228,13 +243,13 @@ module nairn_lane
   logic decoder_in_ready;
   logic decoder_valid;
 
-  assign dram_rd_ready = decoder_in_ready & ~port_hold;
-  assign rd_valid      = decoder_valid & ~port_hold;
+  assign dram_rd_ready = decoder_in_ready & ~port_block;
+  assign rd_valid      = decoder_valid & ~port_block;
 
   lane_decoder u_decoder (
     .clk       (lane_clk),
     .reset     (reset),
-    .in_valid  (dram_rd_valid & ~port_hold),
+    .in_valid  (dram_rd_valid & ~port_block),
     .in_ready  (decoder_in_ready),
     .in_data   (dram_rd_data),
     .in_enc    (dram_rd_enc),
@@ -242,7 +257,7 @@ module nairn_lane
     .in_last   (dram_rd_last),
     .in_tag    (dram_rd_tag),
     .out_valid (decoder_valid),
-    .out_ready (rd_ready & ~port_hold),
+    .out_ready (rd_ready & ~port_block),
     .out_data  (rd_data),
     .out_last  (rd_last),
     .out_tag   (rd_tag),
