@@ -819,6 +819,9 @@ module nairn_lane_tb;
     run_cycles(40);
     idle_start = $realtime;
     run_cycles(2000);
+    // An idle lane shuts its root gate and holds its readies low until a valid wakes it.
+    if (!cfg_gate_force && (wr_ready || dram_rd_ready))
+      error("wr_ready or dram_rd_ready high while the lane is idle");
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     for (int enc = 0; enc < 10; enc++)

@@ -5,6 +5,7 @@ module lce_cmp_merge
   input  logic                           clk,
   input  logic                           gated_clk,
   input  logic                           core_reset,
+  input  logic                           reset_n_sync,   // core synchronizer output
   input  logic                           mbist_mode,
   input  logic [LANES-1:0]               lane_cmp_valid,
   output logic [LANES-1:0]               lane_cmp_ready,
@@ -72,7 +73,17 @@ module lce_cmp_merge
 
   // OUTPUT REGISTER AND SKID
   assign out_free = ~out_valid | host_cmp_ready;
-  assign host_cmp_valid = out_valid & ~core_reset;
+  // PORT RESET
+  // A copy of the core reset taken from the synchronizer next to this port, so
+  // the port gate does not wait on the reset's own fanout tree. It asserts at
+  // the same edge as core_reset.
+  (* keep *) logic port_reset;
+
+  always_ff @(posedge clk) begin
+    port_reset <= ~reset_n_sync;
+  end
+
+  assign host_cmp_valid = out_valid & ~port_reset;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

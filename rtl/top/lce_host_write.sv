@@ -5,6 +5,7 @@ module lce_host_write
   input  logic                  clk,
   input  logic                  gated_clk,
   input  logic                  core_reset,
+  input  logic                  reset_n_sync,   // core synchronizer output
   input  logic                  mbist_mode,
   input  logic [5:0]            cfg_chan_sel,
   input  logic                  host_wr_valid,
@@ -67,7 +68,17 @@ module lce_host_write
   // ready_reg is high only when the input register is empty or its line moves
   // to its queue in this cycle, so a new line can always be taken. The room
   // for a new line and for the held line are found apart and selected last.
-  assign host_wr_ready = ready_reg & ~core_reset;
+  // PORT RESET
+  // A copy of the core reset taken from the synchronizer next to this port, so
+  // the port gate does not wait on the reset's own fanout tree. It asserts at
+  // the same edge as core_reset.
+  (* keep *) logic port_reset;
+
+  always_ff @(posedge clk) begin
+    port_reset <= ~reset_n_sync;
+  end
+
+  assign host_wr_ready = ready_reg & ~port_reset;
   assign accept = host_wr_valid & host_wr_ready;
 
   assign queue_push = line_lane & queue_not_full & {LANES{line_valid}};

@@ -5,6 +5,7 @@ module lce_read_return
   input  logic                             clk,
   input  logic                             gated_clk,
   input  logic                             core_reset,
+  input  logic                             reset_n_sync,   // core synchronizer output
   input  logic                             mbist_mode,
   input  logic [LANES-1:0]                 lane_rd_valid,
   output logic [LANES-1:0]                 lane_rd_ready,
@@ -158,7 +159,17 @@ module lce_read_return
   // pointers.
   assign in_valid = read_pending | bypass;
 
-  assign host_rd_valid = out_valid & ~core_reset;
+  // PORT RESET
+  // A copy of the core reset taken from the synchronizer next to this port, so
+  // the port gate does not wait on the reset's own fanout tree. It asserts at
+  // the same edge as core_reset.
+  (* keep *) logic port_reset;
+
+  always_ff @(posedge clk) begin
+    port_reset <= ~reset_n_sync;
+  end
+
+  assign host_rd_valid = out_valid & ~port_reset;
   assign pop = host_rd_valid & host_rd_ready;
   assign out_free = ~out_valid | host_rd_ready;
   assign skid_has = (skid_count != 2'd0);
