@@ -71,9 +71,11 @@ module lce_host_write
   // PORT RESET
   // A copy of the core reset taken from the synchronizer next to this port, so
   // the port gate does not wait on the reset's own fanout tree. It asserts at
-  // the same edge as core_reset.
-  (* keep *) logic port_reset;
+  // the same edge as core_reset. The keep on both processes stops synthesis
+  // from merging the copy with core_reset, whose fanout it would then take.
+  logic port_reset;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     port_reset <= ~reset_n_sync;
   end

@@ -22,6 +22,7 @@ module lce_reset (
   // The lanes take the synchronizer output and register it themselves, so both
   // levels enter reset at the same edge and no DRAM port accepts a beat after the
   // top's ports have stopped.
+  (* keep *)
   always_ff @(posedge clk) begin
     core_reset <= !core_reset_n_sync;
   end
