@@ -43,3 +43,23 @@ export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(NAIRN_ROOT)/flow/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NAIRN_ROOT)/flow/post_place.tcl
+
+# CLOCK TREE
+# LVT buffers keep the insertion below the root gate short, because the gate's
+# enable loses all of it (about 370 ps at SS).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/nairn_lane/cts.tcl
+export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export NAIRN_TREE_SDC = $(SDC_FILE)
+
+# REPAIR CORNERS
+# Used once the lane targets set CORNERS = slow fast. The banks have a typical
+# view only, which joins both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,185 @@
+source $::env(NAIRN_ROOT)/flow/tree_report.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Buffers of the tree that drive flops directly, found by walking down from
+# the given net. Nets that reach only clock gates are passed over, since the
+# flops behind a gate are clocked later than the gate itself.
+proc leaf_buffers { net } {
+  set leaves {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master] } {
+        incr sinks
+      }
+      if { ![string match BUF* $master] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $sinks && $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+proc input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# BANK CLOCKS
+# Each bank gets a buffer of its own, driven from the parent net of the leaf
+# buffer nearest its clock pins, so that it is clocked at the depth of the
+# flops around it. The bank pins (25 fF each) would slow a leaf net.
+set index 0
+foreach entry $::detached_clock_pins {
+  lassign $entry inst_name net_name pin_names
+  set inst [$block findInst $inst_name]
+  set root [$block findNet $net_name]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+
+  set nearest NULL
+  set best 0
+  foreach leaf [leaf_buffers $root] {
+    set box [$leaf getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+    if { $nearest == "NULL" || $distance < $best } {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if { $nearest == "NULL" } {
+    utl::error FLW 941 "no tree below $net_name for $inst_name"
+  }
+  set parent [input_net $nearest]
+
+  # The buffer stands 3 um from the bank edge, on the side that holds the pins.
+  # It is built in odb because insert_buffer stops on the parasitics left by
+  # the tree step (EST-0104).
+  set box [$inst getBBox]
+  set side [expr { 2 * $pin_x > [$box xMin] + [$box xMax] ? 1 : -1 }]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_bank$index]
+  set bank_net [odb::dbNet_create $block clknet_bank$index]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $bank_net
+  foreach pin $pin_names {
+    [$inst findITerm $pin] connect $bank_net
+  }
+  $buffer setLocation [expr { $pin_x + $side * [ord::microns_to_dbu 3.0] }] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 942 [format "%s on %s beside %s (%.1f um away)" $inst_name [$parent getName] \
+    [$nearest getName] [ord::dbu_to_microns $best]]
+  incr index
+}
+
+# The parasitics are estimated afresh after the odb edits above, or the
+# resizer stops on them (EST-0104).
+estimate_parasitics -placement
+
+# LONG CLOCK WIRES
+# Gates with fewer than about 150 flops get no sink clustering, so their
+# branch buffers drive flops spread over the lane. The worst such leaf had
+# 93 ps of slew at SS, nearly all of it from the wire, so TT is no better.
+repair_clock_nets -max_wire_length 50
+
+# SPREAD LEAVES
+# A leaf can have short wires and still exceed 55 ps at SS when its flops are
+# spread. The far half of its flops moves to a copy of the driver placed among
+# them, which keeps both halves at the same depth of the tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > 55.0 } {
+    dict set slow_leaves [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+  }
+}
+set index 0
+foreach net [dict keys $slow_leaves] {
+  set net_name [$net getName]
+  set driver [[$net getFirstOutput] getInst]
+  if { ![string match BUF* [[$driver getMaster] getName]] } {
+    utl::warn FLW 944 "$net_name: driven by [$driver getName], not split"
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  set median [lindex $sorted $half $axis]
+  set location [$driver getLocation]
+  set moved [expr { [lindex $location [expr { $axis - 1 }]] < $median ?
+                    [lrange $sorted $half end] : [lrange $sorted 0 [expr { $half - 1 }]] }]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split$index]
+  set copy_net [odb::dbNet_create $block clknet_split$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [input_net $driver]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 943 "$net_name: [llength $moved] of [llength $sinks] sinks moved to [$copy getName]"
+  incr index
+}
+
+# MODE NETS
+# Case analysis holds test_mode, scan_en and mbist_mode, and the resizer never
+# buffers a constant net, so scan_en reached its 12,378 SE pins from the port
+# with 89 ns of slew. Their nets are repaired with the case analysis lifted,
+# before the SDC is read again.
+unset_case_analysis [get_ports {test_mode scan_en mbist_mode}]
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# CONSTRAINTS WITH THE TREE
+# SDC_FILE is unset by now, so the flow passes the path as NAIRN_TREE_SDC.
+set ::clock_tree_built 1
+source $::env(NAIRN_TREE_SDC)
+estimate_parasitics -placement
+report_tree $reports/4_cts_tree.rpt "after the tree, before repair"
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tree $reports/4_cts_repaired.rpt "after repair and legalization"
