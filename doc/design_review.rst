@@ -105,8 +105,9 @@ run i1").
      - high
      - Strip height set by its busiest routing cut (first estimate 60 um),
        banks in the north of the strip with a full-stack band below.
-     - first top placement and global route (overflow and congestion map in
-       runs/)
+     - top global routes: 87 overflows in top-4 and 281 in top-6 at the
+       centre of the 69.1 um strip, 0 in top-7 once the read return's grant
+       stopped fanning a 512-bit mux across it
    * - R11
      - The register lists give about 10,500 flops a lane and 12,000 at the
        top, so the lane core and the chain counts were undersized.

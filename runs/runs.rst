@@ -80,6 +80,16 @@ count only once the design is routed.
      - not routed
      - 11,320
      - 55.2%
+   * - lane-place-7
+     - ``3634cfe`` (the retimed encoder as committed), separate work area
+     - place
+     - 0.0 (worst path +62.3, ``port_hold`` to ``dram_wr_valid``)
+     - 0.0
+     - not read
+     - not routed
+     - not routed
+     - 11,333
+     - 55%
 
 Runs 4 and 5 synthesized the same RTL into 69,118 and 68,131 cells, so
 synthesis on this machine varies by about 1.5% from run to run.
@@ -160,6 +170,34 @@ core. Overflow is that of the first global route.
      - 281
      - 8,403
      - 75.3%
+
+   * - `top-7 <top-7.rst>`_
+     - ``04b5e1c``
+     - 118.80 by 183.60
+     - global route
+     - -53.1
+     - -134.8
+     - 0
+     - not read (97,865 with lanes and banks)
+     - 75%
+   * - top-8
+     - ``bd3be31`` (port reset copies merged by synthesis)
+     - 118.80 by 183.60
+     - place
+     - -75.8
+     - not routed
+     - not routed
+     - not read
+     - 75%
+   * - `top-9 <top-7.rst>`_
+     - ``bd3be31`` and the keep fix of the next commit
+     - 118.80 by 183.60
+     - place
+     - -17.7
+     - not routed
+     - not routed
+     - not read (97,862 with lanes and banks)
+     - 75%
 
 From top-5 on, every ``aclk`` failure is the ``clk`` to ``aclk`` crossing,
 which the edge shift in ``clocks.sdc`` checks in a 50 ps window.

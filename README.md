@@ -11,11 +11,11 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after placement, run top-4](runs/top-4.png)
+![Top level after placement, run top-9: four lanes along the south, merge banks along the north](runs/top-9.png)
 
-The design is **not signed off**. It is placed at both levels, and the top has
-had a first global route. Clock trees, routing, GDS and the full sign-off runs
-are the next work.
+The design is **not signed off**. It is placed at both levels, the top has
+had a global route, and the lane has had a first clock tree. Routing, GDS and
+the full sign-off runs are the next work.
 
 ## Targets and results
 
@@ -25,12 +25,12 @@ check on the RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 943 ps | lane placed WNS 0 ps (worst path +62 ps); top placed WNS -0.6 ps | lane-place-7, top-4 |
-| top timing on global-route parasitics | 943 ps | WNS -191 ps, 123 endpoints (read-return grant fanout) | top-4 |
-| top global-route overflow | 0 | 87 (centre of the strip) | top-4 |
+| core clock at SS, placed | WNS no worse than -47 ps | lane 0 ps (worst path +62 ps); top -17.7 ps | lane-place-7, top-9 |
+| top timing on global-route parasitics | WNS 0 | -134.8 ps before the port reset fix (``host_rd_valid``, ``host_rd_ready``) | top-7 |
+| top global-route overflow | 0 | 0 (87 in top-4 before the grant copies) | top-7 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
-| host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
+| host writes on random channels | 0.97 lines a cycle | 0.992 (model 0.992) | bench, top `test=random` |
 | lane throughput each way | 495 lines a kcycle | 500 and 500 | bench, lane `test=workload` |
 | decode latency, top | at most 8 cycles | 7 | bench, every top run that reads |
 | decode latency, lane | at most 8 cycles | 5 | bench, every lane run that reads |
@@ -38,8 +38,9 @@ check on the RTL.
 | lane size in synthesis | at most 78,000 logic cells (52,000 planned) | 64,093 logic cells, 12,352 flops | sign-off size check |
 | utilization per partition | 54% | lane 55.2% placed | lane-place-7 |
 | SLVT share | at most 28% of cells | lane 9.6% | lane-place-6 |
-| coverage | 90% lines and branches | lane 100% and 99.6%; top 99.8% and 99.5% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 19; top 29 and 20 | sign-off mutants check |
+| lane clock tree | clock-pin slew at most 60 ps at TT | 47.8 ps; hold met; root gate enable -258 ps, since removed in the RTL | lane-cts-4 |
+| coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | sign-off coverage check, run i6 |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 29 and 19 | sign-off mutants check, run i6 |
 | setup slack at SRAM pins | 60 ps | not measured yet | |
 | idle standard-cell power | at most 14% of full load | not measured yet | |
 | static IR drop | 0.8% lane, 1.7% top | not measured yet | |
