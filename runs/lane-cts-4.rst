@@ -1,14 +1,14 @@
 lane-cts-4: clock tree below the root gate
 ==========================================
 
-This run builds the lane's clock tree from the placement of ``70f4f70``
+This run builds the lane's clock tree from the placement of lane-place-7
 (69,487 cells, 12,378 flops, WNS 0 with the worst path at +62.3 ps) and
 repairs timing at the slow and fast corners. The tree uses BUFx12 in LVT,
 with clock wires estimated on M5. The four banks hang on the register tree,
 each behind a buffer of its own. Setup is met everywhere except at the
 enable of the root gate ``u_root_gate``, which misses by 258 ps for a reason
 that no tree or repair can remove (see below). Hold is met with 10 ps of
-margin. The worst clock-pin slew is 47.8 ps at TT.
+margin. On placement estimates the worst clock-pin slew is 47.8 ps at TT.
 
 .. image:: lane-cts-4.png
    :width: 220
@@ -65,18 +65,18 @@ We ran the tree four times. Each run kept the fixes of the one before.
   sink clustering, so a branch buffer drives flops spread across the lane.
   The worst clock pin saw 93 ps of slew at SS, nearly all from the wire.
   The run also showed ``scan_en`` reaching its 12,378 SE pins straight from
-  the port with 89.6 ns of slew: ``func.sdc`` holds it constant, and the
-  resizer never buffers a constant net. The post-tree hook now runs
+  the port with 89.6 ns of slew, because ``func.sdc`` holds it constant and
+  the resizer never buffers a constant net. The post-tree hook now runs
   ``repair_clock_nets -max_wire_length 60`` and repairs the mode nets with
   their case analysis lifted (623 buffers in 8 nets) before the SDC is read
   again.
 * **lane-cts-2.** The worst clock pin fell to 64.8 ps at SS and 60.7 ps at
-  TT, still over the limit. All 18 pins above 55 ps at TT sat on one leaf
-  (``clknet_2_3_0__061937_``, 18 flops of ``u_encoder.addr_e3``).
-* **lane-cts-3.** A wire limit of 50 um changed nothing, because that leaf
-  has less wire than that and is slow from its spread. ``-balance_levels``
-  was tried in the same run and is obsolete in this OpenROAD (CTS-0132), so
-  it was dropped again.
+  TT, still over the limit.
+* **lane-cts-3.** A wire limit of 50 um left the worst pin as it was. All
+  18 pins above 55 ps at TT sat on one leaf (``clknet_2_3_0__061937_``,
+  18 flops of ``u_encoder.addr_e3``), whose wire is under the limit and
+  whose flops are spread. ``-balance_levels`` was tried in the same run and
+  is obsolete in this OpenROAD (CTS-0132), so it was dropped again.
 * **lane-cts-4.** Any leaf with a clock pin over 55 ps at SS now has its
   farther half of flops moved to a copy of its driver, placed among them.
   One leaf was split, and the worst pin is 52.4 ps at SS and 47.8 ps at TT.
@@ -114,11 +114,16 @@ these ways:
 
 * register ``wr_valid`` and ``dram_rd_valid`` before they reach
   ``gate_enable`` (the lane would then lose a cycle on wake-up),
-* give those two ports a budget of about 100 ps at the top, or
+* shorten the input budgets of those ports at the top, ``dram_rd_valid``
+  by about 260 ps, or
 * move the gating from the root to the gates below it.
 
-A gate further down, fed from ``dram_wr_ready``, missed by 96 ps in the
-first run for the same reason, and repair closed it.
+The RTL has since taken the first way (``7084148``, a wake register), so the
+next tree will not see this path.
+
+A gate further down (``_118974_``), fed from ``dram_wr_ready``, missed by
+96 ps before repair for the same reason, and meets by 5.8 ps after the
+repair at global route.
 
 Hold
 ----
@@ -127,7 +132,8 @@ Before repair 1,038 endpoints missed hold, by up to 119 ps. Most are input
 ports into registers on late gated branches (``wr_data`` into
 ``u_write_ctrl.buffer_wdata``). The input ``-min`` of 0 counts from the
 mean arrival, so each such register needs its lateness back in buffers, plus
-the 10% between the early and late derates on about 470 ps of insertion.
+the 10% between the early and late derates on about 470 ps of insertion
+(a port's reference pin shares no clock path credit with the register).
 
 Before and after
 ----------------
@@ -157,15 +163,14 @@ Before and after
      - 9.9
      - 3,311
 
-The TNS grew because the mode-net buffers of lane-cts-2 slowed a few input
-paths into early registers (``cmp_ready`` into
-``u_write_ctrl.sent_count``, ``dram_wr_ready`` into ``u_encoder.load_e2``),
-which global routing repair then closed.
+Besides the root gate, the TNS holds a few input paths into registers that
+are clocked early (``cmp_ready`` into ``u_write_ctrl.sent_count``, -45.1 ps,
+with two hold buffers on the shared input, and ``dram_wr_ready`` into
+``u_encoder.load_e2``). Repair after global routing closed all of them.
 
 Not checked
 -----------
 
 * The signoff clock checks were not run. Registers on port paths must lie
-  within 47 ps of the mean, and the arrivals above span 51 ps below to
-  57 ps above it at SS, so some port registers may fail.
+  within 47 ps of the mean, and lane-route-1 counts 38 that do not.
 * Timing in the shift and mbist modes was not run after the tree.

@@ -201,3 +201,76 @@ core. Overflow is that of the first global route.
 
 From top-5 on, every ``aclk`` failure is the ``clk`` to ``aclk`` crossing,
 which the edge shift in ``clocks.sdc`` checks in a 50 ps window.
+
+Lane tree and route runs
+------------------------
+
+Each row is one run of ``make lane-cts`` and the stages after it, from the
+placement of lane-place-7. Timing is at SS with propagated clocks, on
+placement estimates after the tree and on global-route parasitics after
+routing. Hold is the worst of the slow and fast corners. Area counts cells, taps and banks, and utilization is that area
+over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - state
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - lane-cts-1
+     - first tree, banks on the register tree
+     - tree
+     - -276.9 (root gate enable)
+     - -325.6
+     - 9.9
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - lane-cts-2
+     - as lane-cts-1, long clock wires buffered at 60 um, mode nets buffered
+     - tree
+     - -257.7 (root gate enable)
+     - -428.0
+     - 9.7
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - lane-cts-3
+     - as lane-cts-2, clock wires at 50 um
+     - tree
+     - -258.3 (root gate enable)
+     - -569.9
+     - 9.9
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - `lane-cts-4 <lane-cts-4.rst>`_
+     - as lane-cts-3, slow leaves split (inputs ``c6f66304``)
+     - tree
+     - -258.3 (root gate enable)
+     - -569.9
+     - 9.9
+     - not routed
+     - not routed
+     - 12,239
+     - 59.6%
+   * - `lane-route-1 <lane-route-1.rst>`_
+     - lane-cts-4, stock global route settings (inputs ``258615f0``)
+     - global route, detailed route stopped in its third pass
+     - -249.0 (root gate enable)
+     - -249.0
+     - 9.7
+     - 0
+     - 5,459 after two passes
+     - 12,258
+     - 59.7%

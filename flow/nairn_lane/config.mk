@@ -55,7 +55,8 @@ export NAIRN_TREE_SDC = $(SDC_FILE)
 
 # REPAIR CORNERS
 # Used once the lane targets set CORNERS = slow fast. The banks have a typical
-# view only, which joins both corners.
+# view only, which joins both corners. The hold margin covers the 4 to 6 ps
+# that flat timing at the top reads worse than the lane alone.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
 export HOLD_SLACK_MARGIN = 10

@@ -1,6 +1,6 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 at
-# 19 ohm/um, and the tree builder sizes its buffers from this estimate.
+# Clock wires are estimated on M5 (19 ohm/um) instead of the platform's
+# 51 ohm/um, since the tree builder sizes its buffers from this estimate.
 set_wire_rc -clock -layer M5
 
 # BANK CLOCK PINS

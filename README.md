@@ -14,8 +14,9 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 ![Top level after placement, run top-9: four lanes along the south, merge banks along the north](runs/top-9.png)
 
 The design is **not signed off**. It is placed at both levels, the top has
-had a global route, and the lane has had a first clock tree. Routing, GDS and
-the full sign-off runs are the next work.
+had a global route, and the lane has had a first clock tree and global route
+(detailed routing was stopped unfinished). Routing, GDS and the full sign-off
+runs are the next work.
 
 ## Targets and results
 
@@ -38,7 +39,8 @@ check on the RTL.
 | lane size in synthesis | at most 78,000 logic cells (52,000 planned) | 64,093 logic cells, 12,352 flops | sign-off size check |
 | utilization per partition | 54% | lane 55.2% placed | lane-place-7 |
 | SLVT share | at most 28% of cells | lane 9.6% | lane-place-6 |
-| lane clock tree | clock-pin slew at most 60 ps at TT | 47.8 ps; hold met; root gate enable -258 ps, since removed in the RTL | lane-cts-4 |
+| lane clock tree | clock-pin slew at most 60 ps at TT | 47.8 ps on placement estimates, 61.1 ps on 8 pins on global-route estimates; hold met | lane-cts-4, lane-route-1 |
+| lane after tree, global route | WNS 0, no overflow | WNS -249 ps at SS, all at the root gate enable (since removed in the RTL by a wake register); 0 overflow | lane-route-1 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | sign-off coverage check, run i6 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 29 and 19 | sign-off mutants check, run i6 |
 | setup slack at SRAM pins | 60 ps | not measured yet | |
