@@ -54,8 +54,9 @@ Resets
 Test
 ----
 
-* Scan: ``scan_in`` and ``scan_out`` are 92 bits. Chain ``18k+i`` lies in
-  lane ``k``, and chains 72 to 91 lie in the top. Chains invert, since
+* Scan: ``scan_in`` and ``scan_out`` are 106 bits. Chain ``21k+i`` lies in
+  lane ``k``, chains 84 to 104 are the top's ``clk`` chains and chain 105 is
+  its ``aclk`` chain. Chains invert, since
   ASAP7's scan flop has only an inverted output. The chain list (order and
   length of every chain) is generated from the layout.
 * MBIST: set ``mbist_mode`` under reset, release both resets, write 1 to

@@ -181,8 +181,8 @@ Clocks, resets and test (west edge; ``clk`` and ``rst_n`` at the north centre)
      - static; 1 while the memories belong to the MBIST controller
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 92 each
-     - chain ``18k+i`` (i = 0 to 17) lies in lane ``k``; chains 72 to 91 lie in the top
+     - 106 each
+     - chain ``21k+i`` (i = 0 to 20) lies in lane ``k``; chains 84 to 104 are the top's ``clk`` chains and chain 105 its ``aclk`` chain
 
 ``scan_out`` is low whenever ``test_mode`` is low.
 
@@ -603,7 +603,7 @@ the top's registered core reset. Fields follow the conventions above.
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 18 each
+     - 21 each
      - the lane's scan chains; ``scan_out`` low while ``test_mode`` is low
    * - ``wr_valid``, ``wr_ready``
      - in, out

@@ -373,9 +373,17 @@ Chains hold at most 700 flops and never leave their level. The chain count is
 fixed at the first synthesis as the flop count over 600, rounded up, so that
 closure can add flops. The first plan was 18 chains a lane and 20 at the top,
 92 in all. The counted flops (12,352 a lane, about 13,000 at the top) give 21
-a lane and 22 at the top, 106 in all. The scan ports still carry the first
-plan's widths and change with the chain stitching. Each lane's chains start and end at lane ports, which the top wires to
-``scan_in`` and ``scan_out``. ``aclk`` flops are on chains of their own.
+a lane and 22 at the top, 106 in all, which the scan ports now carry. One of
+the top's 22 chains holds the ``aclk`` flops alone, so the other 21 hold about
+620 ``clk`` flops each. Each lane's chains start and end at lane ports, which
+the top wires to ``scan_in`` and ``scan_out``.
+
+Chains are stitched after global placement (flow/scan_stitch.tcl). Each
+domain's flops are sorted by x and cut into equal columns, one a chain, and
+inside a column the chain follows the rows, turning at their ends. A buffer
+takes each ``scan_in`` bit to its chain, and an AND gate with ``test_mode``
+followed by a buffer drives each ``scan_out`` bit. No chain ends on a reset
+synchronizer's first stage.
 Scan outputs are held low outside ``test_mode``. ASAP7's scan flop has only an
 inverted output, so chains invert. In a capture cycle only one of ``clk`` and
 ``aclk`` pulses (integration notes), because no pin offset is defined between

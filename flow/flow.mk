@@ -37,7 +37,8 @@ LANE_STAMPS := $(LANE_WORK)/stamps
 LANE_RTL = $(NAIRN_ROOT)/rtl/nairn_pkg.sv $(sort $(wildcard $(NAIRN_ROOT)/rtl/common/*.sv)) \
   $(sort $(wildcard $(NAIRN_ROOT)/rtl/lane/*.sv))
 LANE_CONFIG = $(NAIRN_ROOT)/flow/nairn_lane/config.mk
-LANE_SDC = $(wildcard $(NAIRN_ROOT)/constraints/nairn_lane/*.sdc) $(NAIRN_ROOT)/constraints/environment.sdc
+LANE_SDC = $(wildcard $(NAIRN_ROOT)/constraints/nairn_lane/*.sdc) $(NAIRN_ROOT)/constraints/environment.sdc \
+  $(NAIRN_ROOT)/flow/nairn_lane/flow.sdc
 LANE_FLOORPLAN_TCL = $(addprefix $(NAIRN_ROOT)/flow/nairn_lane/,macros.tcl pdn.tcl pins.tcl)
 
 $(LANE_STAMPS)/synth.sha: flow-always
@@ -57,7 +58,8 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan.sha
 
 $(LANE_STAMPS)/place.sha: $(LANE_RESULTS)/2_floorplan.odb flow-always
 	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb $(LANE_CONFIG) \
-	  $(NAIRN_ROOT)/flow/supplies.tcl $(NAIRN_ROOT)/flow/post_place.tcl,$(LANE_CONFIG))
+	  $(NAIRN_ROOT)/flow/scan_stitch.tcl $(NAIRN_ROOT)/flow/supplies.tcl \
+	  $(NAIRN_ROOT)/flow/post_place.tcl,$(LANE_CONFIG))
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha
 	$(call orfs,nairn_lane) do-place do-3_6_place_repair_timing
@@ -70,7 +72,7 @@ LANE_TREE_ARGS := CORNERS='slow fast' SKIP_REPORT_METRICS=1
 
 $(LANE_STAMPS)/cts.sha: $(LANE_RESULTS)/3_place.odb flow-always
 	$(call stamp,$(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_SDC) $(LANE_CONFIG) \
-	  $(NAIRN_ROOT)/flow/nairn_lane/cts.tcl $(NAIRN_ROOT)/flow/post_cts.tcl)
+	  $(NAIRN_ROOT)/flow/pre_cts.tcl $(NAIRN_ROOT)/flow/post_cts.tcl)
 
 # The tree starts from the placement after its timing repair, which ORFS
 # itself would leave out of 3_place.odb.
@@ -79,7 +81,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sha
 	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-cts
 
 $(LANE_STAMPS)/route.sha: $(LANE_RESULTS)/4_cts.odb flow-always
-	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_CONFIG))
+	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_CONFIG) $(NAIRN_ROOT)/flow/nairn_lane/global_route.tcl)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_STAMPS)/route.sha
 	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-grt

@@ -10,7 +10,8 @@ TOP_RTL = $(TOP_ROOT)/rtl/nairn_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/common/
   $(sort $(wildcard $(TOP_ROOT)/rtl/lane/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/nairn_lce/*.sdc) $(TOP_ROOT)/constraints/environment.sdc \
   $(TOP_ROOT)/flow/nairn_lce/flow.sdc
-TOP_HOOKS = $(wildcard $(TOP_ROOT)/flow/nairn_lce/*.tcl) $(TOP_ROOT)/flow/scan_swap.tcl
+TOP_HOOKS = $(wildcard $(TOP_ROOT)/flow/nairn_lce/*.tcl) $(TOP_ROOT)/flow/scan_swap.tcl \
+  $(TOP_ROOT)/flow/scan_stitch.tcl $(TOP_ROOT)/flow/supplies.tcl
 
 # SYNTHESIS
 # The lane stays a black box, so the netlist needs no lane views.
@@ -47,13 +48,13 @@ $(LANE_LEF) $(LANE_VIEWS)/nairn_lane_slow.lib $(LANE_VIEWS)/nairn_lane_fast.lib 
 # FLOORPLAN AND PLACEMENT
 $(TOP_STAMPS)/floorplan.sha: $(TOP_RESULTS)/1_2_yosys.v $(LANE_LEF) flow-always
 	$(call stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_HOOKS) \
-	  $(LANE_LEF) $(LANE_VIEWS)/nairn_lane_slow.lib)
+	  $(LANE_LEF) $(LANE_VIEWS)/nairn_lane_slow.lib,$(TOP_CONFIG))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(call orfs,nairn_lce) do-1_synth do-floorplan
 
 $(TOP_STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb flow-always
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG))
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_ROOT)/flow/scan_stitch.tcl,$(TOP_CONFIG))
 
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_STAMPS)/place.sha
 	$(call orfs,nairn_lce) do-place do-3_6_place_repair_timing
@@ -76,3 +77,35 @@ top-pictures: $(TOP_RESULTS)/3_7_global_route.odb
 	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(ORFS_FLOW)/Makefile \
 	  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=1 OR_ARGS=-gui run \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/nairn_lce/pictures.tcl RUN_LOG_NAME_STEM=pictures
+
+# CLOCK TREE, ROUTING AND FINISH
+# As in the lane, repair runs at both corners from the tree on, with the lane's
+# slow and fast views.
+TOP_TREE_ARGS := CORNERS='slow fast' SKIP_REPORT_METRICS=1
+
+$(TOP_STAMPS)/cts.sha: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow-always
+	$(call stamp,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(LANE_VIEWS)/nairn_lane_slow.lib $(LANE_VIEWS)/nairn_lane_fast.lib \
+	  $(TOP_ROOT)/flow/pre_cts.tcl $(TOP_ROOT)/flow/post_cts.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-cts
+
+$(TOP_STAMPS)/route.sha: $(TOP_RESULTS)/4_cts.odb flow-always
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROOT)/flow/nairn_lce/route_layers.tcl)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha
+	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/flow/final_timing.tcl
+	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-finish do-gds
+
+.PHONY: top-cts top-route-global top-route top-final
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route-global: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds

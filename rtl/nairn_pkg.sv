@@ -67,8 +67,8 @@ package nairn_pkg;
   localparam int AXI_DATA_BITS = 32;
 
   // SCAN
-  localparam int LANE_SCAN_CHAINS = 18;
-  localparam int TOP_SCAN_CHAINS  = 20;
+  localparam int LANE_SCAN_CHAINS = 21;
+  localparam int TOP_SCAN_CHAINS  = 22;             // the last one holds the aclk flops
   localparam int SCAN_CHAINS      = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

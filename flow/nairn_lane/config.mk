@@ -9,7 +9,7 @@ export VERILOG_FILES ?= $(NAIRN_ROOT)/rtl/nairn_pkg.sv \
   $(sort $(wildcard $(NAIRN_ROOT)/rtl/common/*.sv)) \
   $(sort $(wildcard $(NAIRN_ROOT)/rtl/lane/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(NAIRN_ROOT)/constraints/nairn_lane/func.sdc
+export SDC_FILE = $(NAIRN_ROOT)/flow/nairn_lane/flow.sdc
 
 # BANKS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -41,6 +41,10 @@ export PDN_TCL = $(NAIRN_ROOT)/flow/nairn_lane/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(NAIRN_ROOT)/flow/scan_stitch.tcl
+export NAIRN_SCAN_CHAINS = clk 21
+export NAIRN_SCAN_FIRST_PORT = 0
+export NAIRN_SCAN_NOT_LAST = reset_n_meta
 export POST_DETAIL_PLACE_TCL = $(NAIRN_ROOT)/flow/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NAIRN_ROOT)/flow/post_place.tcl
 
@@ -48,7 +52,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NAIRN_ROOT)/flow/post_place.tcl
 # LVT buffers keep the insertion below the root gate short, because the gate's
 # enable loses all of it (about 370 ps at SS).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/nairn_lane/cts.tcl
+export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
@@ -62,5 +66,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lane/global_route.tcl
 export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
 ifneq ($(NAIRN_LANE_ABSTRACT),0)
 export ADDITIONAL_LEFS += $(LANE_LEF)
 export ADDITIONAL_LIBS += $(LANE_SLOW_LIB)
+export ADDITIONAL_GDS = $(NAIRN_ROOT)/build/flow/nairn_lane/results/asap7/nairn_lane/base/6_final.gds
 endif
 
 # SYNTHESIS
@@ -60,3 +61,27 @@ export PLACE_DENSITY = 0.55
 export PRE_DETAIL_PLACE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/release_fences.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(NAIRN_ROOT)/flow/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(NAIRN_ROOT)/flow/scan_stitch.tcl
+export NAIRN_SCAN_CHAINS = clk 21 aclk 1
+export NAIRN_SCAN_FIRST_PORT = 84
+export NAIRN_SCAN_NOT_LAST = reset_n_meta
+
+# CLOCK TREE
+# The tree balances the top's registers and banks against the lanes' own
+# insertion delay, which the lane views carry as clock tree path arcs.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export NAIRN_TREE_SDC = $(SDC_FILE)
+
+# REPAIR CORNERS
+LANE_FAST_LIB = $(NAIRN_ROOT)/build/flow/nairn_lane/views/nairn_lane_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(LANE_FAST_LIB)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
+export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
+export GDS_ALLOW_EMPTY = fake.*
