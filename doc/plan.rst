@@ -449,7 +449,11 @@ lane-place-4). It placed at 55.2%.
   carry power. The lane's grid has M1 and M2 rails, M5 and M6 straps and its
   power pins on M6. The top adds M7 ties and an M8 and M9 mesh, fed at
   modelled bump points on M9. Static drop is shared as 0.8% in the lane and
-  1.7% at the top, 2.5% in all, with 1.5 mW a macro.
+  1.7% at the top, 2.5% in all, with 1.5 mW a macro. The bump model has each
+  rail's bumps in rows 50 um apart, 40 um apart along a row, with the other
+  rail's rows halfway between. Each 16 um pad covers one M9 strap of its rail
+  and feeds it at three points (scripts/bump_points.py writes the list into
+  the top's sign-off configuration). The lane is fed at its M6 pins.
 * **Clock.** ``clk`` enters at the north centre and runs along the strip to
   the four lane clock pins, the top's gates and the top's banks. The top tree
   is balanced against the lanes' own insertion delay. ``aclk`` has a short

@@ -32,16 +32,17 @@ LANE_DATABASE ?= $(firstword $(wildcard $(addprefix $(LANE_RESULTS_DIR)/, \
 
 lane_view = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(ORFS_FLOW)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/nairn_lane/config.mk WORK_HOME=$(TOP_ROOT)/build/topflow/lane_views \
-  NUM_CORES=1 CORNER=$(1) run RUN_SCRIPT=$(TOP_ROOT)/flow/lane_views.tcl RUN_LOG_NAME_STEM=views_$(2) \
-  NAIRN_LANE_DATABASE=$(LANE_DATABASE) NAIRN_LANE_VIEW=$(LANE_VIEWS)/nairn_lane_$(2).lib $(3)
+  NUM_CORES=1 CORNER=$(1) run RUN_SCRIPT=$(TOP_ROOT)/flow/block_views.tcl RUN_LOG_NAME_STEM=views_$(2) \
+  NAIRN_VIEW_DATABASE=$(LANE_DATABASE) NAIRN_VIEW_SDC=$(TOP_ROOT)/flow/lane_views.sdc \
+  NAIRN_VIEW_LIB=$(LANE_VIEWS)/nairn_lane_$(2).lib $(3)
 
 $(TOP_STAMPS)/lane_views.sha: flow-always
 	@test -n "$(LANE_DATABASE)" || { echo "no placed lane database in $(LANE_RESULTS_DIR)"; exit 1; }
-	$(call stamp,$(LANE_DATABASE) $(TOP_ROOT)/flow/lane_views.tcl $(TOP_ROOT)/flow/lane_views.sdc)
+	$(call stamp,$(LANE_DATABASE) $(TOP_ROOT)/flow/block_views.tcl $(TOP_ROOT)/flow/lane_views.sdc)
 
 $(LANE_LEF) $(LANE_VIEWS)/nairn_lane_slow.lib $(LANE_VIEWS)/nairn_lane_fast.lib \
   $(LANE_VIEWS)/nairn_lane_typical.lib &: $(TOP_STAMPS)/lane_views.sha
-	$(call lane_view,WC,slow,NAIRN_LANE_LEF=$(LANE_LEF))
+	$(call lane_view,WC,slow,NAIRN_VIEW_LEF=$(LANE_LEF))
 	$(call lane_view,BC,fast)
 	$(call lane_view,TC,typical)
 

@@ -18,12 +18,14 @@ export SDC_FILE = $(NAIRN_ROOT)/flow/nairn_lce/flow.sdc
 # Synthesis runs without the lane abstract (NAIRN_LANE_ABSTRACT=0), so that it
 # works from a clean checkout before the lane is placed.
 LANE_LEF = $(NAIRN_ROOT)/build/flow/nairn_lane/results/asap7/nairn_lane/base/nairn_lane.lef
-LANE_SLOW_LIB = $(NAIRN_ROOT)/build/flow/nairn_lane/views/nairn_lane_slow.lib
+LANE_VIEWS = $(NAIRN_ROOT)/build/flow/nairn_lane/views
+LANE_SLOW_LIB = $(LANE_VIEWS)/nairn_lane_slow.lib
+LANE_CORNER_LIB = $(LANE_VIEWS)/nairn_lane_$(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow)).lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
 ifneq ($(NAIRN_LANE_ABSTRACT),0)
 export ADDITIONAL_LEFS += $(LANE_LEF)
-export ADDITIONAL_LIBS += $(LANE_SLOW_LIB)
+export ADDITIONAL_LIBS += $(LANE_CORNER_LIB)
 export ADDITIONAL_GDS = $(NAIRN_ROOT)/build/flow/nairn_lane/results/asap7/nairn_lane/base/6_final.gds
 endif
 
@@ -76,7 +78,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
 
 # REPAIR CORNERS
-LANE_FAST_LIB = $(NAIRN_ROOT)/build/flow/nairn_lane/views/nairn_lane_fast.lib
+LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(LANE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(LANE_FAST_LIB)
 export HOLD_SLACK_MARGIN = 10

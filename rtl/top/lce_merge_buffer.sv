@@ -16,7 +16,7 @@ module lce_merge_buffer
   output logic [TAG_BITS-1:0]              read_tag,
   output logic                             read_err,
   output logic [$clog2(MERGE_LINES+1)-1:0] line_count,
-  output logic                             empty,
+  output logic                             empty,          // registered, equal to line_count == 0
   input  logic                             bist_wen,
   input  logic                             bist_ren,
   input  logic [BANK_ADDR-1:0]             bist_addr,
@@ -41,15 +41,23 @@ module lce_merge_buffer
   logic                   bist_check_reg;
   logic                   bist_clear_reg;
 
+  logic [COUNT_BITS-1:0]  line_count_next;
+
   // POINTERS
+  // The empty flag is registered from the next count, so the read decision
+  // that it feeds starts at a flop rather than at the count compare.
+  assign line_count_next = line_count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_valid);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_ptr <= '0;
       read_ptr <= '0;
       read_select <= MERGE_LINES'(1);
       line_count <= '0;
+      empty <= 1'b1;
     end else begin
-      line_count <= line_count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_valid);
+      line_count <= line_count_next;
+      empty <= (line_count_next == '0);
       if (write_valid) begin
         write_ptr <= write_ptr + 1'b1;
       end
@@ -59,8 +67,6 @@ module lce_merge_buffer
       end
     end
   end
-
-  assign empty = (line_count == '0);
 
   // TAG AND ERROR FIFO
   // The head entry is picked by the one-hot read_select as a flat AND-OR.

@@ -21,6 +21,7 @@ module lce_read_return
   input  logic [TAG_BITS-1:0]              merge_read_tag,
   input  logic                             merge_read_err,
   input  logic [$clog2(MERGE_LINES+1)-1:0] merge_count,
+  input  logic                             merge_empty,
   output logic                             host_rd_valid,
   input  logic                             host_rd_ready,
   output logic [TAG_BITS-1:0]              host_rd_tag,
@@ -76,6 +77,7 @@ module lce_read_return
   logic                            skid_push;
   logic                            skid_pop;
   logic [1:0]                      output_count;
+  logic                            read_room;      // output_count + read_pending <= 2
   logic                            pop;
 
   assign block = core_reset | mbist_mode;
@@ -136,21 +138,25 @@ module lce_read_return
   // Lines take the bypass only while nothing older is in the merge buffer or
   // on its way out of it.
   assign output_count = 2'(out_valid) + skid_count;
-  assign bypass_open = (merge_count == '0) & ~read_pending & (output_count != 2'd3);
+  assign bypass_open = merge_empty & ~read_pending & (output_count != 2'd3);
   assign bypass = line_moves & bypass_open;
 
   assign merge_write = line_moves & ~bypass_open;
   assign {merge_write_err, merge_write_tag, merge_write_data} = line_entry;
 
   // Read the buffer only when the output stage can take the line two edges
-  // later with no host_rd_ready, counting the read already in flight.
-  assign merge_read = (merge_count != '0) & ((3'(output_count) + 3'(read_pending)) <= 3'd2);
+  // later with no host_rd_ready, counting the read already in flight. Both
+  // terms come from flops loaded with their next values, because the read
+  // enable reaches all eight banks across the strip.
+  assign merge_read = ~merge_empty & read_room;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_pending <= 1'b0;
+      read_room <= 1'b1;
     end else begin
       read_pending <= merge_read;
+      read_room <= (3'(out_valid_next) + 3'(skid_count_next) + 3'(merge_read)) <= 3'd2;
     end
   end
 

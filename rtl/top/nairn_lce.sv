@@ -383,6 +383,7 @@ module nairn_lce
     .merge_read_tag   (merge_read_tag),
     .merge_read_err   (merge_read_err),
     .merge_count      (merge_count),
+    .merge_empty      (stat_merge_empty),
     .host_rd_valid    (host_rd_valid),
     .host_rd_ready    (host_rd_ready),
     .host_rd_tag      (host_rd_tag),
