@@ -4,7 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 include flow/flow.mk
--include flow/top.mk
+include flow/top.mk
+include flow/checks.mk
+include flow/verif.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 

@@ -18,10 +18,16 @@ TOP_SYNTH = "build/flow/nairn_lce/results/asap7/nairn_lce/base/1_2_yosys.v"
 CHAINS = {
     "model": [
         ("model unit tests", "python3 -m unittest discover -s tests -p 'test_*.py' -v"),
+        ("lane four-state check", "make lane-xcheck"),
+        ("top four-state check", "make top-xcheck"),
+        ("four-state check fails on a bad input", "make xcheck-bad"),
     ],
+    # The top's coverage rides on the lane chain, which is the shorter of the two bench chains.
     "lane bench": [
-        ("lane lock, design, bench, mutants",
-         "signoff run signoff/nairn_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_lane"),
+        ("lane lock, design, bench, coverage, mutants",
+         "signoff run signoff/nairn_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane"),
+        ("top coverage",
+         "signoff run signoff/nairn_lce.toml --only coverage -j 3 --out build/signoff/ci_top_coverage"),
     ],
     "top bench": [
         ("top lock, design, bench, mutants",

@@ -103,8 +103,8 @@ module lane_tb_xcheck;
   always @(posedge clk) begin
     edges = edges + 1;
     if (checking) begin
-      if (^{wr_ready, cmp_valid, rd_valid, rd_last, rd_err, dram_wr_valid, dram_wr_last, dram_rd_ready, stat_busy,
-            stat_wr_done, bist_fail, scan_out} === 1'bx) begin
+      if (^{wr_ready, cmp_valid, rd_valid, dram_wr_valid, dram_wr_last, dram_rd_ready, stat_busy, stat_wr_done,
+            bist_fail, scan_out} === 1'bx) begin
         errors = errors + 1;
         if (errors <= 20)
           $display("ERROR edge %0d: unknown control output: wr_ready %b cmp_valid %b rd_valid %b rd_last %b rd_err %b dram_wr_valid %b dram_wr_last %b dram_rd_ready %b stat_busy %b stat_wr_done %b bist_fail %b scan_out %b",
@@ -119,7 +119,9 @@ module lane_tb_xcheck;
         end
       if (cmp_valid === 1'b1 && ^cmp_tag === 1'bx)
         begin errors = errors + 1; $display("ERROR edge %0d: unknown cmp_tag", edges); end
-      if (rd_valid === 1'b1 && ^{rd_data, rd_tag} === 1'bx)
+      // rd_last and rd_err come from the decoder's beat register, which has no reset, so
+      // they count with the beat
+      if (rd_valid === 1'b1 && ^{rd_data, rd_tag, rd_last, rd_err} === 1'bx)
         begin
           errors = errors + 1;
           $display("ERROR edge %0d: unknown rd_ fields: data %h tag %h last %b err %b", edges, rd_data, rd_tag, rd_last,
@@ -201,6 +203,7 @@ module lane_tb_xcheck;
     repeat (30) @(posedge clk);
     traffic();
 
+    $display("%0d edges checked, %0d errors", edges, errors);
     if (errors == 0)
       $display("XCHECK PASS");
     else

@@ -50,6 +50,11 @@ module lce_tb_xcheck;
   logic [31:0]            axi_rdata;
   logic [1:0]             axi_rresp;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   dram0_rd_valid = 1'b0;
+  logic [BEAT_BITS-1:0]   dram0_rd_data = '0;
+  logic [ENC_BITS-1:0]    dram0_rd_enc = '0;
+  logic [SIZE_BITS-1:0]   dram0_rd_size = '0;
+  logic                   dram0_rd_last = 1'b0;
 
   nairn_lce dut (
     .clk            (clk),
@@ -81,13 +86,13 @@ module lce_tb_xcheck;
     .dram0_wr_size  (dram_wr_size[0]),
     .dram0_wr_last  (dram_wr_last[0]),
     .dram0_wr_addr  (dram_wr_addr[0]),
-    .dram0_rd_valid (1'b0),
+    .dram0_rd_valid (dram0_rd_valid),
     .dram0_rd_ready (dram_rd_ready[0]),
-    .dram0_rd_data  ({BEAT_BITS{1'b0}}),
-    .dram0_rd_enc   (4'd0),
-    .dram0_rd_size  (7'd0),
-    .dram0_rd_tag   (16'd0),
-    .dram0_rd_last  (1'b0),
+    .dram0_rd_data  (dram0_rd_data),
+    .dram0_rd_enc   (dram0_rd_enc),
+    .dram0_rd_size  (dram0_rd_size),
+    .dram0_rd_tag   (16'h0C3A),
+    .dram0_rd_last  (dram0_rd_last),
     .dram1_wr_valid (dram_wr_valid[1]),
     .dram1_wr_ready (1'b1),
     .dram1_wr_data  (dram_wr_data[1]),
@@ -198,6 +203,60 @@ module lce_tb_xcheck;
     end
   end
 
+  // TRAFFIC
+  // A few lines through every lane and two read returns, so that the lanes' data
+  // registers, which have no reset, are seen filling while the outputs are watched.
+  int cmp_count = 0;
+  int rd_count = 0;
+
+  always @(posedge clk) begin
+    if (host_cmp_valid === 1'b1 && host_cmp_ready)
+      cmp_count++;
+    if (host_rd_valid === 1'b1 && host_rd_ready)
+      rd_count++;
+  end
+
+  task automatic host_write(input logic [ADDR_BITS-1:0] addr, input logic [LINE_BITS-1:0] line);
+    host_wr_valid = 1'b1;
+    host_wr_addr = addr;
+    host_wr_tag = addr[TAG_BITS-1:0] ^ 16'h5A00;
+    host_wr_data = line;
+    @(posedge clk);
+    while (host_wr_ready !== 1'b1)
+      @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    host_wr_valid = 1'b0;
+  endtask
+
+  task automatic dram0_beat(input logic [ENC_BITS-1:0] enc, input logic [SIZE_BITS-1:0] size,
+                            input logic [BEAT_BITS-1:0] beat, input logic last);
+    dram0_rd_valid = 1'b1;
+    dram0_rd_enc = enc;
+    dram0_rd_size = size;
+    dram0_rd_data = beat;
+    dram0_rd_last = last;
+    @(posedge clk);
+    while (dram_rd_ready[0] !== 1'b1)
+      @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    dram0_rd_valid = 1'b0;
+  endtask
+
+  task automatic traffic();
+    for (int k = 0; k < 2 * LANES; k++)
+      host_write(ADDR_BITS'(k), {16{32'h0000_0003 + 32'(k)}} ^ (k[0] ? {LINE_BITS{1'b0}} : {8{64'h0123_4567_89AB_CDEF}}));
+    dram0_beat(ENC_RAW, SIZE_RAW, {8{32'hDEAD_BEEF}}, 1'b0);
+    dram0_beat(ENC_RAW, SIZE_RAW, {8{32'h0BAD_F00D}}, 1'b1);
+    dram0_beat(ENC_ZERO, SIZE_ZERO, '0, 1'b1);
+    repeat (200) @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    if (cmp_count != 2 * LANES || rd_count != 2) begin
+      errors++;
+      $display("ERROR %0t: %0d completions and %0d read returns, expected %0d and 2", $realtime, cmp_count,
+               rd_count, 2 * LANES);
+    end
+  endtask
+
   // Outputs are watched from the eighth edge after the registered copies are set, still in reset.
   initial begin
     repeat (12) @(posedge clk);
@@ -221,20 +280,22 @@ module lce_tb_xcheck;
     #(PERIOD_NS / 4.0);
     axi_arvalid = 1'b0;
     repeat (40) @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    traffic();
 
     $display("%0d cycles checked, %0d with an unknown control output", checks, unknown_cycles);
     $display("after reset: host_wr_ready %b, dram_rd_ready %b, axi_awready %b, axi_arready %b",
              host_wr_ready, dram_rd_ready, axi_awready, axi_arready);
     if (errors == 0)
-      $display("BENCH PASS");
+      $display("XCHECK PASS");
     else
-      $display("BENCH FAIL");
+      $display("XCHECK FAIL (%0d errors)", errors);
     $finish;
   end
 
   initial begin
     #(PERIOD_NS * 20000);
-    $display("BENCH FAIL watchdog");
+    $display("XCHECK FAIL (watchdog)");
     $finish;
   end
 

@@ -441,6 +441,8 @@ module nairn_lane_tb;
   logic dram_wr_valid_prev = 1'b0;
   logic dram_wr_ready_prev = 1'b0;
   logic [BEAT_BITS+ENC_BITS+SIZE_BITS+ADDR_BITS:0] dram_wr_fields_prev;
+  bit   dram_wr_offered = 1'b0;            // a beat was left waiting for dram_wr_ready
+  logic [BEAT_BITS+ADDR_BITS-1:0] dram_wr_offered_fields;
   logic cmp_valid_prev = 1'b0;
   logic cmp_ready_prev = 1'b0;
   logic [TAG_BITS-1:0] cmp_tag_prev;
@@ -523,6 +525,21 @@ module nairn_lane_tb;
         error("rd_ beat changed or dropped before it was accepted");
     end
 
+    // Fields while dram_wr_valid is low
+    // The encoder loads its output register only with a beat to send, so the fields
+    // hold between beats. Only enc, size and last take reset values.
+    if (checking && reset_age > 3 && !dram_wr_valid &&
+        {dram_wr_data, dram_wr_enc, dram_wr_size, dram_wr_addr, dram_wr_last} != dram_wr_fields_prev)
+      error("dram_wr_ fields changed while dram_wr_valid was low");
+    // A reset closes the port on a waiting beat, which must stay in the output register
+    // even when dram_wr_ready rises, because the encoder sees no ready while the port is closed.
+    if (checking && dram_wr_offered && !dram_wr_valid && {dram_wr_data, dram_wr_addr} != dram_wr_offered_fields)
+      error("dram_wr_ data or address of a waiting beat changed while the port was closed");
+    if (dram_wr_valid) begin
+      dram_wr_offered = !dram_wr_ready;
+      dram_wr_offered_fields = {dram_wr_data, dram_wr_addr};
+    end
+
     // Completions
     if (cmp_hs) begin
       if (cmp_expect.size() == 0) begin
@@ -552,6 +569,10 @@ module nairn_lane_tb;
                           dram_wr_enc, dram_wr_size, record[1035:1032], record[1030:1024]));
         if (dram_wr_addr != head.addr)
           error($sformatf("line %0d: dram_wr_addr %h, expected %h", wr_lines_out, dram_wr_addr, head.addr));
+        // A first beat dropped behind an untaken line also cancels the read of its second
+        // beat, so every second beat that reaches the assembly register follows a loaded
+        // first beat. A mutant that leaves first_loaded set after a second beat therefore
+        // changes no beat here or anywhere else, and stays listed as open.
         if (dram_wr_data != record[512 + 256*dram_wr_beat +: 256])
           error($sformatf("line %0d (case %0d) beat %0d: dram_wr_data %h, expected %h", wr_lines_out, head.index,
                           dram_wr_beat, dram_wr_data, record[512 + 256*dram_wr_beat +: 256]));
@@ -1016,6 +1037,19 @@ module nairn_lane_tb;
     end
     wr_probe = 1'b0;
     rd_probe = 1'b0;
+
+    // A stalled beat with lines queued behind it, and dram_wr_ready rising as the reset arrives
+    for (int wait_cycles = 30; wait_cycles < 34; wait_cycles++) begin
+      dram_wr_hold = 1'b1;
+      wr_budget = 4;
+      run_cycles(wait_cycles);
+      rst_n = 1'b0;
+      dram_wr_hold = 1'b0;
+      run_cycles(8);
+      rst_n = 1'b1;
+      drain();
+    end
+
     wr_budget = 50;
     rd_budget = 50;
     drain();

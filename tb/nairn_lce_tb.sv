@@ -319,6 +319,11 @@ module nairn_lce_tb;
     return core_assert_edge >= 0 && edge_index >= core_assert_edge + 4 && edge_index <= core_release_edge + 3;
   endfunction
 
+  // The lane's reset copy and its encoder reset follow the lane quiet window by a few edges.
+  function automatic bit core_reset_near(longint edge_index);
+    return core_assert_edge >= 0 && edge_index >= core_assert_edge && edge_index <= core_release_edge + 8;
+  endfunction
+
   function automatic bit axi_quiet(longint edge_index);
     return axi_assert_edge >= 0 && edge_index >= axi_assert_edge + 3 && edge_index <= axi_release_edge + 2;
   endfunction
@@ -478,6 +483,8 @@ module nairn_lce_tb;
   bit     dram_prev_valid [LANES];
   bit     dram_prev_fire [LANES];
   logic [BEAT_BITS+ENC_BITS+SIZE_BITS+1+ADDR_BITS-1:0] dram_prev_fields [LANES];
+  bit     dram_waiting [LANES];             // a beat was left waiting for dram<k>_wr_ready
+  logic [BEAT_BITS+ADDR_BITS-1:0] dram_waiting_fields [LANES];
   bit     dram_partial [LANES];
   stored_t dram_first [LANES];
   logic [ADDR_BITS-1:0] dram_first_addr [LANES];
@@ -704,7 +711,7 @@ module nairn_lce_tb;
     end
     if (!test_mode && scan_out !== '0)
       fail($sformatf("scan_out %h while test_mode is low", scan_out));
-    scan_in = SCAN_CHAINS'({$urandom, $urandom, $urandom});
+    scan_in = SCAN_CHAINS'({scan_in, $urandom});       // every chain bit is random after four cycles
 
     // host read return
     host_rd_ready = !rd_stall && $urandom_range(99) < rd_ready_pct;
@@ -791,9 +798,21 @@ module nairn_lce_tb;
           && (dram_wr_valid[k] !== 1'b1 || fields !== dram_prev_fields[k]))
         fail($sformatf("dram%0d_wr_ beat changed or withdrawn before it was accepted (reset edges %0d to %0d)", k,
                        core_assert_edge, core_release_edge));
+      // The lane's output register loads only with a beat to send, so the fields hold between beats.
+      if (dram_wr_valid[k] !== 1'b1 && fields !== dram_prev_fields[k] && !core_reset_near(cycle))
+        fail($sformatf("dram%0d_wr_ fields changed while valid was low", k));
       dram_prev_valid[k] = dram_wr_valid[k] === 1'b1;
       dram_prev_fields[k] = fields;
       dram_prev_fire[k] = dram_wr_valid[k] === 1'b1 && dram_wr_ready[k];
+      // A reset closes the port on a waiting beat, which must stay in the lane's output
+      // register even when ready rises, because the encoder sees no ready while the port is closed.
+      if (dram_waiting[k] && dram_wr_valid[k] !== 1'b1
+          && {dram_wr_data[k], dram_wr_addr[k]} !== dram_waiting_fields[k])
+        fail($sformatf("dram%0d_wr_ data or address of a waiting beat changed while the port was closed", k));
+      if (dram_wr_valid[k] === 1'b1) begin
+        dram_waiting[k] = !dram_wr_ready[k];
+        dram_waiting_fields[k] = {dram_wr_data[k], dram_wr_addr[k]};
+      end
       if (trace && dram_prev_fire[k])
         $display("TRACE @%0d dram%0d_wr addr %h enc %0d size %0d last %b", next_edge, k, dram_wr_addr[k],
                  dram_wr_enc[k], dram_wr_size[k], dram_wr_last[k]);
@@ -1158,6 +1177,11 @@ module nairn_lce_tb;
   // Each edge line is offered LANES times in a row on interleaved channels, so
   // it passes every lane's encoder, and every lane decodes the whole list.
   // Completions are held back at times so that they wait in the merge.
+  // In step 2 of the FPC compaction (a move of four nibbles) these lines bring a
+  // shift count with bit 6 set into every nibble where one can arrive, 65 to 123.
+  // Nibble 39 takes its count from word 5, which has at most 40 nibbles dropped
+  // ahead of it, so bit 6 is always 0 there and a mutant that holds that bit at 0
+  // changes no output. That mutant stays listed as open.
   task automatic edge_sweep();
     int sent;
     traffic_defaults();
@@ -1746,9 +1770,15 @@ module nairn_lce_tb;
       tick(1);
       if (!dram_partial[k])
         fail($sformatf("dram%0d: no line left between its beats", k));
+      // ready rises as soon as the port closes, with the next line queued behind the waiting beat
       core_reset_on();
-      tick(8);
+      guard = 0;
+      while (dram_wr_valid[k] === 1'b1 && guard < 20) begin
+        tick(1);
+        guard++;
+      end
       dram_wr_stall[k] = 1'b0;
+      tick(8);
       core_reset_off();
       tick(10);
       wr_left = 6;
