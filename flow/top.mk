@@ -14,9 +14,11 @@ TOP_HOOKS = $(wildcard $(TOP_ROOT)/flow/nairn_lce/*.tcl) $(TOP_ROOT)/flow/scan_s
   $(TOP_ROOT)/flow/scan_stitch.tcl $(TOP_ROOT)/flow/supplies.tcl
 
 # SYNTHESIS
-# The lane stays a black box, so the netlist needs no lane views.
+# The lane stays a black box, so the netlist needs no lane views. The
+# constraints are read again at the floorplan, so a change to them alone
+# costs no synthesis.
 $(TOP_STAMPS)/synth.sha: flow-always
-	$(call stamp,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROOT)/flow/synth.tcl)
+	$(call stamp,$(TOP_RTL) $(TOP_CONFIG) $(TOP_ROOT)/flow/synth.tcl,$(TOP_CONFIG))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
 	$(call orfs,nairn_lce) NAIRN_LANE_ABSTRACT=0 do-yosys-canonicalize do-yosys
@@ -48,7 +50,7 @@ $(LANE_LEF) $(LANE_VIEWS)/nairn_lane_slow.lib $(LANE_VIEWS)/nairn_lane_fast.lib 
 
 # FLOORPLAN AND PLACEMENT
 $(TOP_STAMPS)/floorplan.sha: $(TOP_RESULTS)/1_2_yosys.v $(LANE_LEF) flow-always
-	$(call stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_HOOKS) \
+	$(call stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) \
 	  $(LANE_LEF) $(LANE_VIEWS)/nairn_lane_slow.lib,$(TOP_CONFIG))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
