@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/verif.mk
+include flow/flat.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 
@@ -30,10 +31,23 @@ bench:
 lane-signoff:
 	signoff run signoff/nairn_lane.toml --out build/signoff/nairn_lane
 
-top-signoff: lane-signoff
+top-signoff:
 	signoff run signoff/nairn_lce.toml --out build/signoff/nairn_lce
 
-signoff: top-signoff
+# Both levels from a clean checkout to GDS and the hand-off views, then the
+# command at each level and the project's own scripts. Every step runs even
+# when one before it fails, and the target fails if any did. The top is built
+# by a second make, which finds the lane's final database that did not exist
+# when this one started.
+SIGNOFF_STEPS := lane-signoff top-signoff lane-scan-chains top-scan-chains lane-scan-shift \
+  top-scan-shift lane-own-checks top-own-checks flat-timing lane-idle-power top-idle-power xcheck
+
+signoff:
+	$(MAKE) lane-final
+	$(MAKE) top-final handoff
+	status=0; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || { echo "failed: $$step"; status=1; }; \
+	done; exit $$status
 
 # The floorplan check must fail on a layout with a pin on the wrong edge:
 # wr_data[0] is moved from the north edge to the south edge in a copy of the DEF.
