@@ -57,7 +57,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(call orfs,nairn_lce) do-1_synth do-floorplan
 
 $(TOP_STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb flow-always
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_ROOT)/flow/scan_stitch.tcl,$(TOP_CONFIG))
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
+	  $(TOP_ROOT)/flow/scan_stitch.tcl,$(TOP_CONFIG))
 
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_STAMPS)/place.sha
 	$(call orfs,nairn_lce) do-place do-3_6_place_repair_timing
