@@ -8,6 +8,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/verif.mk
 include flow/flat.mk
+include flow/scan.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 

@@ -63,6 +63,36 @@ proc scan_buffered_net { block name } {
   return $net
 }
 
+# A port buffer, or a tie, left without loads once the port has moved to its
+# chain is removed with its net, so that no cell drives a net of the port's name.
+proc scan_remove_driver { net } {
+  if { [llength [$net getBTerms]] } {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set upstream NULL
+  if { $driver ne "" } {
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(BUF|TIE)} $master] } {
+      return
+    }
+    if { [regexp {^BUF} $master] } {
+      set upstream [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  if { $upstream != "NULL" } {
+    scan_remove_driver $upstream
+  }
+}
+
 proc scan_new_cell { block master name x y } {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
@@ -165,9 +195,10 @@ foreach {clock chains} $::env(NAIRN_SCAN_CHAINS) {
     # SCAN OUT
     # Held low outside test_mode, then buffered to the port.
     set out_bterm [scan_port_net $block "scan_out\[$port_index\]"]
-    set out_net [$out_bterm getNet]
-    if { $out_net != "NULL" } {
+    set old_net [$out_bterm getNet]
+    if { $old_net != "NULL" } {
       $out_bterm disconnect
+      scan_remove_driver $old_net
     }
     set out_net [odb::dbNet_create $block "scan_out_$port_index"]
     $out_bterm connect $out_net
