@@ -9,6 +9,7 @@ include flow/checks.mk
 include flow/verif.mk
 include flow/flat.mk
 include flow/scan.mk
+include flow/power.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 
