@@ -129,6 +129,9 @@ foreach net [dict keys $slow_leaves] {
       lappend sinks [list $iterm $x $y]
     }
   }
+  if { [llength $sinks] < 2 } {
+    continue
+  }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -160,6 +163,60 @@ foreach net [dict keys $slow_leaves] {
   incr index
 }
 
+# DELAYED CLOCK
+# aclk gets a short tree of its own, so its registers are clocked hundreds of
+# picoseconds before the clk registers that they exchange data with, and hold
+# repair on the crossings ran out of buffers. A chain of buffers between the
+# aclk port and the tree's root brings its mean register arrival at SS up to
+# that of clk.
+if { [info exists ::env(NAIRN_DELAYED_CLOCK)] && $::env(NAIRN_DELAYED_CLOCK) ne "" } {
+  set delayed $::env(NAIRN_DELAYED_CLOCK)
+  set root_net [[$block findBTerm $delayed] getNet]
+  set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set stages 0
+  for { set round 0 } { $round < 8 } { incr round } {
+    estimate_parasitics -placement
+    set clk_mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure clk] 2] slow]]
+    set delayed_mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure $delayed] 2] slow]]
+    set gap [expr { $clk_mean - $delayed_mean }]
+    utl::info FLW 945 [format "%s mean arrival %.1f ps, clk %.1f ps, %d chain buffers" \
+      $delayed $delayed_mean $clk_mean $stages]
+    if { $gap < 15.0 } {
+      break
+    }
+
+    # The new buffers go between the root net and its loads, next to the first load.
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set count [expr { max(1, int($gap / 30.0)) }]
+    set input $root_net
+    for { set i 0 } { $i < $count } { incr i } {
+      set buffer [odb::dbInst_create $block $chain_master clkbuf_${delayed}_delay$stages]
+      set output [odb::dbNet_create $block clknet_${delayed}_delay$stages]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input $output
+      incr stages
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    set root_net $input
+  }
+  detailed_placement
+}
+
 # MODE NETS
 # Case analysis holds test_mode, scan_en and mbist_mode, and the resizer never
 # buffers a constant net, so scan_en reached its 12,378 SE pins from the port
@@ -178,7 +235,11 @@ estimate_parasitics -placement
 report_tree $reports/4_cts_tree.rpt "after the tree, before repair"
 
 # TIMING REPAIR
-repair_timing_helper
+# Scan chains follow the placement, so many shift hops join registers on
+# different gated branches, whose arrivals differ by up to the tree's spread.
+# At the top that took over 10,000 hold buffers, beyond the resizer's default
+# cap of a fifth of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

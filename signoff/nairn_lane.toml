@@ -1,5 +1,6 @@
 include = "signoff/nairn_lane.limits.toml"
 design = "designs/nairn_lane.json"
+patience = 2
 
 [files]
 synth = "build/flow/nairn_lane/results/asap7/nairn_lane/base/1_2_yosys.v"

@@ -76,6 +76,7 @@ export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
+export NAIRN_DELAYED_CLOCK = aclk
 
 # REPAIR CORNERS
 LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib

@@ -103,8 +103,14 @@ set bank_depth [$bank_master getWidth]
 set bank_gap [expr { round(2.16 * $dbu) }]
 set row_width [expr { 8 * $bank_length + 7 * $bank_gap }]
 set row_x [expr { ([$die xMin] + [$die xMax] - $row_width) / 2 }]
+set m4_pitch [expr { round(0.048 * $dbu) }]
 set row_y [expr { [$core yMax] - $bank_depth }]
 set row_y [expr { $row_y - ($row_y - [$core yMin]) % $row_height }]
+
+# Turned, every pin lies 12 nm above the row's south edge on M4, whose tracks
+# run east-west 12 nm above each multiple of 48 nm. The router finds no access
+# point on a pin off those tracks (DRT-0073), so the row sits on that pitch.
+set row_y [expr { $row_y - $row_y % $m4_pitch }]
 
 dict for {bank inst} $banks {
   $inst setOrient R90

@@ -9,6 +9,7 @@ module lce_cmp_merge
   input  logic                           mbist_mode,
   input  logic [LANES-1:0]               lane_cmp_valid,
   output logic [LANES-1:0]               lane_cmp_ready,
+  input  logic                           port_open,      // write gate passes the next edge
   input  logic [LANES-1:0][TAG_BITS-1:0] lane_cmp_tag,
   output logic                           host_cmp_valid,
   input  logic                           host_cmp_ready,
@@ -22,6 +23,7 @@ module lce_cmp_merge
   logic [LANES-1:0]               grant;
   logic [LANES-1:0]               moved;
   logic [LANES-1:0]               hold_valid_next;
+  logic [LANES-1:0]               ready_reg;
 
   logic                           in_valid;
   logic [TAG_BITS-1:0]            in_tag;
@@ -31,6 +33,7 @@ module lce_cmp_merge
   logic [TAG_BITS-1:0]            skid_tag;
 
   // LANE HOLDING REGISTERS
+  assign lane_cmp_ready = ready_reg & {LANES{port_open}};
   assign take = lane_cmp_valid & lane_cmp_ready;
   assign moved = grant & {LANES{in_valid}};
   assign hold_valid_next = (hold_valid & ~moved) | take;
@@ -38,10 +41,10 @@ module lce_cmp_merge
   always_ff @(posedge clk) begin
     if (core_reset) begin
       hold_valid <= '0;
-      lane_cmp_ready <= '0;
+      ready_reg <= '0;
     end else begin
       hold_valid <= hold_valid_next;
-      lane_cmp_ready <= ~hold_valid_next & {LANES{~mbist_mode}};
+      ready_reg <= ~hold_valid_next & {LANES{~mbist_mode}};
     end
   end
 

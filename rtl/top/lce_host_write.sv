@@ -21,6 +21,7 @@ module lce_host_write
   output logic [TAG_BITS-1:0]   line_tag,
   output logic [LINE_BITS-1:0]  line_data,
   output logic                  holding,
+  input  logic                  port_open,      // write gate passes the next edge
   output logic                  ev_wr_line
 );
 
@@ -80,7 +81,7 @@ module lce_host_write
     port_reset <= ~reset_n_sync;
   end
 
-  assign host_wr_ready = ready_reg & ~port_reset;
+  assign host_wr_ready = ready_reg & ~port_reset & port_open;
   assign accept = host_wr_valid & host_wr_ready;
 
   assign queue_push = line_lane & queue_not_full & {LANES{line_valid}};
@@ -89,8 +90,8 @@ module lce_host_write
   // to queues placed up to 400 um away within one cycle.
   assign queue_room = (queue_push & queue_room_if_push) | (~queue_push & queue_room_if_idle);
 
-  assign next_valid = ready_reg ? host_wr_valid : line_valid;
-  assign incoming_room = ~host_wr_valid | queue_room[incoming_channel];
+  assign next_valid = ready_reg ? (host_wr_valid & port_open) : line_valid;
+  assign incoming_room = ~(host_wr_valid & port_open) | queue_room[incoming_channel];
   assign holding_room = ~line_valid | ((line_lane & queue_room) != '0);
   assign ready_next = ready_reg ? incoming_room : holding_room;
 

@@ -9,6 +9,7 @@ module lce_read_return
   input  logic                             mbist_mode,
   input  logic [LANES-1:0]                 lane_rd_valid,
   output logic [LANES-1:0]                 lane_rd_ready,
+  input  logic                             port_open,      // read gate passes the next edge
   input  logic [LANES-1:0][BEAT_BITS-1:0]  lane_rd_data,
   input  logic [LANES-1:0][TAG_BITS-1:0]   lane_rd_tag,
   input  logic [LANES-1:0]                 lane_rd_err,
@@ -78,6 +79,7 @@ module lce_read_return
   logic                            skid_pop;
   logic [1:0]                      output_count;
   logic                            read_room;      // output_count + read_pending <= 2
+  logic [LANES-1:0]                rd_ready_reg;
   logic                            pop;
 
   assign block = core_reset | mbist_mode;
@@ -86,6 +88,7 @@ module lce_read_return
   // A lane beat that arrives while its assembly register is empty is beat 0.
   // Beat 1 is only made ready for the granted lane and leaves at once with
   // its line.
+  assign lane_rd_ready = rd_ready_reg & {LANES{port_open}};
   assign beat_taken = lane_rd_valid & lane_rd_ready;
   assign first_beat = beat_taken & ~asm_valid;
   assign line_taken = beat_taken & asm_valid;
@@ -124,11 +127,11 @@ module lce_read_return
     if (core_reset) begin
       asm_valid <= '0;
       grant <= '0;
-      lane_rd_ready <= '0;
+      rd_ready_reg <= '0;
     end else begin
       asm_valid <= asm_valid_next;
       grant <= grant_next;
-      lane_rd_ready <= (~asm_valid_next | grant_next) & {LANES{~mbist_mode}};
+      rd_ready_reg <= (~asm_valid_next | grant_next) & {LANES{~mbist_mode}};
     end
   end
 
@@ -293,6 +296,6 @@ module lce_read_return
 
   assign {host_rd_err, host_rd_tag, host_rd_data} = out_entry;
 
-  assign busy = (lane_rd_valid != '0) | (asm_valid != '0) | read_pending | out_valid | skid_has;
+  assign busy = (asm_valid != '0) | read_pending | out_valid | skid_has;
 
 endmodule

@@ -231,16 +231,40 @@ module nairn_lce
   // ROOT CLOCK GATES
   assign gate_force = core_reset | mbist_mode | cfg_gate_force;
 
+  // The gates are clocked near the root of the tree, hundreds of picoseconds
+  // ahead of the registers, so neither a host input nor a lane output can
+  // reach their enables in time. A valid wakes its gate through a register,
+  // and the readies of that side stay low until the gate passes the next edge.
+  // A lane's busy flag rises several cycles before its first read beat or
+  // completion, so the gates are normally open by then and no cycle is lost.
+  logic             host_wake_q;
+  logic [LANES-1:0] lane_wake_q;
+  logic             write_open;
+  logic             read_open;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      host_wake_q <= 1'b0;
+      lane_wake_q <= '0;
+    end else begin
+      host_wake_q <= host_wr_valid;
+      lane_wake_q <= stat_lane_busy | lane_rd_valid | lane_cmp_valid;
+    end
+  end
+
+  assign write_open = gate_force | host_wake_q | (lane_wake_q != '0) | write_holding | (queue_busy != '0) | cmp_busy;
+  assign read_open = gate_force | (lane_wake_q != '0) | read_busy | ~stat_merge_empty;
+
   nairn_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (gate_force | host_wr_valid | write_holding | (queue_busy != '0) | (lane_cmp_valid != '0) | cmp_busy),
+    .enable      (write_open),
     .test_enable (test_mode),
     .gated_clk   (write_clk)
   );
 
   nairn_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (gate_force | read_busy | ~stat_merge_empty),
+    .enable      (read_open),
     .test_enable (test_mode),
     .gated_clk   (read_clk)
   );
@@ -266,6 +290,7 @@ module nairn_lce
     .line_tag            (line_tag),
     .line_data           (line_data),
     .holding             (write_holding),
+    .port_open           (write_open),
     .ev_wr_line          (ev_wr_line)
   );
 
@@ -355,6 +380,7 @@ module nairn_lce
     .mbist_mode     (mbist_mode),
     .lane_cmp_valid (lane_cmp_valid),
     .lane_cmp_ready (lane_cmp_ready),
+    .port_open      (write_open),
     .lane_cmp_tag   (lane_cmp_tag),
     .host_cmp_valid (host_cmp_valid),
     .host_cmp_ready (host_cmp_ready),
@@ -371,6 +397,7 @@ module nairn_lce
     .mbist_mode       (mbist_mode),
     .lane_rd_valid    (lane_rd_valid),
     .lane_rd_ready    (lane_rd_ready),
+    .port_open        (read_open),
     .lane_rd_data     (lane_rd_data),
     .lane_rd_tag      (lane_rd_tag),
     .lane_rd_err      (lane_rd_err),
