@@ -42,7 +42,8 @@ top-signoff:
 # by a second make, which finds the lane's final database that did not exist
 # when this one started.
 SIGNOFF_STEPS := lane-signoff top-signoff lane-scan-chains top-scan-chains lane-scan-shift \
-  top-scan-shift lane-own-checks top-own-checks flat-timing lane-idle-power top-idle-power xcheck
+  top-scan-shift lane-own-checks top-own-checks flat-timing lane-idle-ratio top-idle-ratio lane-idle-power \
+  top-idle-power xcheck
 
 signoff:
 	$(MAKE) lane-final

@@ -50,3 +50,26 @@ idle-power-bad: $(LANE_POWER_DEPS)
 	  echo "idle_power.py passed an idle lane with its root gate forced open"; exit 1; fi
 	grep -q "of full load, over" $(POWER_BUILD)/idle_power_bad.log
 	echo "idle_power.py failed on the forced-open gate, as it must"
+
+# IDLE RATIO FROM SIGN-OFF POWER
+# The sign-off power check run over two windows of the workload run, the
+# sustained traffic and the idle stretch after it, on the final netlist with
+# extracted parasitics. The ratio of their standard-cell power is judged by
+# scripts/idle_ratio.py. The bad input swaps the windows.
+idle_window = signoff run signoff/$(1)_$(2).toml --only power -j 2 --out build/signoff/$(1)_$(2)
+idle_ratio = $(PYTHON) scripts/idle_ratio.py --level $(1) \
+  --load build/signoff/$(1)_$(2)/report.json --idle build/signoff/$(1)_$(3)/report.json
+
+.PHONY: lane-idle-ratio top-idle-ratio idle-ratio-bad
+lane-idle-ratio:
+	cd $(NAIRN_ROOT) && $(call idle_window,nairn_lane,load) && $(call idle_window,nairn_lane,idle)
+	cd $(NAIRN_ROOT) && $(call idle_ratio,nairn_lane,load,idle)
+
+top-idle-ratio:
+	cd $(NAIRN_ROOT) && $(call idle_window,nairn_lce,load) && $(call idle_window,nairn_lce,idle)
+	cd $(NAIRN_ROOT) && $(call idle_ratio,nairn_lce,load,idle)
+
+idle-ratio-bad:
+	cd $(NAIRN_ROOT) && if $(call idle_ratio,nairn_lane,idle,load); then \
+	  echo "idle_ratio.py passed with the windows swapped"; exit 1; \
+	else echo "idle_ratio.py failed on the swapped windows, as it must"; fi

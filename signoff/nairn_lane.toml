@@ -24,10 +24,10 @@ name = "mbist"
 sdc = ["constraints/nairn_lane/mbist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after placement; the clock gates that synthesis infers take test_mode on their test enable, so the RTL is compared in functional mode"
 
 # Port budgets, derived from the top's timing in "Lane port budgets" beside the
 # lane constraints. The first entry that matches a port binds.

@@ -494,6 +494,8 @@ module nairn_lane_tb;
 
     in_reset = !rst_sample_prev;
     enable_low_edges = cfg_enable ? 0 : enable_low_edges + 1;
+    // Outputs start from random values in a gate-level run, so nothing is judged
+    // until the reset has reached the lane's registered copy.
     checking = edge_count >= 4;
     wr_hs = wr_valid && wr_ready;
     dram_wr_hs = dram_wr_valid && dram_wr_ready;
@@ -541,7 +543,7 @@ module nairn_lane_tb;
     end
 
     // Completions
-    if (cmp_hs) begin
+    if (cmp_hs && checking) begin
       if (cmp_expect.size() == 0) begin
         error($sformatf("completion of tag %h without a line sent to DRAM", cmp_tag));
       end else begin
@@ -554,7 +556,7 @@ module nairn_lane_tb;
     end
 
     // Encoded write beats
-    if (dram_wr_hs) begin
+    if (dram_wr_hs && checking) begin
       if (wr_expect.size() == 0) begin
         error("dram_wr_ beat without a line written");
       end else begin
@@ -646,7 +648,7 @@ module nairn_lane_tb;
           error($sformatf("read line %0d: decode latency %0d, expected %0d", rd_lines_out, latency, LATENCY_SPEC));
       end
     end
-    if (rd_hs) begin
+    if (rd_hs && checking) begin
       if (rd_expect.size() == 0) begin
         error("rd_ beat without an encoded line read");
       end else begin

@@ -85,6 +85,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
+# The setup misses after the tree come from the tree's balance and the lane
+# boundary (run top-11), which repair at global route cannot mend and spent
+# its time on, so this pass routes without it. Hold was repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
 export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*

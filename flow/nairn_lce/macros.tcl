@@ -92,42 +92,41 @@ dict for {lane inst} $lanes {
 }
 
 # MERGE BANKS
-# The eight banks stand in one row at the north edge of the core, centred and
-# turned R90, so that their M4 pins face south toward the read logic. Bank 0
-# (line bits 63:0) is the west one, under the low host bits. The row is only
-# 8.4 um deep, which leaves the rest of the strip as a full-stack band for the
-# east-west buses.
+# The eight banks stand upright at the north edge of the core, centred, in
+# pairs that face each other across a 14.04 um channel: the west bank of a
+# pair is mirrored so that its pins on M4 face east, the east one is R0 with
+# its pins facing west. Pairs stand back to back 2.16 um apart, which the
+# halos clear of rows. Bank 0 (line bits 63:0) is the west one. Turned banks
+# would put every pin on one M4 track, where the router finds no access point
+# (DRT-0073), and a channel under 14 um would leave its rows without taps.
 set bank_master [[dict get $banks 0] getMaster]
-set bank_length [$bank_master getHeight]
-set bank_depth [$bank_master getWidth]
-set bank_gap [expr { round(2.16 * $dbu) }]
-set row_width [expr { 8 * $bank_length + 7 * $bank_gap }]
-set row_x [expr { ([$die xMin] + [$die xMax] - $row_width) / 2 }]
+set bank_width [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+set pair_channel [expr { round(14.04 * $dbu) }]
+set back_gap [expr { round(2.16 * $dbu) }]
 set m4_pitch [expr { round(0.048 * $dbu) }]
-set row_y [expr { [$core yMax] - $bank_depth }]
-set row_y [expr { $row_y - ($row_y - [$core yMin]) % $row_height }]
+set row_width [expr { 8 * $bank_width + 4 * $pair_channel + 3 * $back_gap }]
+set row_x [expr { ([$die xMin] + [$die xMax] - $row_width) / 2 }]
+set row_x [expr { $row_x - $row_x % $back_gap }]
 
-# Turned, every pin lies 12 nm above the row's south edge on M4, whose tracks
-# run east-west 12 nm above each multiple of 48 nm. The router finds no access
-# point on a pin off those tracks (DRT-0073), so the row sits on that pitch.
+# Pin centres lie 60 nm above a multiple of 48 nm from the bank's south edge,
+# and M4 tracks 12 nm above each multiple of 48 nm, so the row's south edge
+# sits on a multiple of 48 nm.
+set row_y [expr { [$core yMax] - $bank_height }]
 set row_y [expr { $row_y - $row_y % $m4_pitch }]
 
+set x $row_x
 dict for {bank inst} $banks {
-  $inst setOrient R90
-  $inst setLocation [expr { $row_x + $bank * ($bank_length + $bank_gap) }] $row_y
+  if { $bank % 2 == 0 } {
+    $inst setOrient MY
+  } else {
+    $inst setOrient R0
+  }
+  $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
-}
-
-# The turn leaves the bank pins off the M5 tracks, so the row is shifted until
-# they line up.
-set pin_box [[[dict get $banks 0] findITerm {rdata_out[0]}] getBBox]
-set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-set shift [expr { ($m5_offset - $pin_x) % $m5_pitch }]
-dict for {bank inst} $banks {
   set box [$inst getBBox]
-  $inst setLocation [expr { [$box xMin] + $shift }] [$box yMin]
-  set box [$inst getBBox]
-  utl::info FLW 935 "[$inst getName] at ([microns [$box xMin]] [microns [$box yMin]]) R90"
+  utl::info FLW 935 "[$inst getName] at ([microns [$box xMin]] [microns [$box yMin]]) [$inst getOrient]"
+  set x [expr { $x + $bank_width + ($bank % 2 == 0 ? $pair_channel : $back_gap) }]
 }
 
 utl::info FLW 936 [format "lanes %s um wide, channels %s um, strip %s um from the lanes to the core edge" \

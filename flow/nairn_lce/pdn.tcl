@@ -32,8 +32,8 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells nairn_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MERGE BANKS
-# The banks stand turned, so their M4 supply bars run north-south and only the
-# M6 straps cross them.
+# The banks stand upright, so the M5 straps that pass over each bank are
+# dropped onto its M4 supply bars, as in the lane.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid banks -layers {M4 M6}
+add_pdn_connect -grid banks -layers {M4 M5}

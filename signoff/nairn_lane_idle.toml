@@ -1,0 +1,9 @@
+# The lane's power over the idle part of the workload run, after the traffic
+# has drained, for the idle-power ratio (scripts/idle_ratio.py). Only the
+# power check is run here.
+include = "signoff/nairn_lane.toml"
+name = "nairn_lane_idle"
+
+[power]
+from_ns = "idle_start_ns"
+to_ns = "idle_end_ns"
