@@ -178,4 +178,29 @@ run i1").
        accepting edge, reset still forces the gate open, and no port accepts
        while the gate is shut.
      - run lane-cts-4 (the failing path); lane and top benches on the change,
-       run i6; the tree has not been rebuilt on it yet
+       run i6; lane-route-2 built the tree on it and meets the enable
+   * - C2
+     - Found by the first top clock tree, not by the review: the top's write
+       and read gates took ``host_wr_valid`` and the lanes' ``rd_valid`` and
+       ``cmp_valid`` into their enables, but the gates are clocked near the
+       root of the tree while the lane outputs leave 1,000 ps after the lane
+       clock pin, so the read gate enable missed setup by 462 ps at SS.
+     - high
+     - As in C1: registers of ``host_wr_valid`` and of each lane's busy flag,
+       ``rd_valid`` and ``cmp_valid`` wake the gates, and the readies of each
+       side stay low until its gate passes the next edge. The lane's busy flag
+       rises several cycles before its first read beat, so decode latency
+       stays at 7. Waking from the valids alone gave 9 cycles after a core
+       reset, against the limit of 8.
+     - run top-10 (the failing path); top bench runs s2_top_bench2 (the
+       9-cycle case) and s2_top_bench3 (latency 7); mutants, run s2_top_mut
+   * - C3
+     - Found by the first top global route: the merge banks stood turned (R90)
+       so that their pins faced south, which puts every pin on one M4 track
+       48 nm from the next, and the router found no access point (DRT-0073).
+     - high
+     - The banks stand upright in pairs that face each other across a
+       14.04 um channel, as the lane's banks do. The strip under the row is
+       then 35 um tall and its first global route did not converge, so the
+       strip height is open.
+     - runs top-10, top-11 (the error), top-12 (the congestion)

@@ -434,8 +434,10 @@ lane-place-4). It placed at 55.2%.
   sits in the south half next to ``dram_rd_``.
 * **Top strip.** AXI4-Lite, reset synchronizers and the MBIST controller sit
   at the west end. Each lane's write queue sits right above it. The eight
-  merge-buffer banks stand in one row at the north edge of the strip, turned
-  so that their pins face south toward the read logic, with
+  merge-buffer banks stand upright in one row at the north edge of the
+  strip, in pairs whose pins face each other across a 14.04 um channel
+  (turned banks put every pin on one M4 track, where the router found no
+  access point, run top-11), with
   the return assembly registers, the arbiter and the host read registers
   beside them, and a full-stack band below them for the east-west buses.
 * **Pins.** Lane: ``wr_``, ``cmp_`` and ``rd_`` on the north edge,

@@ -274,3 +274,79 @@ over the core.
      - 5,459 after two passes
      - 12,258
      - 59.7%
+   * - `lane-route-2 <lane-route-2.rst>`_
+     - ``ce1e6fe`` from synthesis, layer adjustments 0.45, 0.40, 0.15
+     - GDS (detailed route, fill, finish)
+     - -40.2 (extracted, BDI encoder)
+     - -751.0
+     - 1.4 (sign-off, FF)
+     - 0
+     - 0
+     - 12,528
+     - 61% (with banks), 59.7% of the free core (own check)
+
+Top tree and route runs
+-----------------------
+
+Each row is one run of the top from synthesis to the stage named, on lane
+views of lane-route-2. Timing is at SS with propagated clocks on placement
+parasitics after the tree, in the flow's mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - state
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - tree spread at SS (ps)
+     - hold buffers
+     - overflow
+   * - `top-10 <top-10.rst>`_
+     - ``6eb5098`` with the post-tree edits of ``d72f17f``, banks turned
+     - tree; global route stopped at DRT-0073
+     - -462.5 (lane ``rd_valid`` to the read gate enable)
+     - -237,164.5
+     - 7.9
+     - 215.5
+     - 15,041
+     - not routed
+   * - `top-11 <top-10.rst>`_
+     - ``d72f17f`` (gate wake registers, bank row on the M4 pitch)
+     - tree; global route stopped at DRT-0073
+     - -395.1
+     - -219,816.2
+     - 9.4
+     - 217.9
+     - 12,744
+     - not routed
+   * - `top-12 <top-10.rst>`_
+     - ``563163a`` (upright banks), final lane views
+     - tree; global route stopped unconverged
+     - -482.8
+     - -184,723.0
+     - 6.8
+     - 283.4
+     - 14,570
+     - 17,933 after 25 extra iterations
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, database
+     - verdict
+     - failed checks
+   * - nairn_lane (first)
+     - lane-route-2
+     - FAIL, 24 passed
+     - gatesim (bench judged outputs before reset acted), rtl (inferred gates' test enable), slack, electrical, record
+   * - nairn_lane (second, ``--record``)
+     - lane-route-2
+     - FAIL, 26 passed
+     - slack (setup -40.2 ps at SS in func and mbist, ``rd_valid`` output -19.4 ps), electrical (92 pins over the 320 ps slew limit at SS, 9 at TT, 6 at FF)

@@ -99,3 +99,30 @@ M4 and a via to M5 would break spacing to its neighbours. top-11 moved the
 row onto the M4 track pitch (the warnings DRT-0419 went away) and still had
 no access point. From top-12 on, the banks stand upright in facing pairs
 across 14.04 um channels, as the lane's banks do.
+
+top-12: upright banks, final lane views
+---------------------------------------
+
+top-12 ran on ``563163a``'s top scripts (upright banks in facing pairs) with
+the lane views written from lane-route-2's final database, one corner a
+session (the slow view's clock tree path is 528 ps). The tree gave a spread
+of 283 ps at SS (581.1 to 864.5 ps, mean 677.0), setup WNS -482.8 ps and
+TNS -184,723 ps on placement parasitics, and hold +6.8 ps after 14,570 hold
+buffers. Global routing ran without repair (``SKIP_INCREMENTAL_REPAIR``) and
+did not converge. The congestion reports of its extra iterations:
+
+.. code-block:: text
+
+   iteration   congested gcells   total overflow
+   5           12,373             21,387
+   10           9,513             24,283
+   15          10,481             22,583
+   20          10,841             21,707
+   25          11,443             17,933
+
+10,000 of the 10,841 gcells at iteration 20 are horizontal, between x = 150
+and 350 um, which is the centre of the strip under and beside the bank row.
+We stopped the run after about 80 minutes, so the top has
+no detailed route, GDS or whole sign-off run yet. The strip with upright
+banks needs more height or a different bank row, and the top tree needs
+balancing of its own, before the top is routed again.

@@ -11,47 +11,57 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after placement, run top-9: four lanes along the south, merge banks along the north](runs/top-9.png)
+![Lane after detailed routing, run lane-route-2](runs/lane-route-2.png)
 
-The design is **not signed off**. It is placed at both levels, the top has
-had a global route, and the lane has had a first clock tree and global route
-(detailed routing was stopped unfinished). Routing, GDS and the full sign-off
-runs are the next work.
+The design is **not signed off**. The lane is routed to GDS with no router
+violation and has a whole sign-off run in which 26 checks pass and two fail
+(setup -40.2 ps and 92 pins over the slew limit at SS). The top is placed
+with a clock tree, but its first global route with the final bank row did
+not converge, so it has no GDS and no whole sign-off run yet. What is open
+stands in [signoff/pending](signoff/pending) with its figure.
+
+**RTL freeze** is declared at commit `d72f17f`, the last change to `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test,
+named in the commit.
 
 ## Targets and results
 
 Figures come from the runs named, on the commit given in each run record under
 [runs/](runs/runs.rst). "Bench" figures are from the sign-off command's bench
-check on the RTL.
+check on the RTL; "own" marks the project's own scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, placed | WNS no worse than -47 ps | lane 0 ps (worst path +62 ps); top -17.7 ps | lane-place-7, top-9 |
-| top timing on global-route parasitics | WNS 0 | -134.8 ps before the port reset fix (``host_rd_valid``, ``host_rd_ready``) | top-7 |
-| top global-route overflow | 0 | 0 (87 in top-4 before the grant copies) | top-7 |
+| lane setup at SS, extracted | WNS 0 | -40.2 ps (51 endpoints), hold +1.4 ps at FF | lane sign-off, lane-route-2 |
+| lane detailed route | no violation | 0 after 1 h 31 min | lane-route-2 |
+| lane clock-pin slew at TT | at most 60 ps | 58.2 ps | lane sign-off clocks check; own clock-slew script |
+| lane port-register skew | within 5% of the period of the mean | passes | lane sign-off clocks check |
+| lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off |
+| lane slew, capacitance, fanout | Liberty and SDC limits | 92 pins over 320 ps slew at SS | lane sign-off electrical check |
+| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off |
+| top after the clock tree | WNS 0 | -482.8 ps, tree spread 283 ps at SS | top-12 |
+| top global route | no overflow | 17,933 after 25 extra iterations, stopped | top-12 |
+| setup slack at SRAM pins | at least 60 ps | lane 222.3 ps (worst, out of bank 2); top not measured | own, lane-route-2 |
+| idle standard-cell power | at most 14% of full load | lane 4.56% (2.20 mW against 48.35 mW) | own, from two sign-off power windows of the lane workload |
+| utilization per partition | 54% | lane 59.7% after routing | own, lane-route-2 |
+| SLVT share | at most 28% of cells | lane 8.3% | own, lane-route-2 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 622 | own chain list, lane-route-2 and top placement |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist | own, lane-route-2 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
-| host writes on random channels | 0.97 lines a cycle | 0.992 (model 0.992) | bench, top `test=random` |
+| host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
 | lane throughput each way | 495 lines a kcycle | 500 and 500 | bench, lane `test=workload` |
-| decode latency, top | at most 8 cycles | 7 | bench, every top run that reads |
-| decode latency, lane | at most 8 cycles | 5 | bench, every lane run that reads |
-| MBIST, 24 macros | at most 10,000 cycles | 2,568 (RTL) | bench, top `test=mbist` |
-| lane size in synthesis | at most 78,000 logic cells (52,000 planned) | 64,093 logic cells, 12,352 flops | sign-off size check |
-| utilization per partition | 54% | lane 55.2% placed | lane-place-7 |
-| SLVT share | at most 28% of cells | lane 9.6% | lane-place-6 |
-| lane clock tree | clock-pin slew at most 60 ps at TT | 47.8 ps on placement estimates, 61.1 ps on 8 pins on global-route estimates; hold met | lane-cts-4, lane-route-1 |
-| lane after tree, global route | WNS 0, no overflow | WNS -249 ps at SS, all at the root gate enable (since removed in the RTL by a wake register); 0 overflow | lane-route-1 |
-| coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | sign-off coverage check, run i6 |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 29 and 19 | sign-off mutants check, run i6 |
-| setup slack at SRAM pins | 60 ps | not measured yet | |
-| idle standard-cell power | at most 14% of full load | not measured yet | |
-| static IR drop | 0.8% lane, 1.7% top | not measured yet | |
-
-What is open stands in [signoff/pending](signoff/pending) with its figure.
+| decode latency, top | at most 8 cycles | 7 | bench, s2_top_bench3 |
+| decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
+| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL; lane netlists pass in gate-level runs | bench, lane sign-off gatesim |
+| lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
+| coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, v3_top_full |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 19; top pass, survivors listed | runs v3_lane_full, s2_top_mut |
+| flat timing across both levels | WNS 0 | not run: no routed top | |
 
 ## Using it
 
-The project needs these tools on the path: `verilator` (5.x), `yosys` with
+The project needs these tools on the path: `verilator` (5.x), `iverilog` (13), `yosys` with
 `read_slang`, `openroad` and `sta`, OpenROAD-flow-scripts in `$FLOW_HOME`
 with the ASAP7 platform, `klayout` for pictures, Python 3, and the machine's
 sign-off command `signoff`, which judges every level. Only a `SIGNOFF PASS`
@@ -62,7 +72,15 @@ from `signoff` counts as signed off.
 | `make test` | the landing checks (what CI runs through `.ci/run`): model unit tests, both benches with mutants, the lane flow through placement with its placement, constraint and supply checks, the floorplan and scan target check (and its failure on a bad input), top synthesis, and early sign-off of both levels |
 | `make cases` | regenerates the test inputs in `tests/cases/` from the reference model |
 | `make lane-place`, `make top-place`, `make top-global-route` | the physical flow of each level; every stage reruns only when its inputs' content changes |
-| `make signoff` | the sign-off command on both levels |
+| `make lane-final`, `make top-final` | each level from synthesis to GDS |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the project's own scripts (scan chain list and shift, own checks, flat timing, idle power, four-state check) |
+
+The project's own scripts stand in for what `signoff` does not measure. Each
+fails on a miss and has a target that shows it failing on a bad input:
+`lane-scan-chains-bad`, `lane-scan-shift-bad`, `own-checks-bad`,
+`flat-timing-bad`, `idle-ratio-bad`, `idle-power-bad`, `xcheck-bad` and
+`lane-floorplan-check-bad`.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
