@@ -424,10 +424,14 @@ lane-place-4). It placed at 55.2%.
   write buses to the lane queues, the return beats to the assembly registers,
   and the MBIST, settings and scan nets past the merge banks, which block M1
   to M4 wherever they stand. The first estimate was a 60 um strip. With the
-  counted lane (118.80 by 183.60 um) the die is 513.504 by 256.752 um (2:1),
-  with 10.08 um channels, 4.032 um side margins and a 69.1 um strip, whose
-  centre cut the first global routes show to be full (runs top-4 and top-6).
-  The derivation is in the top floorplan note beside the top's flow scripts.
+  counted lane (118.80 by 183.60 um) and turned merge banks, a 69.1 um strip
+  in a die of 513.504 by 256.752 um routed (run top-7). The banks had to
+  stand upright (run top-11), which takes 25 um more of the strip's height
+  from the horizontal layers at the centre cut. The die is now 577.968 by
+  288.984 um (2:1), with 10.032 um channels, 36.336 um side margins and a
+  100 um strip. A 81.8 um strip still overflowed in a first global route
+  (run top-13a), and 100 um routed with none (run top-13b). The derivation is
+  in the top floorplan note beside the top's flow scripts.
 * **Lane.** Two banks stand on the west edge of the lane's north half, pins
   facing east, and two on the east edge, pins facing west. Write logic and
   encoders fill the middle from the banks down to the south edge. The decoder

@@ -15,13 +15,13 @@ orfs = cd $(NAIRN_ROOT) && $(MAKE) --no-print-directory -f $(ORFS_FLOW)/Makefile
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a touched but unchanged file reruns nothing. A config file
-# given as the second argument counts only above its CLOCK TREE section, so
-# that tree and routing settings rerun no synthesis or placement.
+# given as the second argument counts only above the section named by the
+# third (CLOCK TREE by default), so that later settings rerun no earlier stage.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo '$(FLOW_DONT_USE) $(FLOW_ARGS)'; for file in $(1); do \
 	  if [ "$$file" = "$(2)" ]; then \
-	    awk '/^# CLOCK TREE/ { exit } NR > 1 { print line } { line = $$0 } END { if (line != "") print line }' "$$file" \
+	    awk '/^# $(or $(3),CLOCK TREE)/ { exit } NR > 1 { print line } { line = $$0 } END { if (line != "") print line }' "$$file" \
 	      | sha256sum | sed 's|-$$|'"$$file"'|'; \
 	  else sha256sum "$$file"; fi; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi

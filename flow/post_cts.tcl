@@ -163,6 +163,17 @@ foreach net [dict keys $slow_leaves] {
   incr index
 }
 
+# BRANCH BALANCE
+# At the top, the gated branches reach their registers up to 280 ps apart
+# and the lanes' clock pins are not lined up with their own insertion delay
+# (run top-12). Early branches get delay chains up to a common target, with
+# each hardened block counted at the insertion delay of its slow view.
+if { [info exists ::env(NAIRN_BALANCE_VIEWS)] && $::env(NAIRN_BALANCE_VIEWS) ne "" } {
+  source $::env(NAIRN_ROOT)/flow/balance_tree.tcl
+  ::balance_tree::run [[$block findBTerm clk] getNet] $::env(NAIRN_BALANCE_VIEWS)
+  detailed_placement
+}
+
 # DELAYED CLOCK
 # aclk gets a short tree of its own, so its registers are clocked hundreds of
 # picoseconds before the clk registers that they exchange data with, and hold

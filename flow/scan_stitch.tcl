@@ -153,6 +153,27 @@ foreach {clock chains} $::env(NAIRN_SCAN_CHAINS) {
       lappend keyed [list $row $key $inst]
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+    # BY CLOCK BRANCH
+    # With NAIRN_SCAN_BY_CLOCK_NET, flops of one clock net (one gate's branch)
+    # follow each other, branches taken by their mean row. A shift hop between
+    # branches sees the skew between them and needs hold buffers, and at the
+    # top the chains by location alone needed over 14,000 (run top-12).
+    if { [info exists ::env(NAIRN_SCAN_BY_CLOCK_NET)] && $::env(NAIRN_SCAN_BY_CLOCK_NET) } {
+      set branches [dict create]
+      foreach entry $ordered {
+        dict lappend branches [[[[lindex $entry 2] findITerm CLK] getNet] getName] $entry
+      }
+      set placed_rows {}
+      dict for {name entries} $branches {
+        set rows [lmap entry $entries { lindex $entry 0 }]
+        lappend placed_rows [list [expr { double([tcl::mathop::+ {*}$rows]) / [llength $rows] }] $name]
+      }
+      set ordered {}
+      foreach branch [lsort -real -index 0 $placed_rows] {
+        lappend ordered {*}[dict get $branches [lindex $branch 1]]
+      }
+    }
     set insts {}
     foreach entry $ordered {
       lappend insts [lindex $entry 2]

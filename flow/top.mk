@@ -15,10 +15,10 @@ TOP_HOOKS = $(wildcard $(TOP_ROOT)/flow/nairn_lce/*.tcl) $(TOP_ROOT)/flow/scan_s
 
 # SYNTHESIS
 # The lane stays a black box, so the netlist needs no lane views. The
-# constraints are read again at the floorplan, so a change to them alone
-# costs no synthesis.
+# constraints are read again at the floorplan, so a change to them or to the
+# floorplan settings costs no synthesis.
 $(TOP_STAMPS)/synth.sha: flow-always
-	$(call stamp,$(TOP_RTL) $(TOP_CONFIG) $(TOP_ROOT)/flow/synth.tcl,$(TOP_CONFIG))
+	$(call stamp,$(TOP_RTL) $(TOP_CONFIG) $(TOP_ROOT)/flow/synth.tcl,$(TOP_CONFIG),FLOORPLAN)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
 	$(call orfs,nairn_lce) NAIRN_LANE_ABSTRACT=0 do-yosys-canonicalize do-yosys

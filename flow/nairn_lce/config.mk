@@ -42,8 +42,8 @@ export NAIRN_CLOCK_GATES ?= 1
 export NAIRN_CLOCK_GATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-export DIE_AREA = 0 0 513.504 256.752
-export CORE_AREA = 1.08 1.08 512.424 255.672
+export DIE_AREA = 0 0 577.968 288.984
+export CORE_AREA = 1.08 1.08 576.888 287.904
 export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(NAIRN_ROOT)/flow/nairn_lce/layer_rc.tcl
 export POST_FLOORPLAN_TCL = $(NAIRN_ROOT)/flow/scan_swap.tcl
@@ -67,6 +67,7 @@ export POST_GLOBAL_PLACE_TCL = $(NAIRN_ROOT)/flow/scan_stitch.tcl
 export NAIRN_SCAN_CHAINS = clk 21 aclk 1
 export NAIRN_SCAN_FIRST_PORT = 84
 export NAIRN_SCAN_NOT_LAST = reset_n_meta
+export NAIRN_SCAN_BY_CLOCK_NET = 1
 
 # CLOCK TREE
 # The tree balances the top's registers and banks against the lanes' own
@@ -77,6 +78,7 @@ export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
 export NAIRN_DELAYED_CLOCK = aclk
+export NAIRN_BALANCE_VIEWS = nairn_lane $(LANE_SLOW_LIB)
 
 # REPAIR CORNERS
 LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib

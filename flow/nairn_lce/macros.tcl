@@ -34,16 +34,16 @@ if { [lsort [dict keys $banks]] != {0 1 2 3 4 5 6 7} } {
 # LANES
 # Lanes sit in a row along the south edge, u_lane0 at the west end, all R0.
 # Their origins are kept on the M5 pitch so that the lane pins land on the
-# top's M5 tracks. The channels take the width that the die leaves.
+# top's M5 tracks. The channels take the smallest width on that pitch above
+# 10 um, and the side margins take what the die leaves.
 set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
-set channel [expr { ([$die dx] - 8 * $dbu - 4 * $lane_width) / 3 }]
-set channel [expr { $channel / $m5_pitch * $m5_pitch }]
-if { $channel < 10 * $dbu || $channel > 12 * $dbu } {
-  utl::error FLW 933 "lane channels of [microns $channel] um; resize DIE_AREA for channels of 10 to 12 um"
-}
+set channel [expr { (10 * $dbu + $m5_pitch - 1) / $m5_pitch * $m5_pitch }]
 set margin [expr { ([$die dx] - 4 * $lane_width - 3 * $channel) / 2 / $m5_pitch * $m5_pitch }]
+if { $margin < 4 * $dbu } {
+  utl::error FLW 933 "side margins of [microns $margin] um; widen DIE_AREA"
+}
 set lane_y [expr { round(4.0 * $dbu / $row_height) * $row_height }]
 
 dict for {lane inst} $lanes {

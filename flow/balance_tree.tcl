@@ -1,0 +1,244 @@
+# Delays the early branches of the clk tree so that every sink reaches a
+# common target arrival at the slow corner. A hardened block counts with its
+# own mean insertion delay, taken from the clock tree path arcs of its slow
+# view, so that its registers line up with the top's. Sourced by
+# flow/post_cts.tcl after the bank clocks are back on the tree.
+
+namespace eval ::balance_tree {
+  variable block_latency {}
+  variable arrival {}
+  variable sink_pins {}
+  variable chain_count 0
+}
+
+# Mean of the min and max clock tree path rise delays in a Liberty view (ps).
+proc ::balance_tree::view_latency { file } {
+  set text [read [set channel [open $file]]]
+  close $channel
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if { ![regexp $pattern $text -> value] } {
+      utl::error FLW 950 "$file: no $kind rise delay"
+    }
+    lappend values $value
+  }
+  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+}
+
+# Arrivals are read from the search, so each measurement starts from a
+# fresh parasitic estimate and a completed timing update.
+proc ::balance_tree::update {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+proc ::balance_tree::is_node { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match BUF* $master] || [string match ICG* $master] }]
+}
+
+proc ::balance_tree::output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc ::balance_tree::clock_input { inst } {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if { $iterm != "NULL" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Slow-corner arrival of a rising clock at a sink pin plus the sink's own
+# insertion delay, in ps, or an empty string for a pin without a clock.
+proc ::balance_tree::sink_arrival { iterm } {
+  variable block_latency
+  variable sink_pins
+  if { ![dict exists $sink_pins $iterm] } {
+    return ""
+  }
+  set pin [dict get $sink_pins $iterm]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $found clk slow] } {
+    return ""
+  }
+  set time [sta::time_sta_ui [dict get $found clk slow]]
+  set master [[[$iterm getInst] getMaster] getName]
+  if { [dict exists $block_latency $master] } {
+    set time [expr { $time + [dict get $block_latency $master] }]
+  }
+  return $time
+}
+
+# Register clock pins and the clock pins of macros, keyed by their odb
+# terminal. Names are not used, since flop names carry brackets.
+proc ::balance_tree::find_sinks {} {
+  variable sink_pins
+  set sink_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+      dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+    }
+  }
+}
+
+# Latest sink arrival below a net, in ps, stored for each node net.
+proc ::balance_tree::measure_net { net } {
+  variable arrival
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_node $inst] } {
+      set child [output_net $inst]
+      if { $child == "NULL" } {
+        continue
+      }
+      set time [measure_net $child]
+    } else {
+      set time [sink_arrival $iterm]
+    }
+    if { $time ne "" && ($latest eq "" || $time > $latest) } {
+      set latest $time
+    }
+  }
+  dict set arrival [$net getName] $latest
+  return $latest
+}
+
+proc ::balance_tree::sink_times { net } {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_node $inst] } {
+      set child [output_net $inst]
+      if { $child != "NULL" } {
+        lappend times {*}[sink_times $child]
+      }
+    } else {
+      set time [sink_arrival $iterm]
+      if { $time ne "" } {
+        lappend times $time
+      }
+    }
+  }
+  return $times
+}
+
+# A chain of buffers goes in front of the node's clock input, beside the
+# node, so that the net that the node drives keeps its load and slew.
+proc ::balance_tree::delay_node { inst count } {
+  variable chain_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set input [clock_input $inst]
+  set parent [$input getNet]
+  lassign [$inst getLocation] x y
+  $input disconnect
+  set net $parent
+  for { set i 0 } { $i < $count } { incr i } {
+    set buffer [odb::dbInst_create $block $master clkbuf_balance${chain_count}_$i]
+    set output [odb::dbNet_create $block clknet_balance${chain_count}_$i]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $input connect $net
+  incr chain_count
+}
+
+# Top down: a node whose whole branch reaches the target more than the
+# threshold early gets the delay that its latest sink lacks, and the branches
+# below it are judged with that delay added.
+proc ::balance_tree::delay_branches { net target shift stage_delay threshold } {
+  variable arrival
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![is_node $inst] } {
+      continue
+    }
+    set child [output_net $inst]
+    if { $child == "NULL" || [dict get $arrival [$child getName]] eq "" } {
+      continue
+    }
+    set need [expr { $target - [dict get $arrival [$child getName]] - $shift }]
+    set added 0.0
+    if { $need > $threshold } {
+      set stages [expr { max(1, int(round($need / $stage_delay))) }]
+      delay_node $inst $stages
+      set added [expr { $stages * $stage_delay }]
+      incr count
+    }
+    incr count [delay_branches $child $target [expr { $shift + $added }] $stage_delay $threshold]
+  }
+  return $count
+}
+
+proc ::balance_tree::run { root_net block_views } {
+  variable block_latency
+  variable arrival
+  foreach {master file} $block_views {
+    dict set block_latency $master [view_latency $file]
+    utl::info FLW 951 [format "%s: %.1f ps of insertion delay from %s" $master \
+      [dict get $block_latency $master] [file tail $file]]
+  }
+
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  update
+  find_sinks
+  set times [lsort -real [sink_times $root_net]]
+  if { [llength $times] == 0 } {
+    utl::error FLW 952 "no clocked sinks below [$root_net getName]"
+  }
+
+  # The target is the 99.5th percentile of the sinks, so that a handful of
+  # late sinks do not pull every branch after them.
+  set target [lindex $times [expr { int(0.995 * ([llength $times] - 1)) }]]
+  utl::info FLW 953 [format "%d sinks from %.1f to %.1f ps, target %.1f ps" \
+    [llength $times] [lindex $times 0] [lindex $times end] $target]
+
+  # Each round measures again, since a chain's delay depends on its place
+  # and on the load it now drives. The first rounds assume 30 ps a stage,
+  # which undershoots, so the later rounds only add.
+  foreach {stage_delay threshold} {30.0 25.0 25.0 20.0 20.0 15.0} {
+    set arrival {}
+    measure_net $root_net
+    set inserted [delay_branches $root_net $target 0.0 $stage_delay $threshold]
+    update
+    set times [lsort -real [sink_times $root_net]]
+    set count [llength $times]
+    utl::info FLW 954 [format "%d chains added, sinks now %.1f, %.1f, %.1f, %.1f and %.1f ps at 0, 5, 50, 95 and 100%%" \
+      $inserted [lindex $times 0] [lindex $times [expr { $count / 20 }]] [lindex $times [expr { $count / 2 }]] \
+      [lindex $times [expr { $count * 19 / 20 }]] [lindex $times end]]
+    if { $inserted == 0 } {
+      break
+    }
+  }
+}
