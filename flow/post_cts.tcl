@@ -46,6 +46,76 @@ proc input_net { inst } {
   return NULL
 }
 
+# SMALL GATED NETS
+# The top's tag FIFO has a clock gate for each of its 128 entries of 17
+# flops. The tree builder gave each entry a root, two branch buffers and a
+# dummy load, all in one patch of the FIFO, where global routing stayed at
+# ten times the track capacity (run top-15). With NAIRN_DIRECT_GATE_SINKS,
+# a gate with at most that many registers drives them itself, sized up.
+proc gated_tree { net } {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match clkload* [$inst getName]] } {
+      lappend buffers $inst
+    } elseif { [string match BUF* [[$inst getMaster] getName]] } {
+      lappend buffers $inst
+      lassign [gated_tree [[$inst findITerm Y] getNet]] below_buffers below_sinks
+      lappend buffers {*}$below_buffers
+      lappend sinks {*}$below_sinks
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+if { [info exists ::env(NAIRN_DIRECT_GATE_SINKS)] && $::env(NAIRN_DIRECT_GATE_SINKS) > 0 } {
+  set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  set flattened 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if { $gated == "NULL" } {
+      continue
+    }
+    lassign [gated_tree $gated] buffers sinks
+    if { [llength $buffers] == 0 || [llength $sinks] > $::env(NAIRN_DIRECT_GATE_SINKS) } {
+      continue
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+    }
+    foreach buffer $buffers {
+      set nets {}
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$iterm isOutputSignal] } {
+          lappend nets $net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+    }
+    foreach iterm $sinks {
+      $iterm connect $gated
+    }
+    $inst swapMaster $strong_gate
+    incr flattened
+  }
+  utl::info FLW 947 "$flattened clock gates drive their registers without a tree"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # BANK CLOCKS
 # Each bank gets a buffer of its own, driven from the parent net of the leaf
 # buffer nearest its clock pins, so that it is clocked at the depth of the

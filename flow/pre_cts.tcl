@@ -37,3 +37,41 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   utl::info FLW 931 "[$inst getName]: [join $pins {, }] taken off [$clock_net getName]"
 }
+
+# GATES AMONG THEIR REGISTERS
+# With NAIRN_GATES_TO_SINKS, each clock gate moves beside one of the
+# registers it clocks, the n-th gate beside its n-th register from the west.
+# Placed by their enables, 123 of the top's gates stood in one 25 by 20 um
+# patch with their tree roots, where global routing found 414 wires on 21
+# tracks (run top-14). At the centre of their registers they piled up in the
+# middle of the tag FIFO instead (run top-15), since every entry spreads over
+# the whole FIFO. Beside one register each, they spread as the FIFO does.
+if { [info exists ::env(NAIRN_GATES_TO_SINKS)] && $::env(NAIRN_GATES_TO_SINKS) } {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if { $gated == "NULL" } {
+      continue
+    }
+    set places {}
+    foreach iterm [$gated getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend places [list $x $y]
+      }
+    }
+    if { [llength $places] == 0 } {
+      continue
+    }
+    set places [lsort -integer -index 0 $places]
+    lassign [lindex $places [expr { $moved % [llength $places] }]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  utl::info FLW 932 "$moved clock gates moved beside one of their registers"
+}

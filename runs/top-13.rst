@@ -138,3 +138,74 @@ and through the arbiter into gate enables, whose clock pins sit 160 ps
 before the registers they feed. The budget assumed a register at the end of
 that wire. Closing this needs a register on each lane's read valid at the
 top, or a smaller lane output delay, and is left to closure.
+
+Global route after the tree: the tag FIFO
+-----------------------------------------
+
+With the tree of top-14, global routing after the tree did not converge
+either (18,072 overflows after 15 extra iterations), but now in one patch of
+about 25 by 20 um beside the east end of the bank row, where single gcells
+held 400 wires on 21 tracks:
+
+.. code-block:: text
+
+   Horizontal 21 414 393 342.5700 236.5500 net:_34419_ net:clknet_0__34506_ net:clknet_0__34493_ ...
+
+The patch is the merge buffer's tag FIFO, 128 entries of 17 flops, each
+behind a clock gate of its own. The patch held 123 of these gates, placed by
+their enables, and 291 tree buffers, since the tree builder gave each entry
+a root buffer, two branch buffers and a dummy load. Three changes followed,
+each judged by the overflow that the global router reports after 5, 10 and
+15 extra iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - after 5
+     - after 10
+     - after 15
+     - after 20
+   * - top-14
+     - balanced tree
+     - 17,290
+     - 17,970
+     - 18,072
+     - stopped
+   * - top-15
+     - each gate at the centre of its registers
+     - 10,550
+     - 2,607
+     - 3,324
+     - stopped
+   * - top-16
+     - and a gate with up to 24 registers drives them without a tree, sized
+       up to ICGx4 (138 gates)
+     - 2,504
+     - 1,687
+     - 1,609
+     - 1,468
+   * - top-17
+     - each gate beside one of its registers instead of their centre
+     - 2,074
+     -
+     -
+     -
+
+At the centre of their registers the gates piled up again, because every
+entry's flops spread over the whole FIFO. Beside one register each (the n-th
+gate beside its n-th register from the west) they spread as the FIFO does.
+In top-16 and top-17 two gcells at the south-east corner of bank 7 each keep
+an overflow of 200 on one clock net, ``_34414_``, whose flops stand in the
+rows beside the bank:
+
+.. code-block:: text
+
+   Horizontal 0 200 200 351.1200 255.3600 net:_34414_
+
+Its flops sit 1.2 um east of the bank, and the gcell that the router charges
+lies inside the bank's halo, where no track is free. We did not find why the
+router puts 200 units of one net there. Since the rest shrinks only slowly,
+the top now routes globally with ``-allow_congestion`` and leaves what is left
+to the detailed router (at most 30 iterations).

@@ -79,6 +79,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
 export NAIRN_DELAYED_CLOCK = aclk
 export NAIRN_BALANCE_VIEWS = nairn_lane $(LANE_SLOW_LIB)
+export NAIRN_GATES_TO_SINKS = 1
+export NAIRN_DIRECT_GATE_SINKS = 24
 
 # REPAIR CORNERS
 LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib
@@ -92,5 +94,10 @@ export HOLD_SLACK_MARGIN = 10
 # its time on, so this pass routes without it. Hold was repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
+# The tag FIFO beside the east end of the bank row keeps about 1,500
+# overflows after 20 extra iterations (run top-16), so global routing hands
+# what is left to the detailed router, whose violations then show it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 30
 export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*
