@@ -204,3 +204,26 @@ run i1").
        then 35 um tall and its first global route did not converge, so the
        strip height is open.
      - runs top-10, top-11 (the error), top-12 (the congestion)
+   * - C4
+     - Found by the first global routes after C3: with upright banks the
+       strip loses 25 um of horizontal tracks at its busiest cut, where 1,400
+       to 1,900 nets cross. A 69.1 um strip overflowed by 17,933 and an
+       81.8 um strip by 330.
+     - high
+     - The die grows to 577.968 by 288.984 um (still 2:1, channels 10 um),
+       which gives a 100 um strip. The side margins grow to 36.3 um and hold
+       no cells.
+     - runs top-12, top-13a (the overflow), top-13b, top-18 (routed)
+   * - C5
+     - Found by the top's tree: the stock tree spreads the top's registers
+       over 283 ps at SS, clocks the lanes 150 ps behind the top, and the
+       scan hops between its branches took 14,570 hold buffers. The tag
+       FIFO's 128 small gated branches then piled up beside the bank row.
+     - high
+     - Own steps around the tree: gates placed among their registers, gates
+       of up to 24 registers without a tree, delay chains on early branches
+       with the lanes counted at their views' insertion delay, chains ordered
+       by clock branch, and the tree's spacing rules taken off before global
+       routing. Spread 159 ps at SS on the final layout and 5,523 hold
+       buffers; clock-pin slew in the tag FIFO and port skew still fail.
+     - runs top-14 to top-18

@@ -464,3 +464,11 @@ lane-place-4). It placed at 55.2%.
   the four lane clock pins, the top's gates and the top's banks. The top tree
   is balanced against the lanes' own insertion delay. ``aclk`` has a short
   tree in the AXI4-Lite block, balanced to ``clk`` at the crossing registers.
+  The stock tree builder does not balance the gated branches well enough
+  (283 ps of spread at SS, run top-12), so the top's flow adds its own steps
+  around it. Clock gates stand among the registers they clock, and a gate
+  with at most 24 registers drives them without a tree of its own. After
+  the tree, every branch that reaches its registers early gets a chain of
+  delay buffers in front of its driver, up to a common target, with each
+  lane counted at the mean insertion delay of its slow view (454 ps). The
+  spread at SS is then 84 ps (run top-14).

@@ -290,7 +290,8 @@ Top tree and route runs
 
 Each row is one run of the top from synthesis to the stage named, on lane
 views of lane-route-2. Timing is at SS with propagated clocks on placement
-parasitics after the tree, in the flow's mode.
+parasitics after the tree, in the flow's mode, unless the row says otherwise
+(top-13a and top-13b stop before the tree).
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +332,70 @@ parasitics after the tree, in the flow's mode.
      - 283.4
      - 14,570
      - 17,933 after 25 extra iterations
+   * - `top-13a <top-13.rst>`_
+     - ``770de02``, die 541.536 by 270.768 um (81.8 um strip)
+     - place, global route without a tree
+     - -253.8 placed, ideal clocks
+     - -52,462
+     - not measured
+     - no tree
+     - none
+     - 330 after 50 extra iterations
+   * - `top-13b <top-13.rst>`_
+     - ``770de02``, die 577.968 by 288.984 um (100 um strip)
+     - place, global route without a tree
+     - -185.3 placed, -240.4 on routed estimates, ideal clocks
+     - -22,930 placed
+     - not measured
+     - no tree
+     - none
+     - 0 after 10 extra iterations
+   * - `top-14 <top-13.rst>`_
+     - ``30d8510`` (100 um strip, chains by clock branch, balanced tree)
+     - tree; global route stopped unconverged
+     - -344.6 (lane ``rd_valid`` to tag FIFO gate enables)
+     - -80,015
+     - 3.2
+     - 84.2
+     - 4,535
+     - 18,072 after 15 extra iterations, in the tag FIFO
+   * - `top-15 <top-13.rst>`_
+     - ``30d8510`` and gates at the centre of their registers
+     - tree; global route stopped unconverged
+     - -342.6
+     - -79,652
+     - 0.5
+     - 86.3
+     - 4,798
+     - 3,324 after 15 extra iterations
+   * - `top-16 <top-13.rst>`_
+     - and gates of up to 24 registers without a tree
+     - tree; global route stopped unconverged
+     - -348.6 (during repair)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 4,967
+     - 1,468 after 20 extra iterations
+   * - `top-17 <top-13.rst>`_
+     - ``a12ab19`` (gates beside one register, ``-allow_congestion``)
+     - global route stopped in its third round of extra iterations
+     - -379.7
+     - -89,383
+     - -10.8
+     - 127.5
+     - 5,523
+     - 2,074 after 5 extra iterations
+   * - `top-18 <top-13.rst>`_
+     - ``a12ab19`` and the clock nets' spacing rules taken off before global
+       routing
+     - final, GDS, views and a whole sign-off run
+     - -443.8 extracted (sign-off, SS func)
+     - -153,200 (1,077 endpoints)
+     - -78.8 at SS, -47.1 at FF
+     - 159.0 on the final layout
+     - 5,523
+     - 0; detailed route 0 violations in 38 min
 
 Sign-off runs
 -------------
@@ -350,3 +415,7 @@ Sign-off runs
      - lane-route-2
      - FAIL, 26 passed
      - slack (setup -40.2 ps at SS in func and mbist, ``rd_valid`` output -19.4 ps), electrical (92 pins over the 320 ps slew limit at SS, 9 at TT, 6 at FF)
+   * - nairn_lce (whole, ``--record``)
+     - top-18, lane views of lane-route-2
+     - FAIL, 22 passed (DRC, LVS, equiv, gatesim, bench, mutants, coverage, routing, power among them)
+     - structure (2 constant AXI response bits and 33 unread inputs not listed), crossings (547 aclk to clk crossings in shift not listed), ir (3.70% VDD, 3.92% VSS), slack (setup -443.8 ps, hold -78.8 ps at SS), clocks (port skew 78.2 ps, clock slew 144.7 ps at TT), electrical (743 slew pins at SS), levels (the lane run says FAIL)

@@ -18,3 +18,25 @@ nairn_lane,setup_slack_ns,-0.040228
 nairn_lane,synth_cells,69130
 nairn_lane,timed_endpoints,90004
 nairn_lane,wire_length_um,678806
+nairn_lce,bench_decode_latency_cycles,7
+nairn_lce,bench_idle_end_ns,5375.81
+nairn_lce,bench_idle_start_ns,3489.81
+nairn_lce,bench_load_end_ns,3449.26
+nairn_lce,bench_load_start_ns,620.259
+nairn_lce,bench_mbist_cycles,2568
+nairn_lce,bench_random_wr_lines_per_kcycle,993
+nairn_lce,bench_rd_lines_per_kcycle,1000
+nairn_lce,bench_wr_lines_per_kcycle,1000
+nairn_lce,cell_area_um2,9196.15
+nairn_lce,core_area_um2,165105
+nairn_lce,die_area_um2,167024
+nairn_lce,excepted_endpoints,12
+nairn_lce,exceptions,10
+nairn_lce,hold_slack_ns,-0.078827
+nairn_lce,max_delays_ns,0.943
+nairn_lce,period_ns,0.943
+nairn_lce,power_mw,293.519
+nairn_lce,setup_slack_ns,-2.54134
+nairn_lce,synth_cells,38144
+nairn_lce,timed_endpoints,107710
+nairn_lce,wire_length_um,1.10039e+06

@@ -205,7 +205,112 @@ rows beside the bank:
    Horizontal 0 200 200 351.1200 255.3600 net:_34414_
 
 Its flops sit 1.2 um east of the bank, and the gcell that the router charges
-lies inside the bank's halo, where no track is free. We did not find why the
-router puts 200 units of one net there. Since the rest shrinks only slowly,
-the top now routes globally with ``-allow_congestion`` and leaves what is left
-to the detailed router (at most 30 iterations).
+lies inside the bank's halo, where no track is free.
+
+top-17 routed globally with ``-allow_congestion``. The router then took the
+tree's double-spacing rule off one clock net and started its 30 extra
+iterations again, twice in 55 minutes:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__34519_
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: _34427_
+
+We stopped it. top-18 takes the rule off all 356 clock nets that carry it
+before routing (``flow/nairn_lce/route_layers.tcl``) and allows 15 extra
+iterations. The tree is that of top-17, rebuilt, and global routing ended
+with no overflow in 9.4 minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0960] non-default rules taken off 356 nets
+   Total         11369531       1904539           16.75%             0 /  0 /  0
+
+The two gcells at bank 7 were therefore the rule's doing too: its double
+spacing leaves no legal track beside the bank's edge.
+
+.. list-table:: top-18 after the tree and repair, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - register arrival at SS, min / mean / max (ps)
+     - 737.2 / 826.0 / 864.7
+   * - spread at SS / FF (ps)
+     - 127.5 / 88.2
+   * - hold buffers
+     - 5,523
+   * - worst hold (ps)
+     - -10.8
+   * - WNS / TNS at SS (ps)
+     - -379.7 / -89,383
+   * - worst clock-pin slew, any corner (ps)
+     - 152.0 at a tag FIFO flop, 1,862 pins over 60
+
+The gates that drive their registers without a tree cost the clock slew:
+an ICGx4 reaches 17 flops spread over the whole tag FIFO, and their early
+arrival widens the spread from 84 to 128 ps. Both are for closure, where the
+tag FIFO's entries should be placed together, so that a gate and its
+registers stand in one spot.
+
+top-18 to GDS
+-------------
+
+Detailed routing ended with no violation after 38 minutes on 14 threads
+(25,991 violations after the first pass, 4,418 after the second, 0 from the
+tenth). The top then went through fill, the final report, the GDS merge with
+the lane's GDS, its own LEF and Liberty views (one session a corner) and
+``make handoff``. Figures of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - setup WNS / TNS at SS, func
+     - -443.8 ps / 153.2 ns over 1,077 endpoints
+     - sign-off slack
+   * - hold at SS / FF, func
+     - -78.8 ps / -47.1 ps (802 endpoints at FF), scan hops
+     - sign-off slack
+   * - register arrival at SS (min / mean / max)
+     - 748.4 / 894.5 / 948.2 ps
+     - own clock-skew check
+   * - lane clock pins at SS
+     - 406.5 to 432.0 ps, 462 to 488 ps before the top's register mean
+     - own clock-skew check
+   * - port-register skew at SS
+     - 78.2 ps against 47.2, 429 of 1,216 port registers over
+     - sign-off clocks
+   * - clock-pin slew at TT
+     - 144.7 ps on tag FIFO flops, 1,850 pins over 60
+     - sign-off clocks
+   * - static IR drop
+     - VDD 3.70%, VSS 3.92%, at the merge banks
+     - sign-off ir
+   * - DRC, LVS, equivalence, routing
+     - pass
+     - sign-off
+   * - SRAM-path slack at SS
+     - -357.0 ps into bank 7's write enable, +214.9 ps out of the banks
+     - own check
+   * - utilization, SLVT share
+     - 12.9% of the free core, 4.6% SLVT (7.8% for the chip)
+     - own checks
+   * - idle standard-cell power
+     - 10.01% (4.18 mW against 41.72 mW)
+     - own ratio of two sign-off power windows
+   * - flat timing, func
+     - setup -468.0 / -133.0 ps, hold -78.8 / -47.1 ps at SS / FF
+     - own flat timing
+
+.. image:: top-18.png
+
+The lane's ``rd_valid`` path is the main setup miss. It reaches the
+merge-buffer write enables too, which is why the SRAM-path check fails into
+the banks while the banks' outputs keep 215 ps. The drop peaks at the bank
+row, which stands at the die's north centre between two VDD bump rows. The
+scan shift simulation on the final netlist passes on 105 of 106 chains;
+chain 90 reads 48 wrong bits (not analysed). These stand in the open list
+with their figures, for closure.

@@ -94,10 +94,13 @@ export HOLD_SLACK_MARGIN = 10
 # its time on, so this pass routes without it. Hold was repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
-# The tag FIFO beside the east end of the bank row keeps about 1,500
-# overflows after 20 extra iterations (run top-16), so global routing hands
-# what is left to the detailed router, whose violations then show it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The tree's double-spacing rules come off the clock nets before routing
+# (route_layers.tcl). With them, the tag FIFO beside the east end of the bank
+# row kept about 1,500 overflows (run top-16), and the router dropped the
+# rules one net a round (run top-17). Without them it routed with none (run
+# top-18). Overflow that is left goes to the detailed router, whose
+# violations then show it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 30
 export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -11,14 +11,16 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Lane after detailed routing, run lane-route-2](runs/lane-route-2.png)
+![Top level after detailed routing, run top-18: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-18.png)
 
-The design is **not signed off**. The lane is routed to GDS with no router
-violation and has a whole sign-off run in which 26 checks pass and two fail
-(setup -40.2 ps and 92 pins over the slew limit at SS). The top is placed
-with a clock tree, but its first global route with the final bank row did
-not converge, so it has no GDS and no whole sign-off run yet. What is open
-stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. Both levels are routed to GDS with no
+router violation and have a whole sign-off run. The lane (run lane-route-2)
+passes 26 checks and fails two (setup -40.2 ps and 92 pins over the slew limit
+at SS). The top (run top-18) passes 22 checks, DRC and LVS among them, and
+fails setup, hold, slew, clock slew and port skew, static IR drop, the
+structure and crossings configuration and the levels check (the lane is not
+signed off), as do its flat timing and the SRAM-path slack into the merge
+banks. Each miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** is declared at commit `d72f17f`, the last change to `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test,
@@ -39,14 +41,20 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off |
 | lane slew, capacitance, fanout | Liberty and SDC limits | 92 pins over 320 ps slew at SS | lane sign-off electrical check |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off |
-| top after the clock tree | WNS 0 | -482.8 ps, tree spread 283 ps at SS | top-12 |
-| top global route | no overflow | 17,933 after 25 extra iterations, stopped | top-12 |
-| setup slack at SRAM pins | at least 60 ps | lane 222.3 ps (worst, out of bank 2); top not measured | own, lane-route-2 |
-| idle standard-cell power | at most 14% of full load | lane 4.56% (2.20 mW against 48.35 mW) | own, from two sign-off power windows of the lane workload |
-| utilization per partition | 54% | lane 59.7% after routing | own, lane-route-2 |
-| SLVT share | at most 28% of cells | lane 8.3% | own, lane-route-2 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 622 | own chain list, lane-route-2 and top placement |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist | own, lane-route-2 |
+| top setup at SS, extracted | WNS 0 | -443.8 ps (1,077 endpoints), lane `rd_valid` to tag FIFO gate enables | top sign-off, top-18 |
+| top hold, extracted | 0 | -78.8 ps at SS, -47.1 ps at FF (scan hops) | top sign-off, top-18 |
+| top clock tree | port registers within 47 ps of the mean | 78.2 ps at SS; spread 159 ps at SS after own balancing | top sign-off clocks check, top-18 |
+| top clock-pin slew at TT | at most 60 ps | 144.7 ps on 1,850 tag FIFO pins | top sign-off clocks check, top-18 |
+| top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 38 min | top-18 |
+| top static IR drop | at most 1.7% | 3.70% VDD, 3.92% VSS at the merge banks | top sign-off, top-18 |
+| top DRC, LVS, equivalence | clean | pass | top sign-off, top-18 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-18 |
+| setup slack at SRAM pins | at least 60 ps | lane 222.3 ps (worst, out of bank 2); top -357.0 ps into the merge banks' write enables, +214.9 ps out | own, lane-route-2 and top-18 |
+| idle standard-cell power | at most 14% of full load | lane 4.56% (2.20 mW against 48.35 mW); top 10.01% (4.18 mW against 41.72 mW) | own, from two sign-off power windows of each level's workload, lane-route-2 and top-18 |
+| utilization per partition | 54% | lane 59.7% after routing; top 12.9% | own, lane-route-2 and top-18 |
+| SLVT share | at most 28% of cells | lane 8.3%, top 4.6%, chip 7.8% | own, lane-route-2 and top-18 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 622 | own chain list, lane-route-2 and top-18 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 105 of 106 chains, chain 90 48 wrong bits | own, lane-route-2 and top-18 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
@@ -57,7 +65,7 @@ check on the RTL; "own" marks the project's own scripts.
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, v3_top_full |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19; top pass, survivors listed | runs v3_lane_full, s2_top_mut |
-| flat timing across both levels | WNS 0 | not run: no routed top | |
+| flat timing across both levels | WNS 0 | setup -468.0 ps and hold -78.8 ps at SS, setup -133.0 ps and hold -47.1 ps at FF, in func | own, top-18 with lane-route-2 |
 
 ## Using it
 
