@@ -226,8 +226,8 @@ with no overflow in 9.4 minutes:
    [INFO FLW-0960] non-default rules taken off 356 nets
    Total         11369531       1904539           16.75%             0 /  0 /  0
 
-The two gcells at bank 7 were therefore the rule's doing too: its double
-spacing leaves no legal track beside the bank's edge.
+The two gcells at bank 7 went away with the rules. Their double spacing
+may leave no legal track beside the bank's edge, which we did not check.
 
 .. list-table:: top-18 after the tree and repair, placement parasitics
    :header-rows: 1
