@@ -8,10 +8,12 @@ module lce_merge_buffer
   input  logic                             test_mode,
   input  logic                             mbist_mode,
   input  logic                             write_valid,
+  input  logic                             write_fill,     // a line may be written this cycle
   input  logic [LINE_BITS-1:0]             write_data,
   input  logic [TAG_BITS-1:0]              write_tag,
   input  logic                             write_err,
   input  logic                             read_valid,
+  input  logic                             read_room_next, // output stage room at the next edge
   output logic [LINE_BITS-1:0]             read_data,      // in the cycle after read_valid
   output logic [TAG_BITS-1:0]              read_tag,
   output logic                             read_err,
@@ -31,6 +33,10 @@ module lce_merge_buffer
   logic [BANK_ADDR-1:0]   write_ptr;
   logic [BANK_ADDR-1:0]   read_ptr;
   logic [MERGE_LINES-1:0] read_select;                 // one-hot copy of read_ptr
+  logic [MERGE_LINES-1:0] write_select;                // one-hot copy of write_ptr
+  logic                   bank_empty;
+  logic                   bank_room;
+  logic                   bank_read;
   logic [TAG_BITS:0]      side_entry [MERGE_LINES];    // {err, tag} of each line
   logic [TAG_BITS:0]      side_head;
 
@@ -53,6 +59,7 @@ module lce_merge_buffer
       write_ptr <= '0;
       read_ptr <= '0;
       read_select <= MERGE_LINES'(1);
+      write_select <= MERGE_LINES'(1);
       line_count <= '0;
       empty <= 1'b1;
     end else begin
@@ -60,6 +67,7 @@ module lce_merge_buffer
       empty <= (line_count_next == '0);
       if (write_valid) begin
         write_ptr <= write_ptr + 1'b1;
+        write_select <= {write_select[MERGE_LINES-2:0], write_select[MERGE_LINES-1]};
       end
       if (read_valid) begin
         read_ptr <= read_ptr + 1'b1;
@@ -79,11 +87,18 @@ module lce_merge_buffer
     end
   end
 
-  // Read out through a register so that tag and error line up with the bank
-  // read data.
+  // Entries and banks are written whenever a line may arrive, so that their
+  // enables come from flops. The lane's read valid, which decides whether the
+  // line comes, arrived over 400 ps late at the entry gates (run top-18).
+  // Only write_valid moves the pointer, and the entry at the pointer is free
+  // whenever a line is offered, because the arbiter only grants with room
+  // for it. Read out through a register so that tag and error line up with
+  // the bank read data.
   always_ff @(posedge gated_clk) begin
-    if (write_valid) begin
-      side_entry[write_ptr] <= {write_err, write_tag};
+    for (int i = 0; i < MERGE_LINES; i++) begin
+      if (write_fill & write_select[i]) begin
+        side_entry[i] <= {write_err, write_tag};
+      end
     end
     if (read_valid) begin
       {read_err, read_tag} <= side_head;
@@ -111,16 +126,32 @@ module lce_merge_buffer
     end
   end
 
+  // BANK READ ENABLE
+  // The banks take their read enable from copies of the empty and room flags,
+  // which keeps the 128 read-select enables and the counters off that net.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bank_empty <= 1'b1;
+      bank_room <= 1'b1;
+    end else begin
+      bank_empty <= (line_count_next == '0);
+      bank_room <= read_room_next;
+    end
+  end
+
+  assign bank_read = ~bank_empty & bank_room;
+
   // BANKS
   // Bank j holds line bits 64j+63:64j.
   nairn_sram_bank u_bank0 (
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[63:0]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[63:0]),
     .bist_wen     (bist_wen_reg),
@@ -136,10 +167,10 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[127:64]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[127:64]),
     .bist_wen     (bist_wen_reg),
@@ -155,10 +186,10 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[191:128]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[191:128]),
     .bist_wen     (bist_wen_reg),
@@ -174,10 +205,10 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[255:192]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[255:192]),
     .bist_wen     (bist_wen_reg),
@@ -193,10 +224,10 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[319:256]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[319:256]),
     .bist_wen     (bist_wen_reg),
@@ -212,10 +243,10 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[383:320]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[383:320]),
     .bist_wen     (bist_wen_reg),
@@ -231,10 +262,10 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[447:384]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[447:384]),
     .bist_wen     (bist_wen_reg),
@@ -250,10 +281,10 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_valid),
+    .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[511:448]),
-    .ren          (read_valid),
+    .ren          (bank_read),
     .raddr        (read_ptr),
     .rdata        (read_data[511:448]),
     .bist_wen     (bist_wen_reg),

@@ -14,10 +14,12 @@ module lce_read_return
   input  logic [LANES-1:0][TAG_BITS-1:0]   lane_rd_tag,
   input  logic [LANES-1:0]                 lane_rd_err,
   output logic                             merge_write,
+  output logic                             merge_fill,     // banks may be written, from flops only
   output logic [LINE_BITS-1:0]             merge_write_data,
   output logic [TAG_BITS-1:0]              merge_write_tag,
   output logic                             merge_write_err,
   output logic                             merge_read,
+  output logic                             read_room_next,
   input  logic [LINE_BITS-1:0]             merge_read_data,
   input  logic [TAG_BITS-1:0]              merge_read_tag,
   input  logic                             merge_read_err,
@@ -79,6 +81,7 @@ module lce_read_return
   logic                            skid_pop;
   logic [1:0]                      output_count;
   logic                            read_room;      // output_count + read_pending <= 2
+  logic                            line_offered;   // the granted lane's first beat is held
   logic [LANES-1:0]                rd_ready_reg;
   logic                            pop;
 
@@ -145,6 +148,8 @@ module lce_read_return
   assign bypass = line_moves & bypass_open;
 
   assign merge_write = line_moves & ~bypass_open;
+  assign line_offered = ((grant & asm_valid) != '0);
+  assign merge_fill = line_offered & ~bypass_open;
   assign {merge_write_err, merge_write_tag, merge_write_data} = line_entry;
 
   // Read the buffer only when the output stage can take the line two edges
@@ -152,6 +157,7 @@ module lce_read_return
   // terms come from flops loaded with their next values, because the read
   // enable reaches all eight banks across the strip.
   assign merge_read = ~merge_empty & read_room;
+  assign read_room_next = (3'(out_valid_next) + 3'(skid_count_next) + 3'(merge_read)) <= 3'd2;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -159,7 +165,7 @@ module lce_read_return
       read_room <= 1'b1;
     end else begin
       read_pending <= merge_read;
-      read_room <= (3'(out_valid_next) + 3'(skid_count_next) + 3'(merge_read)) <= 3'd2;
+      read_room <= read_room_next;
     end
   end
 

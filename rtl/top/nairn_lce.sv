@@ -155,10 +155,12 @@ module nairn_lce
 
   // READ PATH
   logic                                  merge_write;
+  logic                                  merge_fill;
   logic [LINE_BITS-1:0]                  merge_write_data;
   logic [TAG_BITS-1:0]                   merge_write_tag;
   logic                                  merge_write_err;
   logic                                  merge_read;
+  logic                                  merge_read_room;
   logic [LINE_BITS-1:0]                  merge_read_data;
   logic [TAG_BITS-1:0]                   merge_read_tag;
   logic                                  merge_read_err;
@@ -402,10 +404,12 @@ module nairn_lce
     .lane_rd_tag      (lane_rd_tag),
     .lane_rd_err      (lane_rd_err),
     .merge_write      (merge_write),
+    .merge_fill       (merge_fill),
     .merge_write_data (merge_write_data),
     .merge_write_tag  (merge_write_tag),
     .merge_write_err  (merge_write_err),
     .merge_read       (merge_read),
+    .read_room_next   (merge_read_room),
     .merge_read_data  (merge_read_data),
     .merge_read_tag   (merge_read_tag),
     .merge_read_err   (merge_read_err),
@@ -422,28 +426,30 @@ module nairn_lce
   );
 
   lce_merge_buffer u_merge_buffer (
-    .clk          (clk),
-    .gated_clk    (read_clk),
-    .core_reset   (core_reset),
-    .test_mode    (test_mode),
-    .mbist_mode   (mbist_mode),
-    .write_valid  (merge_write),
-    .write_data   (merge_write_data),
-    .write_tag    (merge_write_tag),
-    .write_err    (merge_write_err),
-    .read_valid   (merge_read),
-    .read_data    (merge_read_data),
-    .read_tag     (merge_read_tag),
-    .read_err     (merge_read_err),
-    .line_count   (merge_count),
-    .empty        (stat_merge_empty),
-    .bist_wen     (bist_wen),
-    .bist_ren     (bist_ren),
-    .bist_addr    (bist_addr),
-    .bist_pattern (bist_pattern),
-    .bist_check   (bist_check),
-    .bist_clear   (bist_clear),
-    .bist_fail    (merge_bist_fail)
+    .clk            (clk),
+    .gated_clk      (read_clk),
+    .core_reset     (core_reset),
+    .test_mode      (test_mode),
+    .mbist_mode     (mbist_mode),
+    .write_valid    (merge_write),
+    .write_fill     (merge_fill),
+    .write_data     (merge_write_data),
+    .write_tag      (merge_write_tag),
+    .write_err      (merge_write_err),
+    .read_valid     (merge_read),
+    .read_room_next (merge_read_room),
+    .read_data      (merge_read_data),
+    .read_tag       (merge_read_tag),
+    .read_err       (merge_read_err),
+    .line_count     (merge_count),
+    .empty          (stat_merge_empty),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_pattern   (bist_pattern),
+    .bist_check     (bist_check),
+    .bist_clear     (bist_clear),
+    .bist_fail      (merge_bist_fail)
   );
 
   // LANES
