@@ -200,6 +200,99 @@ proc ::balance_tree::delay_branches { net target shift stage_delay threshold } {
   return $count
 }
 
+proc ::balance_tree::single_load { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return [expr { [llength $loads] == 1 ? [lindex $loads 0] : "NULL" }]
+}
+
+# The tree builder puts a gated branch's latency below its gate, so the
+# top's root gates were clocked 450 to 700 ps before their registers and
+# their enables missed by up to 405 ps (run top-18). Each branch of a gate
+# that starts with a chain of single-load buffers gets the gate at the end
+# of that chain, a copy of the gate where the gate has other branches. Every
+# register's arrival stays as it was, and the gate is clocked later by the
+# chain. The last buffer stays as the gate's only load on that branch, and
+# chains shorter than the given number of buffers are left alone.
+proc ::balance_tree::branch_chain { load } {
+  set chain {}
+  while { [string match BUF* [[[$load getInst] getMaster] getName]] } {
+    set next_net [[[$load getInst] findITerm Y] getNet]
+    if { $next_net == "NULL" } {
+      break
+    }
+    set next_load [single_load $next_net]
+    if { $next_load == "NULL" } {
+      break
+    }
+    lappend chain [$load getInst]
+    set load $next_load
+  }
+  return $chain
+}
+
+proc ::balance_tree::gates_below_delay { shortest } {
+  set block [ord::get_db_block]
+  set moved 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if { $gated == "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set parent [[$inst findITerm CLK] getNet]
+
+    foreach load $loads {
+      set chain [branch_chain $load]
+      if { [llength $chain] < $shortest } {
+        continue
+      }
+      set last_net [[[lindex $chain end] findITerm Y] getNet]
+      set kept [single_load $last_net]
+      set first [[lindex $chain 0] findITerm A]
+
+      # One branch: the gate itself moves. Several: a copy takes this one.
+      if { [llength $loads] == 1 } {
+        set gate $inst
+        set gate_net $gated
+        [$gate findITerm CLK] disconnect
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_branch$copies]
+        set gate_net [odb::dbNet_create $block [$gated getName]_branch$copies]
+        $gate_net setSigType CLOCK
+        foreach name {ENA SE} {
+          [$gate findITerm $name] connect [[$inst findITerm $name] getNet]
+        }
+        [$gate findITerm GCLK] connect $gate_net
+        incr copies
+      }
+      $first disconnect
+      $first connect $parent
+      $kept disconnect
+      $kept connect $gate_net
+      [$gate findITerm CLK] connect $last_net
+      $gate setLocation {*}[[$kept getInst] getLocation]
+      $gate setPlacementStatus PLACED
+      utl::info FLW 956 "[$gate getName] below [llength $chain] buffers"
+      incr moved
+    }
+  }
+  utl::info FLW 957 "$moved clock gates moved below their delay chains, $copies of them copies"
+}
+
 proc ::balance_tree::run { root_net block_views } {
   variable block_latency
   variable arrival
@@ -240,5 +333,15 @@ proc ::balance_tree::run { root_net block_views } {
     if { $inserted == 0 } {
       break
     }
+  }
+
+  # GATES BELOW THEIR DELAY
+  if { [info exists ::env(NAIRN_GATES_BELOW_DELAY)] && $::env(NAIRN_GATES_BELOW_DELAY) > 0 } {
+    gates_below_delay $::env(NAIRN_GATES_BELOW_DELAY)
+    update
+    set times [lsort -real [sink_times $root_net]]
+    set count [llength $times]
+    utl::info FLW 958 [format "sinks after moving the gates %.1f, %.1f and %.1f ps at 0, 50 and 100%%" \
+      [lindex $times 0] [lindex $times [expr { $count / 2 }]] [lindex $times end]]
   }
 }

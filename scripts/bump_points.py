@@ -6,8 +6,9 @@ import re
 
 CONFIG = pathlib.Path(__file__).resolve().parent.parent / "flow" / "nairn_lce" / "config.mk"
 
-# M9 straps of the top grid (flow/nairn_lce/pdn.tcl): 1.6 um wide on a 20 um
-# pitch, VSS centred at 6.08 um and VDD at 16.08 um from the die's west edge.
+# M9 straps of the top grid (flow/nairn_lce/pdn.tcl): 8 um wide on a 20 um
+# pitch, VSS from 6.08 um and VDD from 16.08 um off the die's west edge. The
+# points stand on each strap's west edge.
 STRAP_PITCH = 20.0
 VSS_STRAP = 6.08
 VDD_STRAP = 16.08

@@ -13,9 +13,16 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+
+# The ties sit on the M6 pitch, so every lane strap meets one of each net
+# within 2.7 um. Static IR takes each lane's load at the middle of its M6
+# pins, and at 10.8 um the VSS tie ended up to 5 um from that point.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+
+# M8 is held at 2.0 um by the rule deck's MAXWIDTH, so it gains by pitch.
+# M9 widens about the same centres, which scripts/bump_points.py feeds.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 8.0 -spacing 2.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -27,13 +34,16 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
-# The lane supply pins are its M6 straps. The M7 ties cross them every 5.4 um.
+# The lane supply pins are its M6 straps. The M7 ties cross them every 2.7 um.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells nairn_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MERGE BANKS
-# The banks stand upright, so the M5 straps that pass over each bank are
-# dropped onto its M4 supply bars, as in the lane.
+# The banks stand upright, so only one or two core M5 straps of each net
+# cross a bank's M4 bars. Extra M5 straps over each bank give the bars more
+# V4 cuts and reach more M6 straps through V5.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
