@@ -48,8 +48,8 @@ def read_chain_list(path):
 
 # CELL MODELS
 # The kit ships RVT models only, so each cell module is repeated under its
-# LVT and SLVT names. Primitives are shared and kept once. The simulation has
-# no delays, so each model's timing part (specify block and the gates that
+# LVT and SLVT names. Primitives are shared and kept once. The cells have no
+# delays here, so each model's timing part (specify block and the gates that
 # form its check conditions) is cut, and the delayed copies of the inputs
 # that the timing checks would drive are tied to the inputs. The condition
 # gates would otherwise take most of the run time.
@@ -63,6 +63,19 @@ def strip_timing(text):
     return text[:start] + ties + text[end + len("endspecify"):]
 
 
+# Flop outputs change 50 ps after the clock edge. Without it, a flop whose
+# clock passes more buffers than its neighbour's (the top's balancing chains
+# add up to 20) sees the neighbour's new value within the same time step,
+# and a shift skips a bit (48 bits of one top chain in run top-18).
+FLOP_OUTPUT = re.compile(r"^(\s*)(buf|not)\s*\((Q|QN),", re.M)
+
+
+def delay_flop_outputs(name, text):
+    if not re.match(r"(DFF|SDF)", name):
+        return text
+    return FLOP_OUTPUT.sub(r"\1\2 #0.05 (\3,", text)
+
+
 def build_cell_library(cells, output):
     modules = []
     primitives = {}
@@ -72,6 +85,7 @@ def build_cell_library(cells, output):
             continue
         for match in pattern.finditer(path.read_text()):
             kind, name, text = match.group(1), match.group(2), strip_timing(match.group(0))
+            text = delay_flop_outputs(name, text)
             if kind == "primitive":
                 primitives.setdefault(name, text)
                 continue
