@@ -453,9 +453,11 @@ lane-place-4). It placed at 55.2%.
   ``rst_n`` at the north centre.
 * **Layers.** The lane routes on M1 to M6, the top on M1 to M7; M8 and M9
   carry power. The lane's grid has M1 and M2 rails, M5 and M6 straps and its
-  power pins on M6. The top adds M7 ties and an M8 and M9 mesh, fed at
-  modelled bump points on M9. Static drop is shared as 0.8% in the lane and
-  1.7% at the top, 2.5% in all, with 1.5 mW a macro. The bump model has each
+  power pins on M6. The top adds M7 ties every 2.7 um, an M8 and M9 mesh
+  (2 um M8 every 3 um, 8 um M9 every 10 um) and extra M5 straps over the
+  merge banks, fed at modelled bump points on M9. The first mesh, of 1.6 um
+  M8 and M9, dropped 3.7% (run top-18). Static drop is shared as 0.8% in
+  the lane and 1.7% at the top, 2.5% in all, with 1.5 mW a macro. The bump model has each
   rail's bumps in rows 50 um apart, 40 um apart along a row, with the other
   rail's rows halfway between. Each 16 um pad covers one M9 strap of its rail
   and feeds it at three points (scripts/bump_points.py writes the list into
@@ -471,4 +473,6 @@ lane-place-4). It placed at 55.2%.
   the tree, every branch that reaches its registers early gets a chain of
   delay buffers in front of its driver, up to a common target, with each
   lane counted at the mean insertion delay of its slow view (454 ps). The
-  spread at SS is then 84 ps (run top-14).
+  spread at SS is then 84 ps (run top-14). A gate whose branch starts with a
+  chain of delay buffers gets a copy at the end of that chain, so that its
+  enable is timed against the clock there rather than near the root.

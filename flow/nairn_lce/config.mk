@@ -73,14 +73,13 @@ export NAIRN_SCAN_BY_CLOCK_NET = 1
 # The tree balances the top's registers and banks against the lanes' own
 # insertion delay, which the lane views carry as clock tree path arcs.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/nairn_lce/pre_cts.tcl
+export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
 export NAIRN_DELAYED_CLOCK = aclk
 export NAIRN_BALANCE_VIEWS = nairn_lane $(LANE_SLOW_LIB)
 export NAIRN_GATES_TO_SINKS = 1
-export NAIRN_GATHER_GATED = 24
 export NAIRN_DIRECT_GATE_SINKS = 24
 export NAIRN_GATES_BELOW_DELAY = 3
 
