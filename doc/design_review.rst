@@ -227,3 +227,32 @@ run i1").
        routing. Spread 159 ps at SS on the final layout and 5,523 hold
        buffers; clock-pin slew in the tag FIFO and port skew still fail.
      - runs top-14 to top-18
+   * - C6
+     - Found by the top's first whole sign-off (run top-18): a lane's
+       ``rd_valid`` leaves 1,062 ps after its clock pin at SS, which the
+       lane's output budget allows, and still decided in the same cycle the
+       merge banks' write enables, the tag FIFO's 128 entry gates and the
+       output stage's registers 250 um away (setup -443.8 ps). The write
+       queues' beat select, the write gate enable and the bank read enables
+       missed for their fanout (-243, -405 and -181 ps).
+     - high
+     - The banks and the tag FIFO are written whenever a granted line is
+       held, and only a taken line moves the pointer; the entry at the
+       pointer is free whenever a line is granted. One-hot select copies
+       per slice in the write queues, queue busy as a flop, copies of the
+       bank read flags. Decode latency stays 7. Open: the output stage's
+       registers still take ``rd_valid`` in the same cycle, which needs a
+       lane output budget that leaves the top about 600 ps, with a
+       registered ``rd_valid`` in the lane.
+     - run top-18 (the failing paths); top bench on the change (run rtl19,
+       16 of 16); run top-19
+   * - C7
+     - Found by the top's first whole sign-off (run top-18): static drop
+       3.70% on VDD and 3.92% on VSS against 1.7%, most of it the sideways
+       spread through the 1.6 um M8 and M9 mesh from each bump, the rest the
+       M7 ties and the single M5 strap over each upright merge bank.
+     - high
+     - M7 ties every 2.7 um, 2 um M8 every 3 um, 8 um M9 every 10 um, extra
+       M5 straps over each merge bank. The bumps stay where they were.
+     - exploratory solve of the top-18 layout (1.29% and 1.64%); run top-19
+       (1.34% and 1.58% in sign-off, but 56 M9 width markers, so M9 is open)

@@ -396,6 +396,25 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 159.0 on the final layout
      - 5,523
      - 0; detailed route 0 violations in 38 min
+   * - `top-19 <top-19.rst>`_ (first attempt)
+     - ``a49bcc7`` (flops for the enables, gates below their delay, new
+       grid, tag FIFO entries gathered beside their gates)
+     - tree; global route ended with congestion
+     - -245.0 after the tree, placement parasitics
+     - -59,975
+     - -3.0
+     - 90.8
+     - 4,992
+     - 20,765 after 15 extra iterations, over the tag FIFO
+   * - `top-19 <top-19.rst>`_
+     - ``a15091e`` (as above, entries not gathered)
+     - final, GDS, views and a whole sign-off run
+     - -425.6 extracted (sign-off, SS func)
+     - -144,100 (1,357 endpoints)
+     - -62.3 at SS, -49.2 at FF
+     - 137.3 after the tree
+     - 5,225
+     - 0 in 8 min; detailed route 0 violations in 67 min
 
 Sign-off runs
 -------------
@@ -419,3 +438,7 @@ Sign-off runs
      - top-18, lane views of lane-route-2
      - FAIL, 22 passed (DRC, LVS, equiv, gatesim, bench, mutants, coverage, routing, power among them)
      - structure (2 constant AXI response bits and 33 unread inputs not listed), crossings (547 aclk to clk crossings in shift not listed), ir (3.70% VDD, 3.92% VSS), slack (setup -443.8 ps, hold -78.8 ps at SS), clocks (port skew 78.2 ps, clock slew 144.7 ps at TT), electrical (743 slew pins at SS), levels (the lane run says FAIL)
+   * - nairn_lce (whole, ``--record``)
+     - top-19, lane views of lane-route-2
+     - FAIL, 23 passed (LVS, equiv, gatesim, bench, mutants, coverage, routing, structure, crossings among them)
+     - drc (56 M9 width markers on the new 8 um straps), ir (only the stale open row: 1.34% VDD, 1.58% VSS pass), slack (setup -425.6 ps, hold -62.3 ps at SS), clocks (port skew 87.8 ps, clock slew 176.4 ps at TT), electrical (888 slew pins at SS), levels (the lane run says FAIL)

@@ -11,20 +11,23 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after detailed routing, run top-18: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-18.png)
+![Top level after detailed routing, run top-19: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-19.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violation and have a whole sign-off run. The lane (run lane-route-2)
 passes 26 checks and fails two (setup -40.2 ps and 92 pins over the slew limit
-at SS). The top (run top-18) passes 22 checks, DRC and LVS among them, and
-fails setup, hold, slew, clock slew and port skew, static IR drop, the
-structure and crossings configuration and the levels check (the lane is not
-signed off), as do its flat timing and the SRAM-path slack into the merge
-banks. Each miss stands with its figure in [signoff/pending](signoff/pending).
+at SS). The top (run top-19) passes 23 checks, LVS and the static IR drop
+among them, and fails DRC (the new grid's M9 straps are over the rule deck's
+width), setup, hold, slew, clock slew and port skew and the levels check (the
+lane is not signed off), as do its flat timing and the SRAM-path slack into
+the merge banks. Each miss stands with its figure in [signoff/pending](signoff/pending).
 
-**RTL freeze** is declared at commit `d72f17f`, the last change to `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test,
-named in the commit.
+**RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
+reason from a report, a review or a failing test, named in the commit. One
+has followed: `305ed68` takes the top's bank and tag FIFO write enables, the
+write queues' beat select and the write gate enable from flops, for the
+setup misses of run top-18 (design review C6). The frozen RTL is now that
+commit.
 
 ## Targets and results
 
@@ -41,20 +44,21 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off |
 | lane slew, capacitance, fanout | Liberty and SDC limits | 92 pins over 320 ps slew at SS | lane sign-off electrical check |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off |
-| top setup at SS, extracted | WNS 0 | -443.8 ps (1,077 endpoints), lane `rd_valid` to tag FIFO gate enables | top sign-off, top-18 |
-| top hold, extracted | 0 | -78.8 ps at SS, -47.1 ps at FF (scan hops) | top sign-off, top-18 |
-| top clock tree | port registers within 47 ps of the mean | 78.2 ps at SS; spread 159 ps at SS after own balancing | top sign-off clocks check, top-18 |
-| top clock-pin slew at TT | at most 60 ps | 144.7 ps on 1,850 tag FIFO pins | top sign-off clocks check, top-18 |
-| top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 38 min | top-18 |
-| top static IR drop | at most 1.7% | 3.70% VDD, 3.92% VSS at the merge banks | top sign-off, top-18 |
-| top DRC, LVS, equivalence | clean | pass | top sign-off, top-18 |
-| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-18 |
-| setup slack at SRAM pins | at least 60 ps | lane 222.3 ps (worst, out of bank 2); top -357.0 ps into the merge banks' write enables, +214.9 ps out | own, lane-route-2 and top-18 |
+| top setup at SS, extracted | WNS 0 | -425.6 ps (1,357 endpoints), lane `rd_valid` to the read return's output stage | top sign-off, top-19 |
+| top hold, extracted | 0 | -62.3 ps at SS, -49.2 ps at FF | top sign-off, top-19 |
+| top clock tree | port registers within 47 ps of the mean | 87.8 ps at SS; spread 137 ps at SS after the tree | top sign-off clocks check, top-19 |
+| top clock-pin slew at TT | at most 60 ps | 176.4 ps on 1,735 tag FIFO pins | top sign-off clocks check, top-19 |
+| top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 67 min | top-19 |
+| top static IR drop | at most 1.7% | 1.34% VDD, 1.58% VSS | top sign-off, top-19 |
+| top DRC | clean | 56 M9 width markers on the 8 um straps | top sign-off, top-19 |
+| top LVS, equivalence | clean | pass | top sign-off, top-19 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-19 |
+| setup slack at SRAM pins | at least 60 ps | lane 222.3 ps (worst, out of bank 2); top -162.7 ps into the merge banks (bank 7 write data), +127.0 ps out | own, lane-route-2 and top-19 |
 | idle standard-cell power | at most 14% of full load | lane 4.56% (2.20 mW against 48.35 mW); top 10.01% (4.18 mW against 41.72 mW) | own, from two sign-off power windows of each level's workload, lane-route-2 and top-18 |
-| utilization per partition | 54% | lane 59.7% after routing; top 12.9% | own, lane-route-2 and top-18 |
-| SLVT share | at most 28% of cells | lane 8.3%, top 4.6%, chip 7.8% | own, lane-route-2 and top-18 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 622 | own chain list, lane-route-2 and top-18 |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 105 of 106 chains, chain 90 48 wrong bits | own, lane-route-2 and top-18 |
+| utilization per partition | 54% | lane 59.7% after routing; top 12.4% | own, lane-route-2 and top-19 |
+| SLVT share | at most 28% of cells | lane 8.3%, top 7.2%, chip 8.2% | own, lane-route-2 and top-19 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-2 and top-19 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-2 (before the 50 ps flop output delay) and top-19 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
@@ -65,7 +69,7 @@ check on the RTL; "own" marks the project's own scripts.
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, v3_top_full |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19; top pass, survivors listed | runs v3_lane_full, s2_top_mut |
-| flat timing across both levels | WNS 0 | setup -468.0 ps and hold -78.8 ps at SS, setup -133.0 ps and hold -47.1 ps at FF, in func | own, top-18 with lane-route-2 |
+| flat timing across both levels | WNS 0 | setup -442.2 ps and hold -114.2 ps at SS, setup -118.6 ps and hold -61.1 ps at FF, in func | own, top-19 with lane-route-2 |
 
 ## Using it
 
