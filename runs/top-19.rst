@@ -161,5 +161,8 @@ The scan shift passes on every chain once flop outputs change 50 ps after
 the edge in the simulation; chain 90's 48 wrong bits in top-18 came from
 the zero-delay race, and the same top-18 netlist passes with the change.
 
-Not run on top-19: the idle-power ratio was started after the sign-off
-run and its result is not part of this record.
+The idle-power ratio of the standard cells is 12.04% (4.932 mW idle over
+1,886 ns against 40.953 mW at full load, ``make top-idle-ratio``), against
+10.01% in top-18 and the limit of 14%. The cause of the rise was not
+analysed; the speculative bank and tag FIFO writes only act while the read
+gate is open.

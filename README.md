@@ -54,7 +54,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass | top sign-off, top-19 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-19 |
 | setup slack at SRAM pins | at least 60 ps | lane 222.3 ps (worst, out of bank 2); top -162.7 ps into the merge banks (bank 7 write data), +127.0 ps out | own, lane-route-2 and top-19 |
-| idle standard-cell power | at most 14% of full load | lane 4.56% (2.20 mW against 48.35 mW); top 10.01% (4.18 mW against 41.72 mW) | own, from two sign-off power windows of each level's workload, lane-route-2 and top-18 |
+| idle standard-cell power | at most 14% of full load | lane 4.56% (2.20 mW against 48.35 mW); top 12.04% (4.93 mW against 40.95 mW) | own, from two sign-off power windows of each level's workload, lane-route-2 and top-19 |
 | utilization per partition | 54% | lane 59.7% after routing; top 12.4% | own, lane-route-2 and top-19 |
 | SLVT share | at most 28% of cells | lane 8.3%, top 7.2%, chip 8.2% | own, lane-route-2 and top-19 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-2 and top-19 |
