@@ -38,6 +38,11 @@ input_ns = [0.0, 0.430]
 output_ns = [0.0, 0.430]
 
 [[timing.port]]
+name = "rd_valid"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.350]

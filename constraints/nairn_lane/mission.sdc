@@ -16,6 +16,9 @@ set_input_delay {*}$outside -max 350 $strip_in
 set_input_delay {*}$outside -min 0 $strip_in
 set_output_delay {*}$outside -max 350 $strip_out
 set_output_delay {*}$outside -min 0 $strip_out
+# rd_valid steers the top's read return in the cycle it arrives, so the top
+# takes most of the cycle and the lane drives it straight from flops.
+set_output_delay {*}$outside -max 640 [get_ports rd_valid]
 
 # memory controller, straight to the die edge
 set dram_in [get_ports {dram_wr_ready dram_rd_valid dram_rd_data[*] dram_rd_enc[*] dram_rd_size[*] dram_rd_tag[*] dram_rd_last}]

@@ -12,6 +12,7 @@ module lane_decoder
   input  logic                  in_last,
   input  logic [TAG_BITS-1:0]   in_tag,
   output logic                  out_valid,
+  output logic                  port_valid,      // copy of out_valid for the port alone
   input  logic                  out_ready,
   output logic [BEAT_BITS-1:0]  out_data,
   output logic                  out_last,
@@ -186,6 +187,14 @@ module lane_decoder
         tail_due <= !tail_due && !in_last;
       end
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      port_valid <= 1'b0;
+    else
+      port_valid <= out_valid_next;
   end
 
   // RUN COPIES

@@ -109,6 +109,21 @@ module nairn_lane
       busy_q <= busy_next;
   end
 
+  // rd_valid is decided by flops of its own, which placement keeps at the
+  // north edge, because the top gives the rd_valid port most of the cycle.
+  // rd_block always equals port_block. Keep stops synthesis from merging it
+  // and the decoder's valid copy with the flops they copy.
+  logic rd_block;
+  logic rd_block_next;
+
+  assign rd_block_next = ~rst_n | mbist_mode
+                       | ~(cfg_gate_force | mbist_mode | (~reset & (busy_next | wr_valid | dram_rd_valid)));
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rd_block <= rd_block_next;
+  end
+
   assign stat_busy = busy_q;
 
   // MBIST BUS
@@ -242,9 +257,10 @@ module nairn_lane
   // DECODER
   logic decoder_in_ready;
   logic decoder_valid;
+  logic decoder_port_valid;
 
   assign dram_rd_ready = decoder_in_ready & ~port_block;
-  assign rd_valid      = decoder_valid & ~port_block;
+  assign rd_valid      = decoder_port_valid & ~rd_block;
 
   lane_decoder u_decoder (
     .clk       (lane_clk),
@@ -257,6 +273,7 @@ module nairn_lane
     .in_last   (dram_rd_last),
     .in_tag    (dram_rd_tag),
     .out_valid (decoder_valid),
+    .port_valid (decoder_port_valid),
     .out_ready (rd_ready & ~port_block),
     .out_data  (rd_data),
     .out_last  (rd_last),

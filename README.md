@@ -26,8 +26,11 @@ the merge banks. Each miss stands with its figure in [signoff/pending](signoff/p
 reason from a report, a review or a failing test, named in the commit. One
 has followed: `305ed68` takes the top's bank and tag FIFO write enables, the
 write queues' beat select and the write gate enable from flops, for the
-setup misses of run top-18 (design review C6). The frozen RTL is now that
-commit.
+setup misses of run top-18 (design review C6). The next one drives the lane's
+`rd_valid` from two flops of its own, copies of the decoder's output valid
+and of the port block, for the -425.6 ps setup miss from `u_lane3/rd_valid`
+in the top's sign-off of run top-19 (design review C6). The frozen RTL is now
+that commit.
 
 ## Targets and results
 
