@@ -416,7 +416,13 @@ gave 10,270 um2 of cells and banks, and the swap to scan flops adds 891 um2,
 so the core must hold 11,161 um2, or 20,670 um2 at 54%. Kept to a 2:1 die with
 the top strip, that is a lane core of 114.48 by 179.28 um inside a die of
 118.80 by 183.60 um, on a 2.16 um grid that lines up rows and M4 tracks (run
-lane-place-4). It placed at 55.2%.
+lane-place-4). It placed at 55.2%, but after the tree, hold repair and
+routing its cells filled 59.7% of the rows (run lane-route-2). The lane is
+therefore 16.416 um wider, a die of 135.216 by 183.60 um (a core of 130.896
+by 179.28 um), whose rows would hold those cells at 51.7%. The width is a
+multiple of both the site (0.054 um) and the top's M5 pitch (0.048 um), so
+the lanes still stand on the top's M5 tracks, and the top's die stays as it
+was, with narrower side margins.
 
 * **Die.** Four lanes in a row along the south, 10 um plain channels between
   them, and a top strip above them across the full width. The strip's height
@@ -428,8 +434,8 @@ lane-place-4). It placed at 55.2%.
   in a die of 513.504 by 256.752 um routed (run top-7). The banks had to
   stand upright (run top-11), which takes 25 um more of the strip's height
   from the horizontal layers at the centre cut. The die is now 577.968 by
-  288.984 um (2:1), with 10.032 um channels, 36.336 um side margins and a
-  100 um strip. A 81.8 um strip still overflowed in a first global route
+  288.984 um (2:1), with 10.032 um channels and a 100 um strip. The side
+  margins were 36.336 um and are 3.504 um with the wider lane. A 81.8 um strip still overflowed in a first global route
   (run top-13a), and 100 um routed with none (run top-13b). The derivation is
   in the top floorplan note beside the top's flow scripts.
 * **Lane.** Two banks stand on the west edge of the lane's north half, pins

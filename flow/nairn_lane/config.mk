@@ -28,8 +28,8 @@ export NAIRN_CLOCK_GATES ?= 1
 export NAIRN_CLOCK_GATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-export DIE_AREA = 0 0 118.80 183.60
-export CORE_AREA = 2.16 2.16 116.64 181.44
+export DIE_AREA = 0 0 135.216 183.60
+export CORE_AREA = 2.16 2.16 133.056 181.44
 export MAX_ROUTING_LAYER = M6
 export IO_CONSTRAINTS = $(NAIRN_ROOT)/flow/nairn_lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(NAIRN_ROOT)/flow/scan_swap.tcl
