@@ -11,7 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 pairs every 2.7 um, twice the lane's, so that short rail segments in the
+# channels between the merge banks reach a strap near by. At 5.4 um the cells
+# at the north end of those channels dropped most.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
 
 # The ties sit on the M6 pitch, so every lane strap meets one of each net
@@ -19,10 +23,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # pins, and at 10.8 um the VSS tie ended up to 5 um from that point.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
-# M8 is held at 2.0 um by the rule deck's MAXWIDTH, so it gains by pitch.
-# M9 widens about the same centres, which scripts/bump_points.py feeds.
+# The rule deck allows M8 and M9 at most 2 um wide, and 1 um apart along long
+# edges. M8 takes that at a 6 um pitch. M9 has groups of three 2 um straps of
+# each net in every 20 um, and scripts/bump_points.py feeds each group at its
+# middle.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 8.0 -spacing 2.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 8.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 11.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
