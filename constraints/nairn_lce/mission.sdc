@@ -38,3 +38,9 @@ set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Each lane holds its scan_out low outside test_mode, which case analysis
+# cannot see through the lane's timing view, so those arcs are cut here. The
+# top testbench checks that scan_out stays low in every cycle with test_mode
+# low, on the RTL and on both netlists.
+set_false_path -through [get_pins {u_lane*/scan_out[*]}]
