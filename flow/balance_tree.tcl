@@ -293,6 +293,63 @@ proc ::balance_tree::gates_below_delay { shortest } {
   utl::info FLW 957 "$moved clock gates moved below their delay chains, $copies of them copies"
 }
 
+# A gate that drives its registers without a tree (post_cts.tcl) keeps long
+# wires where they spread, and the tag FIFO entries reached 176 ps of clock
+# slew at TT (run top-19). Each such gate drives two buffers instead, one
+# among each half of its registers, so both halves stay at the same depth.
+proc ::balance_tree::split_gated_leaves { limit } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [[$net getFirstOutput] getInst]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      dict set nets $net 1
+    }
+  }
+
+  set index 0
+  foreach net [dict keys $nets] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr { [llength $sorted] / 2 }]
+    foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] {
+      set buffer [odb::dbInst_create $block $master clkbuf_gated$index]
+      set output [odb::dbNet_create $block clknet_gated$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  utl::info FLW 959 "[dict size $nets] gated nets over $limit ps split onto $index buffers"
+}
+
 proc ::balance_tree::run { root_net block_views } {
   variable block_latency
   variable arrival
@@ -305,6 +362,10 @@ proc ::balance_tree::run { root_net block_views } {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   update
+  if { [info exists ::env(NAIRN_SPLIT_GATED_SLEW)] && $::env(NAIRN_SPLIT_GATED_SLEW) > 0 } {
+    split_gated_leaves $::env(NAIRN_SPLIT_GATED_SLEW)
+    update
+  }
   find_sinks
   set times [lsort -real [sink_times $root_net]]
   if { [llength $times] == 0 } {

@@ -82,6 +82,7 @@ export NAIRN_BALANCE_VIEWS = nairn_lane $(LANE_SLOW_LIB)
 export NAIRN_GATES_TO_SINKS = 1
 export NAIRN_DIRECT_GATE_SINKS = 24
 export NAIRN_GATES_BELOW_DELAY = 3
+export NAIRN_SPLIT_GATED_SLEW = 50
 
 # REPAIR CORNERS
 LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib
@@ -90,10 +91,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
-# The setup misses after the tree come from the tree's balance and the lane
-# boundary (run top-11), which repair at global route cannot mend and spent
-# its time on, so this pass routes without it. Hold was repaired after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route fixes slew, capacitance, setup and hold on the
+# routed estimates. Without it (runs top-12 to top-19) the final layout had
+# 888 pins over the slew limit, most on clock-gate test enables that the tree
+# step added, and 628 hold misses at FF.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
 # The tree's double-spacing rules come off the clock nets before routing
 # (route_layers.tcl). With them, the tag FIFO beside the east end of the bank
