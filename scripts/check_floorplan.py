@@ -6,9 +6,12 @@ import re
 import sys
 
 # TARGETS
+# Utilization is taken as the own sign-off script takes it, standard cells
+# over the core less the macros and their row halos. The tree, hold buffers
+# and repair add about 4 to 5 points after placement, so a placement must
+# stay at or under 54% and should not be more than 8 points under it.
 UTILIZATION = 54.0
-UTILIZATION_BELOW = 1.0       # one 2.16 um grid step of the outline
-UTILIZATION_ABOVE = 6.0       # placement buffers and upsizing
+UTILIZATION_BELOW = 8.0
 KEEPOUT_UM = 2.0
 CHANNEL_UM = 12.0
 CHAIN_FLOPS = 700
@@ -120,15 +123,24 @@ def main():
             failures.append(item)
 
     # UTILIZATION
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     area = 0.0
+    blocked = 0.0
     for component in components:
         master = macros[component[1]]
-        if not any(word in component[1].upper() for word in ("FILLER", "DECAP")):
+        if master["class"] == "BLOCK":
+            x0, y0, x1, y1 = box(component, macros)
+            x0, y0 = max(x0 - halo_x, core[0]), max(y0 - halo_y, core[1])
+            x1, y1 = min(x1 + halo_x, core[2]), min(y1 + halo_y, core[3])
+            blocked += max(0.0, x1 - x0) * max(0.0, y1 - y0)
+        elif not any(word in component[1].upper() for word in ("FILLER", "DECAP")):
             area += master["size"][0] * master["size"][1]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100.0 * area / core_area
-    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
-    report(low <= utilization <= high, "utilization", f"{utilization:.1f}% of the core (target {UTILIZATION:.0f}%, {low:.0f} to {high:.0f})")
+    free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
+    utilization = 100.0 * area / free
+    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION
+    report(low <= utilization <= high, "utilization",
+           f"{utilization:.1f}% of the core left by the macros and their halos ({low:.0f} to {high:.0f})")
 
     # MACROS
     blocks = [c for c in components if macros[c[1]]["class"] == "BLOCK" and c[1] != "nairn_lane"]
