@@ -41,7 +41,9 @@ set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
 set channel [expr { (10 * $dbu + $m5_pitch - 1) / $m5_pitch * $m5_pitch }]
 set margin [expr { ([$die dx] - 4 * $lane_width - 3 * $channel) / 2 / $m5_pitch * $m5_pitch }]
-if { $margin < 4 * $dbu } {
+# The side margins hold no rows and no pins, so they only keep each end lane
+# clear of the core edge, which lies 1.08 um inside the die.
+if { $margin < 2 * $dbu } {
   utl::error FLW 933 "side margins of [microns $margin] um; widen DIE_AREA"
 }
 set lane_y [expr { round(4.0 * $dbu / $row_height) * $row_height }]
