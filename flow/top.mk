@@ -99,10 +99,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 
 $(TOP_STAMPS)/route.sha: $(TOP_RESULTS)/4_cts.odb flow-always
 	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROOT)/flow/nairn_lce/route_layers.tcl \
-	  $(TOP_ROOT)/flow/route_repair.tcl)
+	  $(TOP_ROOT)/flow/global_route.tcl)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha
-	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-grt
+	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) run RUN_SCRIPT=$(TOP_ROOT)/flow/global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

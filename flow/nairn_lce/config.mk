@@ -91,13 +91,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
-# Repair at global route fixes slew, capacitance, setup and hold on the
-# routed estimates. Without it (runs top-12 to top-19) the final layout had
-# 888 pins over the slew limit, most on clock-gate test enables that the tree
-# step added, and 628 hold misses at FF. The project's hook does it in place
-# of the stock repair (flow/route_repair.tcl).
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/route_repair.tcl
+# The top's global route step is the project's own (flow/global_route.tcl).
+# It repairs slew, capacitance, setup and hold on the routed estimates.
+# Without that (runs top-12 to top-19) the final layout had 888 pins over the
+# slew limit, most on clock-gate test enables that the tree step added, and
+# 628 hold misses at FF.
 export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
 # The tree's double-spacing rules come off the clock nets before routing
 # (route_layers.tcl). With them, the tag FIFO beside the east end of the bank

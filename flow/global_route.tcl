@@ -1,0 +1,54 @@
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# The stock global route step closes its power recovery and each repair with
+# an incremental route that stops with an error on any overflow. The top
+# keeps a few dozen overflows beside the tag FIFO for the detailed router
+# (51 in run top-20), so this step does the same work and lets every route
+# end congested. The congestion reports show what is left.
+
+# GLOBAL ROUTE
+source_step_tcl PRE GLOBAL_ROUTE
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+log_cmd global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+log_cmd estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON THE GLOBAL ROUTES
+# Slew and capacitance first, then setup, then hold, at both corners.
+log_cmd global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+log_cmd detailed_placement
+log_cmd check_placement -verbose
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+log_cmd estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# ANTENNAS AND OUTPUT
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+source $::env(SCRIPTS_DIR)/write_ref_sdc.tcl
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
