@@ -284,6 +284,16 @@ over the core.
      - 0
      - 12,528
      - 61% (with banks), 59.7% of the free core (own check)
+   * - `lane-route-3 <lane-route-3.rst>`_
+     - ``b86bc22`` (own ``rd_valid`` flops) with the 135.216 um die of ``88244cc``, from synthesis, 12 threads
+     - GDS (detailed route, fill, finish)
+     - -34.4 (extracted, BDI encoder)
+     - -914.3
+     - 2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 12,492
+     - 53% (with banks), 51.6% of the free core (own check)
 
 Top tree and route runs
 -----------------------

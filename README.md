@@ -14,9 +14,10 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 ![Top level after detailed routing, run top-19: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-19.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router violation and have a whole sign-off run. The lane (run lane-route-2)
-passes 26 checks and fails two (setup -40.2 ps and 92 pins over the slew limit
-at SS). The top (run top-19) passes 23 checks, LVS and the static IR drop
+router violation and have a whole sign-off run. The lane (run lane-route-3)
+passes 25 checks, fails the clocks check (port-register skew 50.5 ps on 4
+registers, clock-pin slew 67.9 ps at TT on 9) and leaves setup (-34.4 ps at
+SS) and 21 pins over the slew limit open. The top (run top-19) passes 23 checks, LVS and the static IR drop
 among them, and fails DRC (the new grid's M9 straps are over the rule deck's
 width), setup, hold, slew, clock slew and port skew and the levels check (the
 lane is not signed off), as do its flat timing and the SRAM-path slack into
@@ -40,13 +41,13 @@ check on the RTL; "own" marks the project's own scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane setup at SS, extracted | WNS 0 | -40.2 ps (51 endpoints), hold +1.4 ps at FF | lane sign-off, lane-route-2 |
-| lane detailed route | no violation | 0 after 1 h 31 min | lane-route-2 |
-| lane clock-pin slew at TT | at most 60 ps | 58.2 ps | lane sign-off clocks check; own clock-slew script |
-| lane port-register skew | within 5% of the period of the mean | passes | lane sign-off clocks check |
-| lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off |
-| lane slew, capacitance, fanout | Liberty and SDC limits | 92 pins over 320 ps slew at SS | lane sign-off electrical check |
-| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off |
+| lane setup at SS, extracted | WNS 0 | -34.4 ps (70 endpoints), hold +2.8 ps | lane sign-off, lane-route-3 |
+| lane detailed route | no violation | 0 after 1 h 45 min | lane-route-3 |
+| lane clock-pin slew at TT | at most 60 ps | 67.9 ps on 9 pins of one line-FIFO entry | lane sign-off clocks check, own clock-slew script, lane-route-3 |
+| lane port-register skew | within 5% of the period of the mean | 50.5 ps at SS on 4 of 1,363 (47.2 allowed) | lane sign-off clocks check, lane-route-3 |
+| lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off, lane-route-3 |
+| lane slew, capacitance, fanout | Liberty and SDC limits | 21 pins over 320 ps slew at SS | lane sign-off electrical check, lane-route-3 |
+| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-3 |
 | top setup at SS, extracted | WNS 0 | -425.6 ps (1,357 endpoints), lane `rd_valid` to the read return's output stage | top sign-off, top-19 |
 | top hold, extracted | 0 | -62.3 ps at SS, -49.2 ps at FF | top sign-off, top-19 |
 | top clock tree | port registers within 47 ps of the mean | 87.8 ps at SS; spread 137 ps at SS after the tree | top sign-off clocks check, top-19 |
@@ -56,12 +57,12 @@ check on the RTL; "own" marks the project's own scripts.
 | top DRC | clean | 56 M9 width markers on the 8 um straps | top sign-off, top-19 |
 | top LVS, equivalence | clean | pass | top sign-off, top-19 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-19 |
-| setup slack at SRAM pins | at least 60 ps | lane 222.3 ps (worst, out of bank 2); top -162.7 ps into the merge banks (bank 7 write data), +127.0 ps out | own, lane-route-2 and top-19 |
-| idle standard-cell power | at most 14% of full load | lane 4.56% (2.20 mW against 48.35 mW); top 12.04% (4.93 mW against 40.95 mW) | own, from two sign-off power windows of each level's workload, lane-route-2 and top-19 |
-| utilization per partition | 54% | lane 59.7% after routing; top 12.4% | own, lane-route-2 and top-19 |
-| SLVT share | at most 28% of cells | lane 8.3%, top 7.2%, chip 8.2% | own, lane-route-2 and top-19 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-2 and top-19 |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-2 (before the 50 ps flop output delay) and top-19 |
+| setup slack at SRAM pins | at least 60 ps | lane 221.8 ps (worst, out of bank 2); top -162.7 ps into the merge banks (bank 7 write data), +127.0 ps out | own, lane-route-3 and top-19 |
+| idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW); top 12.04% (4.93 mW against 40.95 mW) | own, from two sign-off power windows of each level's workload, lane-route-3 and top-19 |
+| utilization per partition | 54% | lane 51.6% after routing (lane-route-3); top 12.4% | own, lane-route-3 and top-19 |
+| SLVT share | at most 28% of cells | lane 6.9%, top 7.2%, chip 8.2% | own, lane-route-3 and top-19 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-3 and top-19 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-3 and top-19 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
