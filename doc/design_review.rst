@@ -240,19 +240,26 @@ run i1").
        held, and only a taken line moves the pointer; the entry at the
        pointer is free whenever a line is granted. One-hot select copies
        per slice in the write queues, queue busy as a flop, copies of the
-       bank read flags. Decode latency stays 7. Open: the output stage's
-       registers still take ``rd_valid`` in the same cycle, which needs a
-       lane output budget that leaves the top about 600 ps, with a
-       registered ``rd_valid`` in the lane.
+       bank read flags. Decode latency stays 7. The lane drives
+       ``rd_valid`` from two flops of its own (copies of the decoder's output
+       valid and of the port block) against a 640 ps output budget, so the
+       top keeps most of the cycle for the output stage.
      - run top-18 (the failing paths); top bench on the change (run rtl19,
-       16 of 16); run top-19
+       16 of 16); run top-19; lane bench 14 of 14 and top bench 16 of 16 on
+       ``b86bc22``; run lane-route-3 (``rd_valid`` +49.2 ps in the lane)
    * - C7
      - Found by the top's first whole sign-off (run top-18): static drop
        3.70% on VDD and 3.92% on VSS against 1.7%, most of it the sideways
        spread through the 1.6 um M8 and M9 mesh from each bump, the rest the
        M7 ties and the single M5 strap over each upright merge bank.
      - high
-     - M7 ties every 2.7 um, 2 um M8 every 3 um, 8 um M9 every 10 um, extra
-       M5 straps over each merge bank. The bumps stay where they were.
+     - M7 ties every 2.7 um, 2 um M8 every 3 um, extra M5 straps over each
+       merge bank. The bumps stay where they were. The rule deck allows M9
+       only 2 um wide, so each net has three 2 um M9 straps in every 20 um,
+       fed at the group's middle, and M5 pairs stand every 2.7 um, because
+       the cells at the north end of the channels between the merge banks
+       dropped most once M9 was narrower.
      - exploratory solve of the top-18 layout (1.29% and 1.64%); run top-19
-       (1.34% and 1.58% in sign-off, but 56 M9 width markers, so M9 is open)
+       (1.34% and 1.58% in sign-off, but 56 M9 width markers); exploratory
+       solve of the top-19 layout with the narrow straps (1.41% on each net);
+       run top-20
