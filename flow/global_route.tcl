@@ -30,15 +30,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON THE GLOBAL ROUTES
-# Slew and capacitance first, then setup, then hold, at both corners.
-log_cmd global_route -start_incremental
+# Slew and capacitance first, then setup, then hold, at both corners. The
+# incremental route opens only around the legalization, as in the stock
+# step. Opened before the repair, it reroutes each net that the resizer
+# touches, and repair_design had not left its first pass after 25 minutes
+# (run top-20, third attempt).
 repair_design_helper
+log_cmd global_route -start_incremental
+log_cmd detailed_placement
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+log_cmd estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing_helper -hold
+log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd check_placement -verbose
 log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
 log_cmd estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
