@@ -1,0 +1,140 @@
+top-20: new lane, narrow M9 straps, split gated leaves, repair at global route
+=============================================================================
+
+This run took the top from synthesis (RTL of ``b86bc22``) against the lane of
+run lane-route-3, on 12 threads. The lane views and abstract came from the
+lane's global-route database (``LANE_DATABASE`` set to its
+``5_1_grt.odb``), so that the top could start while the lane was in detailed
+routing. The views of the final lane database were written during the top's
+global route, for the stages after it. The run did not reach detailed
+routing in this session, so it has no sign-off run.
+
+What changed since top-19
+-------------------------
+
+* Lane 135.216 um wide with its own ``rd_valid`` flops (run lane-route-3);
+  side margins 3.504 um, die unchanged.
+* Top grid: three 2 um M9 straps of each net in every 20 um, fed at the
+  group's middle, and M5 pairs every 2.7 um (``434e953``).
+* A clock gate without a tree whose registers see over 50 ps of clock slew
+  at SS drives two buffers, one among each half of its registers
+  (``5715077``).
+* The lanes' ``scan_out`` arcs are cut in func and mbist (``4004c85``).
+* Repair of slew, capacitance, setup and hold on the global routes, in a
+  global route step of the project's own (``flow/global_route.tcl``).
+
+Attempts
+--------
+
+The floorplan first stopped on its own guard,
+``[ERROR FLW-0933] side margins of 3.504 um; widen DIE_AREA``, which now
+allows 2 um, since the side margins hold no rows or pins (``d5d8f66``).
+Global routing then took four attempts from the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what happened
+     - change that followed
+   * - first
+     - the stock step's incremental route after ``repair_design`` ran for
+       35 minutes without an end on 51 overflows, and was stopped
+     - repair moved into a hook (``422ef85``)
+   * - second
+     - the stock step's power-recovery incremental route stopped with
+       ``[ERROR GRT-0116] Global routing finished with congestion``
+     - own global route step that lets every route end congested
+       (``6378223``)
+   * - third
+     - with the incremental route opened before ``repair_design``, every
+       touched net was rerouted, and the repair had not left its first pass
+       after 25 minutes; stopped
+     - incremental route opened only around legalization, as in the stock
+       step (``6d5d806``)
+   * - fourth
+     - see below
+     -
+
+Tree
+----
+
+The split put 127 gated nets onto 254 buffers.
+
+.. code-block:: text
+
+   [INFO FLW-0959] 127 gated nets over 50 ps split onto 254 buffers
+   clock arrival at 13294 register clock pins
+   corner        min     mean      max   spread
+   slow        745.7    811.8    889.4    143.6
+   fast        431.6    464.2    538.4    106.8
+   worst slew at 13576 clock pins, any corner: 51.3 at u_merge_buffer.u_bank6.u_macro/wclk, 0 over 60
+
+Run top-19 had 176.4 ps of clock-pin slew at TT on the tag FIFO flops in
+sign-off. These figures are on placement estimates.
+
+After the tree, setup missed by up to 167.9 ps on placement estimates:
+
+.. code-block:: text
+
+   -167.9 u_wq3.busy$_SDFF_PP0_ -> u_write_gate.u_cell
+   -132.0 u_lane3 -> u_host_write.ready_reg$_DFF_P_
+   -129.4 u_wq3.busy$_SDFF_PP0_ -> u_lane3
+   -120.6 u_merge_buffer.bank_empty$_SDFF_PP1_ -> u_lane3
+   -116.4 host_rd_ready -> _46178_
+
+Global route
+------------
+
+Global routing ended with 51 overflows, all single cells at the east end of
+the bank row and the tag FIFO (x 328 to 350 um, y 234 to 277 um), where
+run top-19 had none. The 254 split buffers and the denser M5 straps both
+add demand there.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1493712        357100           23.91%             1 /  0 /  8
+   M4             1749806        530752           30.33%             2 /  0 / 19
+   M5             1614430        320305           19.84%             0 /  1 /  5
+   M6             1263865        348730           27.59%             1 /  1 / 16
+   M7             1106699         68182            6.16%             0 /  1 /  3
+   Total          9255911       2069205           22.36%             4 /  3 / 51
+
+Repair on the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before
+     - after
+   * - ``repair_design``
+     - 199 slew and 20 capacitance violations
+     - 332 buffers in 209 nets, none left
+   * - setup repair
+     - WNS -306.0 ps, 577 endpoints, -21.5 ns at the endpoints
+     - WNS -265.3 ps at ``u_write_gate.u_cell/ENA``, 205 endpoints, -5.5 ns
+   * - hold repair
+     - WNS -85.7 ps, 868 endpoints
+     - see the status below
+
+Diagnosis
+---------
+
+* The write gate's enable misses because the original gate still clocks a
+  branch near the root, 650 ps ahead of the registers, and its enable comes
+  from the four write queues' busy flops across the strip. Only the gate's
+  copies stand below the delay chains.
+* A lane's ``wr_ready`` and ``cmp_ready`` cross the strip to and from the
+  host write register and the queues in one cycle, within the lane's 350 ps
+  budget but not within what the top has left.
+* Hold repair stalls at -60.4 ps on ``u_host_write.line_data[63]`` SI, a
+  scan hop.
+
+Status and what is open
+-----------------------
+
+Stopped during hold repair at global route when the session closed; no
+detailed route, GDS or sign-off. The top's sign-off figures in the README
+and the open list are still those of run top-19.

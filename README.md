@@ -17,21 +17,27 @@ The design is **not signed off**. Both levels are routed to GDS with no
 router violation and have a whole sign-off run. The lane (run lane-route-3)
 passes 25 checks, fails the clocks check (port-register skew 50.5 ps on 4
 registers, clock-pin slew 67.9 ps at TT on 9) and leaves setup (-34.4 ps at
-SS) and 21 pins over the slew limit open. The top (run top-19) passes 23 checks, LVS and the static IR drop
-among them, and fails DRC (the new grid's M9 straps are over the rule deck's
+SS) and 21 pins over the slew limit open. The top (run top-19, built on the
+narrower lane of run lane-route-2) passes 23 checks, LVS and the static IR
+drop among them, and fails DRC (the new grid's M9 straps are over the rule deck's
 width), setup, hold, slew, clock slew and port skew and the levels check (the
 lane is not signed off), as do its flat timing and the SRAM-path slack into
-the merge banks. Each miss stands with its figure in [signoff/pending](signoff/pending).
+the merge banks. Run top-20 takes the top onto the wider lane of run
+lane-route-3 with a grid inside the rule deck's M9 width, split gated clock
+leaves and repair on the global routes. It has reached global routing only
+(setup -265.3 ps at the write gate enable on global-route estimates), so the
+top's sign-off figures below are still those of run top-19. Each miss stands
+with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
-reason from a report, a review or a failing test, named in the commit. One
-has followed: `305ed68` takes the top's bank and tag FIFO write enables, the
+reason from a report, a review or a failing test, named in the commit. Two
+have followed. `305ed68` takes the top's bank and tag FIFO write enables, the
 write queues' beat select and the write gate enable from flops, for the
-setup misses of run top-18 (design review C6). The next one drives the lane's
+setup misses of run top-18 (design review C6). `b86bc22` drives the lane's
 `rd_valid` from two flops of its own, copies of the decoder's output valid
 and of the port block, for the -425.6 ps setup miss from `u_lane3/rd_valid`
 in the top's sign-off of run top-19 (design review C6). The frozen RTL is now
-that commit.
+`b86bc22`.
 
 ## Targets and results
 
