@@ -427,10 +427,10 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 0 in 8 min; detailed route 0 violations in 67 min
    * - `top-20 <top-20.rst>`_
      - ``6d5d806`` on lane-route-3 (narrow M9, split gated leaves, repair at global route)
-     - tree; global route with repair, stopped in hold repair
+     - global route with repair; detailed route stopped at the session's end
      - -167.9 after the tree (write gate enable); -265.3 after setup repair on global routes
      - -9,678 after the tree
-     - 0.9 after the tree; -85.7 on global routes before hold repair
+     - 0.9 after the tree; -85.7 on global routes before hold repair, -4.2 after (1,137 hold buffers)
      - 143.6 after the tree
      - not counted
      - 51 after 15 extra iterations, beside the tag FIFO

@@ -115,12 +115,29 @@ Repair on the global routes:
    * - setup repair
      - WNS -306.0 ps, 577 endpoints, -21.5 ns at the endpoints
      - WNS -265.3 ps at ``u_write_gate.u_cell/ENA``, 205 endpoints, -5.5 ns
-   * - hold repair
+   * - hold repair (66 min)
      - WNS -85.7 ps, 868 endpoints
-     - see the status below
+     - 1,137 hold buffers, hold -4.2 ps after the last incremental route
 
 Diagnosis
 ---------
+
+Worst endpoints on the saved global-route database, grouped by start and
+end (read again with the final lane views, which give setup -266.0 ps, TNS
+-41.8 ns and hold -71.5 ps):
+
+.. code-block:: text
+
+   -266.0     1 u_wq3.busy$_SDFF_PP0_/QN -> u_write_gate.u_cell/ENA
+   -262.1     1 u_lane3/wr_ready -> u_host_write.ready_reg$_DFF_P_/D
+   -238.3   192 host_wr_data[*] -> u_host_write.line_data[*]$_DFFE_PP_/D
+   -227.0     1 u_lane3/cmp_valid -> u_cmp_merge.ready_reg[*]$_SDFF_PP0_/D
+   -173.5     1 u_wq3.busy$_SDFF_PP0_/QN -> u_lane3/cmp_ready
+   -126.1     1 u_lane3/rd_data[*] -> u_read_return.g_slice[*].out_part[30]$_DFFE_PP_/D
+   -103.9    50 u_lane0/rd_data[*] -> u_merge_buffer.u_bank7.u_macro/wdata_in[*]
+
+The hold figure differs from the flow's -4.2 ps because the flow repaired
+against the lane's global-route views.
 
 * The write gate's enable misses because the original gate still clocks a
   branch near the root, 650 ps ahead of the registers, and its enable comes
@@ -129,12 +146,14 @@ Diagnosis
 * A lane's ``wr_ready`` and ``cmp_ready`` cross the strip to and from the
   host write register and the queues in one cycle, within the lane's 350 ps
   budget but not within what the top has left.
-* Hold repair stalls at -60.4 ps on ``u_host_write.line_data[63]`` SI, a
-  scan hop.
+* Host write data misses into the host line register, and lane read data
+  into the output stage and the merge banks, by up to 238 ps: the strip's
+  long wires after the new tree and repair.
 
 Status and what is open
 -----------------------
 
-Stopped during hold repair at global route when the session closed; no
-detailed route, GDS or sign-off. The top's sign-off figures in the README
+Global routing with repair finished in 2 h 2 min (hold repair alone
+66 min). Detailed routing had started when the session closed, and was
+stopped; no detailed route, GDS or sign-off. The top's sign-off figures in the README
 and the open list are still those of run top-19.
