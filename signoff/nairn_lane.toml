@@ -43,6 +43,16 @@ modes = ["func", "mbist"]
 output_ns = [0.0, 0.640]
 
 [[timing.port]]
+name = "wr_ready"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "cmp_valid"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.350]

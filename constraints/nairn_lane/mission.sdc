@@ -19,6 +19,9 @@ set_output_delay {*}$outside -min 0 $strip_out
 # rd_valid steers the top's read return in the cycle it arrives, so the top
 # takes most of the cycle and the lane drives it straight from flops.
 set_output_delay {*}$outside -max 640 [get_ports rd_valid]
+# wr_ready and cmp_valid reach the host ready and the completion merge across
+# the strip in one cycle, so they come from flops too.
+set_output_delay {*}$outside -max 600 [get_ports {wr_ready cmp_valid}]
 
 # memory controller, straight to the die edge
 set dram_in [get_ports {dram_wr_ready dram_rd_valid dram_rd_data[*] dram_rd_enc[*] dram_rd_size[*] dram_rd_tag[*] dram_rd_last}]

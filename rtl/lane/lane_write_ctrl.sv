@@ -6,7 +6,8 @@ module lane_write_ctrl
   input  logic                  gated_clk,
   input  logic                  reset,
   input  logic                  test_mode,
-  input  logic                  port_hold,       // reset copy or mbist_mode
+  input  logic                  port_hold,       // port block copy for wr_ready
+  input  logic                  cmp_hold,        // port block copy for cmp_valid
   input  logic                  cfg_enable,
 
   input  logic                  wr_valid,
@@ -241,7 +242,7 @@ module lane_write_ctrl
   logic                 cmp_accept;
   logic                 cmp_load;
 
-  assign cmp_valid  = cmp_valid_q & ~port_hold;
+  assign cmp_valid  = cmp_valid_q & ~cmp_hold;
   assign cmp_accept = cmp_valid & cmp_ready;
   assign cmp_load   = (sent_count != '0) & (~cmp_valid_q | cmp_accept);
 

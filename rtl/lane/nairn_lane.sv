@@ -124,6 +124,22 @@ module nairn_lane
     rd_block <= rd_block_next;
   end
 
+  // wr_ready and cmp_valid take copies of their own for the same reason, one
+  // beside each pin group (run top-20: wr_ready left 970 ps after the lane's
+  // clock pin through port_block's fanout).
+  logic wr_block;
+  logic cmp_block;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    wr_block <= rd_block_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cmp_block <= rd_block_next;
+  end
+
   assign stat_busy = busy_q;
 
   // MBIST BUS
@@ -171,7 +187,8 @@ module nairn_lane
     .gated_clk    (lane_clk),
     .reset        (reset),
     .test_mode    (test_mode),
-    .port_hold    (port_block),
+    .port_hold    (wr_block),
+    .cmp_hold     (cmp_block),
     .cfg_enable   (cfg_enable),
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),
