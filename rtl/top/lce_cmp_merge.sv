@@ -3,18 +3,15 @@ module lce_cmp_merge
   import nairn_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           gated_clk,
   input  logic                           core_reset,
   input  logic                           reset_n_sync,   // core synchronizer output
   input  logic                           mbist_mode,
   input  logic [LANES-1:0]               lane_cmp_valid,
   output logic [LANES-1:0]               lane_cmp_ready,
-  input  logic                           port_open,      // write gate passes the next edge
   input  logic [LANES-1:0][TAG_BITS-1:0] lane_cmp_tag,
   output logic                           host_cmp_valid,
   input  logic                           host_cmp_ready,
-  output logic [TAG_BITS-1:0]            host_cmp_tag,
-  output logic                           busy
+  output logic [TAG_BITS-1:0]            host_cmp_tag
 );
 
   logic [LANES-1:0]               hold_valid;
@@ -33,7 +30,10 @@ module lce_cmp_merge
   logic [TAG_BITS-1:0]            skid_tag;
 
   // LANE HOLDING REGISTERS
-  assign lane_cmp_ready = ready_reg & {LANES{port_open}};
+  // The merge runs on the free clock, so lane_cmp_ready is a flop and waits
+  // for no clock gate. Through the write gate's enable it crossed the strip
+  // twice in one cycle (run top-20: u_wq3.busy to u_lane3/cmp_ready, -173.5 ps).
+  assign lane_cmp_ready = ready_reg;
   assign take = lane_cmp_valid & lane_cmp_ready;
   assign moved = grant & {LANES{in_valid}};
   assign hold_valid_next = (hold_valid & ~moved) | take;
@@ -48,7 +48,7 @@ module lce_cmp_merge
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       if (take[k]) begin
         hold_tag[k] <= lane_cmp_tag[k];
@@ -102,7 +102,7 @@ module lce_cmp_merge
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (out_free) begin
       host_cmp_tag <= skid_valid ? skid_tag : in_tag;
     end
@@ -110,7 +110,5 @@ module lce_cmp_merge
       skid_tag <= in_tag;
     end
   end
-
-  assign busy = (hold_valid != '0) | out_valid | skid_valid;
 
 endmodule

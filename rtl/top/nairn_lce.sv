@@ -151,7 +151,6 @@ module nairn_lce
   logic [TAG_BITS-1:0]                   line_tag;
   logic [LINE_BITS-1:0]                  line_data;
   logic                                  write_holding;
-  logic                                  cmp_busy;
 
   // READ PATH
   logic                                  merge_write;
@@ -239,22 +238,32 @@ module nairn_lce
   // and the readies of that side stay low until the gate passes the next edge.
   // A lane's busy flag rises several cycles before its first read beat or
   // completion, so the gates are normally open by then and no cycle is lost.
-  logic             host_wake_q;
   logic [LANES-1:0] lane_wake_q;
   logic             write_open;
   logic             read_open;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      host_wake_q <= 1'b0;
       lane_wake_q <= '0;
     end else begin
-      host_wake_q <= host_wr_valid;
       lane_wake_q <= stat_lane_busy | lane_rd_valid | lane_cmp_valid;
     end
   end
 
-  assign write_open = gate_force | host_wake_q | (lane_wake_q != '0) | write_holding | (queue_busy != '0) | cmp_busy;
+  // WRITE GATE ENABLE
+  // The write gate's enable is a register, because its terms come from the
+  // four write queues across the strip (run top-20: u_wq3.busy to the gate's
+  // enable, -266.0 ps). It is loaded with the next value of each term or
+  // with a term that covers it: the reset copy's next value, the host valid,
+  // which wakes the gate for the next cycle, and the held line, which covers
+  // the next held line and the next queue push. The queues' and lanes' busy
+  // flags and the settings force follow one cycle late, which costs at most a
+  // cycle of wake-up and never a lost edge.
+  always_ff @(posedge clk) begin
+    write_open <= ~lane_rst_n | mbist_mode | cfg_gate_force | host_wr_valid | write_holding
+                | (lane_wake_q != '0) | (queue_busy != '0);
+  end
+
   assign read_open = gate_force | (lane_wake_q != '0) | read_busy | ~stat_merge_empty;
 
   nairn_clock_gate u_write_gate (
@@ -376,18 +385,15 @@ module nairn_lce
   // WRITE COMPLETIONS
   lce_cmp_merge u_cmp_merge (
     .clk            (clk),
-    .gated_clk      (write_clk),
     .core_reset     (core_reset),
     .reset_n_sync   (lane_rst_n),
     .mbist_mode     (mbist_mode),
     .lane_cmp_valid (lane_cmp_valid),
     .lane_cmp_ready (lane_cmp_ready),
-    .port_open      (write_open),
     .lane_cmp_tag   (lane_cmp_tag),
     .host_cmp_valid (host_cmp_valid),
     .host_cmp_ready (host_cmp_ready),
-    .host_cmp_tag   (host_cmp_tag),
-    .busy           (cmp_busy)
+    .host_cmp_tag   (host_cmp_tag)
   );
 
   // READ RETURNS
