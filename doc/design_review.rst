@@ -263,3 +263,19 @@ run i1").
        (1.34% and 1.58% in sign-off, but 56 M9 width markers); exploratory
        solve of the top-19 layout with the narrow straps (1.41% on each net);
        run top-20
+   * - C8
+     - Found by the top's global route with repair (run top-20): a lane's
+       ``wr_ready`` and ``cmp_valid`` left 970 ps after its clock pin through
+       the port block's fanout, so the host ready and the completion merge
+       missed by 262 and 227 ps. The write gate's enable took the four write
+       queues' busy flags across the strip (-266 ps), and through it each
+       lane's ``cmp_ready`` crossed the strip twice in one cycle (-174 ps).
+     - high
+     - The lane drives ``wr_ready`` and ``cmp_valid`` from copies of the port
+       block against a 600 ps output budget. The top's write gate enable is a
+       register loaded with its terms' next values or terms that cover them,
+       so no edge that a register behind the gate needs is lost. The
+       completion merge runs on the free clock, so ``cmp_ready`` is a flop.
+       Decode latency stays 7.
+     - run top-20 (the failing paths); lane bench 14 of 14 and top bench 16
+       of 16 and the four-state check on ``fca9a90``
