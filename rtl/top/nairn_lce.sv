@@ -266,6 +266,19 @@ module nairn_lce
 
   assign read_open = gate_force | (lane_wake_q != '0) | read_busy | ~stat_merge_empty;
 
+  // LANE READ READIES
+  // The lanes' rd_ready waits for a flop that equals (lane_wake_q != 0), one
+  // of the read gate's own terms, so a beat is only taken when the gate passes
+  // the next edge. With the whole read enable it crossed the strip to each
+  // lane through the read side's busy flags (run top-21: u_lane3/rd_ready,
+  // -165.7 ps after the tree). A lane's busy flag is up a cycle before its
+  // first read beat, so no beat waits for it.
+  logic lane_awake;
+
+  always_ff @(posedge clk) begin
+    lane_awake <= ~core_reset & ((stat_lane_busy | lane_rd_valid | lane_cmp_valid) != '0);
+  end
+
   nairn_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_open),
@@ -405,7 +418,7 @@ module nairn_lce
     .mbist_mode       (mbist_mode),
     .lane_rd_valid    (lane_rd_valid),
     .lane_rd_ready    (lane_rd_ready),
-    .port_open        (read_open),
+    .port_open        (lane_awake),
     .lane_rd_data     (lane_rd_data),
     .lane_rd_tag      (lane_rd_tag),
     .lane_rd_err      (lane_rd_err),
