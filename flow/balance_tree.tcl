@@ -11,8 +11,21 @@ namespace eval ::balance_tree {
   variable chain_count 0
 }
 
-# Mean of the min and max clock tree path rise delays in a Liberty view (ps).
+# Mean register clock arrival of a hardened block at the view's corner (ps).
+# The block's view flow writes it beside the Liberty view. Without it, the
+# mean of the min and max clock tree path rise delays stands in, which read
+# 30 ps early for the lane, because the min path ends at a gate or a bank.
 proc ::balance_tree::view_latency { file } {
+  set mean_file [file rootname $file].latency
+  if { [file exists $mean_file] } {
+    set channel [open $mean_file]
+    set value [string trim [read $channel]]
+    close $channel
+    if { ![string is double -strict $value] } {
+      utl::error FLW 962 "$mean_file: no latency in it"
+    }
+    return $value
+  }
   set text [read [set channel [open $file]]]
   close $channel
   set values {}
@@ -353,6 +366,7 @@ proc ::balance_tree::split_gated_leaves { limit } {
 proc ::balance_tree::run { root_net block_views } {
   variable block_latency
   variable arrival
+  variable sink_pins
   foreach {master file} $block_views {
     dict set block_latency $master [view_latency $file]
     utl::info FLW 951 [format "%s: %.1f ps of insertion delay from %s" $master \
@@ -373,8 +387,19 @@ proc ::balance_tree::run { root_net block_views } {
   }
 
   # The target is the 99.5th percentile of the sinks, so that a handful of
-  # late sinks do not pull every branch after them.
+  # late sinks do not pull every branch after them, but never earlier than
+  # the latest hardened block. Each block is one sink for thousands of
+  # registers, and below the target it would be left late (run top-21: the
+  # lanes 44 to 56 ps after a target of 806.3 ps).
   set target [lindex $times [expr { int(0.995 * ([llength $times] - 1)) }]]
+  dict for {iterm pin} $sink_pins {
+    if { [dict exists $block_latency [[[$iterm getInst] getMaster] getName]] } {
+      set time [sink_arrival $iterm]
+      if { $time ne "" && $time > $target } {
+        set target $time
+      }
+    }
+  }
   utl::info FLW 953 [format "%d sinks from %.1f to %.1f ps, target %.1f ps" \
     [llength $times] [lindex $times 0] [lindex $times end] $target]
 

@@ -24,6 +24,17 @@ set cell [[ord::get_db_block] getName]
 file mkdir [file dirname $view]
 write_timing_model -library_name [file rootname [file tail $view]] -cell_name $cell $view
 
+# MEAN REGISTER ARRIVAL
+# The parent's tree balances against the block's mean register clock
+# arrival, which the view's clock tree path arcs do not carry.
+if { [llength [get_cells -quiet clkbuf_*]] } {
+  source /opt/signoff/sdc.tcl
+  lassign [::clock_arrival::measure clk] name pins means
+  set channel [open [file rootname $view].latency w]
+  puts $channel [format "%.1f" [sta::time_sta_ui [lindex [dict values $means] 0]]]
+  close $channel
+}
+
 # ABSTRACT
 # Every layer that the block routes on is covered whole, so a parent routes
 # over it only above its top routing layer.

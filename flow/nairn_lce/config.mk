@@ -38,8 +38,13 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_SCRIPT = $(NAIRN_ROOT)/flow/synth.tcl
-export NAIRN_CLOCK_GATES ?= 1
-export NAIRN_CLOCK_GATE_MIN_FLOPS = 8
+# The top infers no clock gates below its two root gates. Its 180 or so
+# enable gates made as many small gated branches, which the tree spread over
+# 143.6 ps at SS and 106.8 ps at FF, and whose hold repair chained up to 11
+# buffers on host inputs (run top-20). Without them the spread is 103.8 ps
+# and 64.0 ps after the tree, and global routing ends with no overflow (run
+# top-21). The root gates hold the idle power.
+export NAIRN_CLOCK_GATES ?= 0
 
 # FLOORPLAN
 export DIE_AREA = 0 0 577.968 288.984
@@ -79,7 +84,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
 export NAIRN_DELAYED_CLOCK = aclk
 export NAIRN_BALANCE_VIEWS = nairn_lane $(LANE_SLOW_LIB)
-export NAIRN_GATES_TO_SINKS = 1
+# The root gates stay where placement put them, beside their enable flops.
+export NAIRN_GATES_TO_SINKS = 0
 export NAIRN_DIRECT_GATE_SINKS = 24
 export NAIRN_GATES_BELOW_DELAY = 3
 export NAIRN_SPLIT_GATED_SLEW = 50
