@@ -434,6 +434,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 143.6 after the tree
      - not counted
      - 51 after 15 extra iterations, beside the tag FIFO
+   * - `top-21 <top-21.rst>`_
+     - ``fca9a90`` on lane-route-3's final views, no inferred gates at the top, 4 threads
+     - tree; global route; stopped in the repair on global routes
+     - -147.1 after the tree's repair (lane 3 ``rd_ready``)
+     - -14,154 after the tree's repair (403 endpoints)
+     - -84.7 before the tree's hold repair (910 endpoints)
+     - 103.8 after the tree (64.0 at FF)
+     - not counted
+     - 0 after 9 extra iterations
 
 Sign-off runs
 -------------
