@@ -33,7 +33,7 @@ module lce_merge_buffer
   logic [BANK_ADDR-1:0]   write_ptr;
   logic [BANK_ADDR-1:0]   read_ptr;
   logic [MERGE_LINES-1:0] read_select;                 // one-hot copy of read_ptr
-  logic [MERGE_LINES-1:0] write_select;                // one-hot copy of write_ptr
+  logic [MERGE_LINES-1:0] write_select;                // decoded write_ptr
   logic                   bank_empty;
   logic                   bank_room;
   logic                   bank_read;
@@ -48,26 +48,35 @@ module lce_merge_buffer
   logic                   bist_clear_reg;
 
   logic [COUNT_BITS-1:0]  line_count_next;
+  logic [COUNT_BITS-1:0]  count_up;
+  logic [COUNT_BITS-1:0]  count_down;
+  logic                   count_one;
+  logic                   empty_next;
 
   // POINTERS
   // The empty flag is registered from the next count, so the read decision
   // that it feeds starts at a flop rather than at the count compare.
-  assign line_count_next = line_count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_valid);
+  // write_valid follows a lane's rd_valid from across the strip, so it only
+  // selects between values formed from flops. A read needs a line, so a
+  // write always leaves the buffer non-empty.
+  assign count_up = line_count + 1'b1;
+  assign count_down = line_count - 1'b1;
+  assign count_one = (line_count == COUNT_BITS'(1));
+  assign line_count_next = (write_valid == read_valid) ? line_count : (write_valid ? count_up : count_down);
+  assign empty_next = ~write_valid & (read_valid ? count_one : empty);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_ptr <= '0;
       read_ptr <= '0;
       read_select <= MERGE_LINES'(1);
-      write_select <= MERGE_LINES'(1);
       line_count <= '0;
       empty <= 1'b1;
     end else begin
       line_count <= line_count_next;
-      empty <= (line_count_next == '0);
+      empty <= empty_next;
       if (write_valid) begin
         write_ptr <= write_ptr + 1'b1;
-        write_select <= {write_select[MERGE_LINES-2:0], write_select[MERGE_LINES-1]};
       end
       if (read_valid) begin
         read_ptr <= read_ptr + 1'b1;
@@ -77,6 +86,15 @@ module lce_merge_buffer
   end
 
   // TAG AND ERROR FIFO
+  // The entry enables are decoded from write_ptr in the cycle. A one-hot copy
+  // loaded on write_valid put rd_valid on 128 flop inputs (run top-21, -102.5
+  // ps at u_merge_buffer.write_select after the tree).
+  always_comb begin
+    for (int i = 0; i < MERGE_LINES; i++) begin
+      write_select[i] = (write_ptr == BANK_ADDR'(i));
+    end
+  end
+
   // The head entry is picked by the one-hot read_select as a flat AND-OR.
   // A binary read_ptr would drive a 128-way mux tree whose select bits fan
   // out to over a thousand mux inputs.
@@ -135,7 +153,7 @@ module lce_merge_buffer
       bank_empty <= 1'b1;
       bank_room <= 1'b1;
     end else begin
-      bank_empty <= (line_count_next == '0);
+      bank_empty <= empty_next;
       bank_room <= read_room_next;
     end
   end
