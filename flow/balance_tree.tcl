@@ -22,7 +22,7 @@ proc ::balance_tree::view_latency { file } {
     set value [string trim [read $channel]]
     close $channel
     if { ![string is double -strict $value] } {
-      utl::error FLW 962 "$mean_file: no latency in it"
+      utl::error FLW 970 "$mean_file: no latency in it"
     }
     return $value
   }
