@@ -462,14 +462,14 @@ was, with narrower side margins.
 * **Layers.** The lane routes on M1 to M6, the top on M1 to M7; M8 and M9
   carry power. The lane's grid has M1 and M2 rails, M5 and M6 straps and its
   power pins on M6. The top adds M5 pairs every 2.7 um, M7 ties every
-  2.7 um, an M8 and M9 mesh (2 um M8 every 3 um, groups of three 2 um M9
-  straps of each net every 20 um) and extra M5 straps over the merge banks,
+  2.7 um, an M8 and M9 mesh (2 um M8 every 3 um, one 2 um M9 strap of each
+  net every 20 um) and extra M5 straps over the merge banks,
   fed at modelled bump points on M9. The first mesh, of 1.6 um
   M8 and M9, dropped 3.7% (run top-18). Static drop is shared as 0.8% in
   the lane and 1.7% at the top, 2.5% in all, with 1.5 mW a macro. The bump model has each
   rail's bumps in rows 50 um apart, 40 um apart along a row, with the other
-  rail's rows halfway between. Each 16 um pad covers one group of M9 straps
-  of its rail and feeds it at three points (scripts/bump_points.py writes the list into
+  rail's rows halfway between. Each 16 um pad lies over one M9 strap of its
+  rail and feeds it at three points (scripts/bump_points.py writes the list into
   the top's sign-off configuration). The lane is fed at its M6 pins.
 * **Clock.** ``clk`` enters at the north centre and runs along the strip to
   the four lane clock pins, the top's gates and the top's banks. The top tree

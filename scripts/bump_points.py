@@ -6,17 +6,16 @@ import re
 
 CONFIG = pathlib.Path(__file__).resolve().parent.parent / "flow" / "nairn_lce" / "config.mk"
 
-# M9 strap groups of the top grid (flow/nairn_lce/pdn.tcl): three 2 um straps
-# of one net in 8 um, on a 20 um pitch, VSS from 6.08 um and VDD from 16.08 um
-# off the die's west edge. The points stand at the middle of each group, so
-# the sign-off's 8 um feed square covers all three straps.
+# M9 straps of the top grid (flow/nairn_lce/pdn.tcl): one 2 um strap of each
+# net on a 20 um pitch, centred 6.08 um (VSS) and 16.08 um (VDD) off the die's
+# west edge.
 STRAP_PITCH = 20.0
-VSS_STRAP = 10.08
-VDD_STRAP = 20.08
+VSS_STRAP = 6.08
+VDD_STRAP = 16.08
 
 # Bumps of one rail stand in rows 50 um apart and 40 um apart along a row,
-# with the other rail's rows halfway between. A bump's 16 um pad covers one
-# strap group of its rail, which is fed at three points under the pad. Only bumps
+# with the other rail's rows halfway between. A bump's 16 um pad lies over one
+# strap of its rail, which is fed at three points under the pad. Only bumps
 # whose pad lies wholly on the die are kept.
 ROW_PITCH = 50.0
 FIRST_ROW = {"VDD": 28.0, "VSS": 53.0}

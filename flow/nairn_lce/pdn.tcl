@@ -24,13 +24,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # The rule deck allows M8 and M9 at most 2 um wide, and 1 um apart along long
-# edges. M8 takes that at a 6 um pitch. M9 has groups of three 2 um straps of
-# each net in every 20 um, and scripts/bump_points.py feeds each group at its
-# middle.
+# edges. M8 takes that at a 6 um pitch. M9 has one 2 um strap of each net in
+# every 20 um, and scripts/bump_points.py feeds each strap under its bumps.
+# pdngen keeps one stripe pattern a layer in a grid: two more M9 patterns at
+# offsets of 8 and 11 um were dropped without a message (runs top-20 to
+# top-22 have 29 straps of each net).
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 8.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 11.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
