@@ -427,13 +427,13 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 0 in 8 min; detailed route 0 violations in 67 min
    * - `top-20 <top-20.rst>`_
      - ``6d5d806`` on lane-route-3 (narrow M9, split gated leaves, repair at global route)
-     - global route with repair; detailed route stopped at the session's end
-     - -167.9 after the tree (write gate enable); -265.3 after setup repair on global routes
-     - -9,678 after the tree
-     - 0.9 after the tree; -85.7 on global routes before hold repair, -4.2 after (1,137 hold buffers)
-     - 143.6 after the tree
+     - final, GDS and a whole sign-off run (detailed route taken on in the next session)
+     - -167.9 after the tree (write gate enable); -265.3 after setup repair on global routes; -266.6 routed, extracted (final report)
+     - -9,678 after the tree; -100,346 routed
+     - 0.9 after the tree; -4.2 after hold repair on global routes (1,137 hold buffers); -75.7 routed
+     - 143.6 after the tree, 195.2 routed
      - not counted
-     - 51 after 15 extra iterations, beside the tag FIFO
+     - 51 after 15 extra iterations, beside the tag FIFO; detailed route 0 violations in 93 min
    * - `top-21 <top-21.rst>`_
      - ``fca9a90`` on lane-route-3's final views, no inferred gates at the top, 4 threads
      - tree; global route; stopped in the repair on global routes
@@ -470,3 +470,7 @@ Sign-off runs
      - top-19, lane views of lane-route-2
      - FAIL, 23 passed (LVS, equiv, gatesim, bench, mutants, coverage, routing, structure, crossings among them)
      - drc (56 M9 width markers on the new 8 um straps), ir (only the stale open row: 1.34% VDD, 1.58% VSS pass), slack (setup -425.6 ps, hold -62.3 ps at SS), clocks (port skew 87.8 ps, clock slew 176.4 ps at TT), electrical (888 slew pins at SS), levels (the lane run says FAIL)
+   * - nairn_lce (whole, ``--record``)
+     - top-20, lane views of lane-route-3
+     - FAIL, 22 passed (LVS, routing, equiv, gatesim, bench, mutants, coverage, crossings, power among them)
+     - macros (lane abstract rewritten after the layout was made), ir (feed points on no strap; 1.29% VDD and 1.57% VSS pass in a run of the IR check alone with the points regenerated), drc (only the stale open row), slack (setup -378.1 ps at a lane SI arc, -272.2 ps on host write data, hold -55.5 ps at SS and -53.3 ps at FF), clocks (port skew 93.0 ps, clock slew 119.3 ps at TT), electrical (518 slew pins at SS), levels (the lane run says FAIL)

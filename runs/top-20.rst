@@ -6,16 +6,17 @@ run lane-route-3, on 12 threads. The lane views and abstract came from the
 lane's global-route database (``LANE_DATABASE`` set to its
 ``5_1_grt.odb``), so that the top could start while the lane was in detailed
 routing. The views of the final lane database were written during the top's
-global route, for the stages after it. The run did not reach detailed
-routing in this session, so it has no sign-off run.
+global route, for the stages after it. It went on to detailed routing,
+GDS and a whole sign-off run in the next session (last section).
 
 What changed since top-19
 -------------------------
 
 * Lane 135.216 um wide with its own ``rd_valid`` flops (run lane-route-3);
   side margins 3.504 um, die unchanged.
-* Top grid: three 2 um M9 straps of each net in every 20 um, fed at the
-  group's middle, and M5 pairs every 2.7 um (``434e953``).
+* Top grid: three 2 um M9 straps of each net in every 20 um were asked for,
+  fed at the group's middle, and M5 pairs every 2.7 um (``434e953``). Only
+  one strap of each net in every 20 um was built (see the sign-off section).
 * A clock gate without a tree whose registers see over 50 ps of clock slew
   at SS drives two buffers, one among each half of its registers
   (``5715077``).
@@ -150,10 +151,113 @@ against the lane's global-route views.
   into the output stage and the merge banks, by up to 238 ps: the strip's
   long wires after the new tree and repair.
 
+Detailed route, GDS and sign-off
+--------------------------------
+
+The run was taken on from its saved global-route database in the next
+session, with the same commit and 12 threads. The stage stamps were not
+used for this, because the lane views had been rewritten from the final lane
+database after the tree, so ``make`` would have rebuilt the tree: the ORFS
+steps ``do-5_2_route`` to ``do-5_route`` and ``do-finish do-gds`` were called
+directly. Detailed routing ended with no violation after 1 h 33 min, with a
+peak of 26.0 GB:
+
+.. code-block:: text
+
+   violations after each pass: 38933 8882 7444 933 280 201 170 166 143 86 27 20 19 19 3 3 0
+
+.. image:: top-20.png
+   :width: 300
+
+The whole sign-off run (``signoff run signoff/nairn_lce.toml --record``)
+ended with 22 checks passed, among them LVS, routing, equivalence, gate-level
+simulation with MBIST on all 24 macros, the bench, mutants, coverage,
+crossings and power:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nairn_lce (not signed off): 22 passed; failed: macros, ir, drc;
+     open: slack, clocks, electrical, levels
+   fail setup/func/SS: -0.37806 ns (at least 0), scan_in[69] to u_lane3/scan_in[6];
+     1802 of 30106 endpoints miss, by 111.6 ns in all
+   fail hold/func/FF: -0.05329 ns (at least 0), dram0_rd_data[16] to u_lane0/dram_rd_data[16];
+     1125 of 30104 endpoints miss
+   fail port_skew/func/SS/clk: 0.092979 ns (at most 0.04715), u_host_write.line_data[386]$_DFFE_PP_/CLK
+     at 0.9929, mean 0.9; 908 of 1212 port registers over
+   fail slew/func/TT: 119.33 ps (at most 60), u_merge_buffer.side_entry[3][293]$_DFFE_PP_/CLK; 19 of 13364 pins over
+   fail slew/func/SS: 518 pins over; worst u_read_return.asm_data[197]$_DFFE_PN_/D 0.4716 ns (at most 0.32)
+   fail lef/nairn_lane: 12 differences from the LEF that the layout was made with
+   error drop/VDD: power.sources: ['M9', 20.08, 22.0] lies on no wire of VDD
+   fail pending/*: nothing fails under the pending row nairn_lce:drc: remove the row
+
+* DRC is clean apart from the stock classes: the M9 width markers of run
+  top-19 are gone, and the check fails only on the stale open row.
+* The IR check stopped on feed points that lie on no strap. The grid has one
+  2 um M9 strap of each net every 20 um, not the groups of three that
+  ``flow/nairn_lce/pdn.tcl`` asked for, because pdngen keeps one stripe
+  pattern a layer and dropped the other two without a message. With the
+  points regenerated onto the straps as built (``5ef5812``), the IR check
+  alone passes: 1.29% on VDD and 1.57% on VSS against 1.7%
+  (``signoff run --only ir``, same database).
+* The ``macros`` check fails because the layout was made with the lane
+  abstract of the lane's global-route database, and the abstract was
+  rewritten from the final database before sign-off.
+* The worst setup in func is a lane ``scan_in`` pin, whose SI arc the lane
+  view carries whatever ``scan_en`` is. The worst functional path is
+  ``host_wr_data[428]`` to ``u_host_write.line_data[428]`` (-272.2 ps) behind
+  11 hold buffers, which hold repair added because those registers were
+  clocked late at FF in the gated branches.
+
+Figures of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-19
+     - top-20
+   * - setup at SS, flow's final report
+     - -425.6 ps (sign-off)
+     - -266.6 ps
+   * - hold, flow's final report
+     - -62.3 ps (sign-off)
+     - -75.7 ps
+   * - register arrival spread at SS, routed
+     - not kept
+     - 195.2 ps
+   * - port-register skew at SS (sign-off)
+     - 87.8 ps
+     - 93.0 ps
+   * - clock-pin slew at TT (sign-off)
+     - 176.4 ps on 1,735 pins
+     - 119.3 ps on 19 pins
+   * - slew over 320 ps at SS (sign-off)
+     - 888 pins
+     - 518 pins
+   * - DRC
+     - 56 M9 width markers
+     - clean (stock classes only)
+   * - static IR
+     - 1.34% VDD, 1.58% VSS
+     - 1.29% VDD, 1.57% VSS (IR check alone)
+   * - SRAM-path slack at SS (own)
+     - -162.7 ps into the banks
+     - -215.5 ps into banks 4 to 7, +183.8 ps out
+   * - clock-path slew at TT (own)
+     - 176.4 ps
+     - 137.8 ps on 88 of 19,684 tree pins
+   * - SLVT share (own)
+     - 7.2%, chip 8.2%
+     - 7.0%, chip 6.9%
+   * - utilization (own)
+     - 12.4%
+     - 15.8%
+
 Status and what is open
 -----------------------
 
-Global routing with repair finished in 2 h 2 min (hold repair alone
-66 min). Detailed routing had started when the session closed, and was
-stopped; no detailed route, GDS or sign-off. The top's sign-off figures in the README
-and the open list are still those of run top-19.
+The top now has a routed layout on the wider lane with a whole sign-off run.
+Its timing misses come from the gated branches (hold chains on host inputs,
+port skew), from the lane views' SI arcs, and from the lanes sitting late on
+the tree; runs top-21 and top-22 take the fixes on. Not done on this
+database: the own idle-power ratio and the hand-off views.
