@@ -33,7 +33,7 @@ module lce_merge_buffer
   logic [BANK_ADDR-1:0]   write_ptr;
   logic [BANK_ADDR-1:0]   read_ptr;
   logic [MERGE_LINES-1:0] read_select;                 // one-hot copy of read_ptr
-  logic [MERGE_LINES-1:0] write_select;                // decoded write_ptr
+  logic [MERGE_LINES-1:0] write_select;                // one-hot copy of write_ptr
   logic                   bank_empty;
   logic                   bank_room;
   logic                   bank_read;
@@ -70,6 +70,7 @@ module lce_merge_buffer
       write_ptr <= '0;
       read_ptr <= '0;
       read_select <= MERGE_LINES'(1);
+      write_select <= MERGE_LINES'(1);
       line_count <= '0;
       empty <= 1'b1;
     end else begin
@@ -77,6 +78,7 @@ module lce_merge_buffer
       empty <= empty_next;
       if (write_valid) begin
         write_ptr <= write_ptr + 1'b1;
+        write_select <= {write_select[MERGE_LINES-2:0], write_select[MERGE_LINES-1]};
       end
       if (read_valid) begin
         read_ptr <= read_ptr + 1'b1;
@@ -86,15 +88,11 @@ module lce_merge_buffer
   end
 
   // TAG AND ERROR FIFO
-  // The entry enables are decoded from write_ptr in the cycle. A one-hot copy
-  // loaded on write_valid put rd_valid on 128 flop inputs (run top-21, -102.5
-  // ps at u_merge_buffer.write_select after the tree).
-  always_comb begin
-    for (int i = 0; i < MERGE_LINES; i++) begin
-      write_select[i] = (write_ptr == BANK_ADDR'(i));
-    end
-  end
-
+  // The entry enables come from the one-hot write_select, whose flops stand
+  // among their entries. With the enables decoded from write_ptr, the FIFO
+  // spread out and global routing beside the banks overflowed by 14,043 (run
+  // top-22).
+  //
   // The head entry is picked by the one-hot read_select as a flat AND-OR.
   // A binary read_ptr would drive a 128-way mux tree whose select bits fan
   // out to over a thousand mux inputs.
