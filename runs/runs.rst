@@ -443,6 +443,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 103.8 after the tree (64.0 at FF)
      - not counted
      - 0 after 9 extra iterations
+   * - `top-22 <top-22.rst>`_
+     - ``117f165`` on lane-route-3's final views with the lanes' mean arrival, 4 threads
+     - tree; global route; stopped in the repair on global routes
+     - -114.7 after the tree's repair (read return output stage)
+     - -18,975 after the tree's repair (628 endpoints)
+     - 10.0 after the tree's hold repair
+     - 87.0 after the tree (67.1 at FF)
+     - not counted
+     - 14,043 after 15 extra iterations, east of the bank row
 
 Sign-off runs
 -------------
