@@ -11,33 +11,40 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after detailed routing, run top-19: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-19.png)
+![Top level after detailed routing, run top-20: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-20.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violation and have a whole sign-off run. The lane (run lane-route-3)
 passes 25 checks, fails the clocks check (port-register skew 50.5 ps on 4
 registers, clock-pin slew 67.9 ps at TT on 9) and leaves setup (-34.4 ps at
-SS) and 21 pins over the slew limit open. The top (run top-19, built on the
-narrower lane of run lane-route-2) passes 23 checks, LVS and the static IR
-drop among them, and fails DRC (the new grid's M9 straps are over the rule deck's
-width), setup, hold, slew, clock slew and port skew and the levels check (the
-lane is not signed off), as do its flat timing and the SRAM-path slack into
-the merge banks. Run top-20 takes the top onto the wider lane of run
-lane-route-3 with a grid inside the rule deck's M9 width, split gated clock
-leaves and repair on the global routes. It has reached global routing only
-(setup -265.3 ps at the write gate enable on global-route estimates), so the
-top's sign-off figures below are still those of run top-19. Each miss stands
-with its figure in [signoff/pending](signoff/pending).
+SS) and 21 pins over the slew limit open. The top (run top-20, on the lane
+of run lane-route-3) passes 22 checks, LVS, routing, equivalence and the
+gate-level MBIST runs among them. Its DRC is clean but for a stale open row,
+and its IR check passes (1.29% VDD, 1.57% VSS) once the feed points stand on
+the M9 straps as built. It fails setup (-378.1 ps at a lane scan input arc,
+-272.2 ps on host write data), hold, port skew, clock slew and slew, the
+lane abstract comparison and the levels check (the lane is not signed off),
+as do its flat timing and the SRAM-path slack into four merge banks. Runs
+top-21 and top-22 take the top without inferred clock gates, with the write
+gate enable and the lanes' readies from flops, to global routing; top-22's
+placement overflowed, and its cause is reverted for the next run. Each miss
+stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
-reason from a report, a review or a failing test, named in the commit. Two
-have followed. `305ed68` takes the top's bank and tag FIFO write enables, the
-write queues' beat select and the write gate enable from flops, for the
-setup misses of run top-18 (design review C6). `b86bc22` drives the lane's
-`rd_valid` from two flops of its own, copies of the decoder's output valid
-and of the port block, for the -425.6 ps setup miss from `u_lane3/rd_valid`
-in the top's sign-off of run top-19 (design review C6). The frozen RTL is now
-`b86bc22`.
+reason from a report, a review or a failing test, named in the commit. These
+have followed:
+
+| commit | change | report that asked for it |
+|---|---|---|
+| `305ed68` | top bank and tag FIFO write enables, write-queue beat select and write gate enable from flops | setup misses of run top-18 (design review C6) |
+| `b86bc22` | lane `rd_valid` from two flops of its own | -425.6 ps from `u_lane3/rd_valid` in the top-19 sign-off (C6) |
+| `2568447` | lane `wr_ready` and `cmp_valid` from copies of the port block, 600 ps output budget | -262.1 and -227.0 ps from them on top-20's global routes (C8) |
+| `fca9a90` | top write gate enable as a register, completion merge on the free clock | -266.0 ps at the write gate enable and -173.5 ps at a lane `cmp_ready` in top-20 (C8) |
+| `e95974e` | lanes' `rd_ready` from a flop equal to the lanes' wake term | -165.7 ps at `u_lane3/rd_ready` after top-21's tree |
+| `117f165`, `a14a2f1` | merge buffer count and empty flags formed from flops (the decoded entry enables of `117f165` were taken back) | -110.0 ps at `bank_room` after top-21's tree; 14,043 overflows in top-22 |
+
+The frozen RTL is now `a14a2f1`. Lane bench 14 of 14 and top bench 16 of
+16 pass on it, with decode latency 5 in the lane and 7 at the top.
 
 ## Targets and results
 
@@ -54,19 +61,19 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off, lane-route-3 |
 | lane slew, capacitance, fanout | Liberty and SDC limits | 21 pins over 320 ps slew at SS | lane sign-off electrical check, lane-route-3 |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-3 |
-| top setup at SS, extracted | WNS 0 | -425.6 ps (1,357 endpoints), lane `rd_valid` to the read return's output stage | top sign-off, top-19 |
-| top hold, extracted | 0 | -62.3 ps at SS, -49.2 ps at FF | top sign-off, top-19 |
-| top clock tree | port registers within 47 ps of the mean | 87.8 ps at SS; spread 137 ps at SS after the tree | top sign-off clocks check, top-19 |
-| top clock-pin slew at TT | at most 60 ps | 176.4 ps on 1,735 tag FIFO pins | top sign-off clocks check, top-19 |
-| top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 67 min | top-19 |
-| top static IR drop | at most 1.7% | 1.34% VDD, 1.58% VSS | top sign-off, top-19 |
-| top DRC | clean | 56 M9 width markers on the 8 um straps | top sign-off, top-19 |
-| top LVS, equivalence | clean | pass | top sign-off, top-19 |
-| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-19 |
-| setup slack at SRAM pins | at least 60 ps | lane 221.8 ps (worst, out of bank 2); top -162.7 ps into the merge banks (bank 7 write data), +127.0 ps out | own, lane-route-3 and top-19 |
+| top setup at SS, extracted | WNS 0 | -378.1 ps at a lane scan input arc in func; -272.2 ps on host write data behind hold buffers (1,802 endpoints) | top sign-off, top-20 |
+| top hold, extracted | 0 | -55.5 ps at SS, -53.3 ps at FF | top sign-off, top-20 |
+| top clock tree | port registers within 47 ps of the mean | 93.0 ps at SS; spread 195.2 ps at SS after routing (87.0 ps after the tree without inferred gates, top-22) | top sign-off clocks check, top-20 |
+| top clock-pin slew at TT | at most 60 ps | 119.3 ps on 19 tag FIFO pins | top sign-off clocks check, top-20 |
+| top routing | no overflow, no violation | global route 51 overflow, detailed route 0 violations in 93 min (top-21: global route 0 overflow) | top-20 |
+| top static IR drop | at most 1.7% | 1.29% VDD, 1.57% VSS (IR check alone, feed points on the built straps) | top sign-off IR check, top-20 |
+| top DRC | clean | clean (stock classes only) | top sign-off, top-20 |
+| top LVS, equivalence | clean | pass | top sign-off, top-20 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-20 |
+| setup slack at SRAM pins | at least 60 ps | lane 221.8 ps (worst, out of bank 2); top -215.5 ps into merge banks 4 to 7 (bank 5 write data), +183.8 ps out | own, lane-route-3 and top-20 |
 | idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW); top 12.04% (4.93 mW against 40.95 mW) | own, from two sign-off power windows of each level's workload, lane-route-3 and top-19 |
-| utilization per partition | 54% | lane 51.6% after routing (lane-route-3); top 12.4% | own, lane-route-3 and top-19 |
-| SLVT share | at most 28% of cells | lane 6.9%, top 7.2%, chip 8.2% | own, lane-route-3 and top-19 |
+| utilization per partition | 54% | lane 51.6% after routing (lane-route-3); top 15.8% | own, lane-route-3 and top-20 |
+| SLVT share | at most 28% of cells | lane 6.9%, top 7.0%, chip 6.9% | own, lane-route-3 and top-20 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-3 and top-19 |
 | scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-3 and top-19 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
@@ -79,7 +86,7 @@ check on the RTL; "own" marks the project's own scripts.
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, v3_top_full |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19; top pass, survivors listed | runs v3_lane_full, s2_top_mut |
-| flat timing across both levels | WNS 0 | setup -442.2 ps and hold -114.2 ps at SS, setup -118.6 ps and hold -61.1 ps at FF, in func | own, top-19 with lane-route-2 |
+| flat timing across both levels | WNS 0 | setup -472.6 ps (a lane scan input arc) and hold -36.7 ps at SS, setup -209.6 ps and hold -41.0 ps at FF, in func | own, top-20 with lane-route-3 |
 
 ## Using it
 
