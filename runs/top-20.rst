@@ -259,5 +259,8 @@ Status and what is open
 The top now has a routed layout on the wider lane with a whole sign-off run.
 Its timing misses come from the gated branches (hold chains on host inputs,
 port skew), from the lane views' SI arcs, and from the lanes sitting late on
-the tree; runs top-21 and top-22 take the fixes on. Not done on this
-database: the own idle-power ratio and the hand-off views.
+the tree; runs top-21 and top-22 take the fixes on. On this database the
+own scan shift passes on all 106 chains with 0 wrong bits, and the idle
+power ratio is 11.25% (5.09 mW idle against 45.23 mW at full load, from two
+sign-off power windows). The hand-off views were not written from it, since
+``make handoff`` would have rebuilt the tree through the stage stamps.

@@ -71,11 +71,11 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass | top sign-off, top-20 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-20 |
 | setup slack at SRAM pins | at least 60 ps | lane 221.8 ps (worst, out of bank 2); top -215.5 ps into merge banks 4 to 7 (bank 5 write data), +183.8 ps out | own, lane-route-3 and top-20 |
-| idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW); top 12.04% (4.93 mW against 40.95 mW) | own, from two sign-off power windows of each level's workload, lane-route-3 and top-19 |
+| idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW); top 11.25% (5.09 mW against 45.23 mW) | own, from two sign-off power windows of each level's workload, lane-route-3 and top-20 |
 | utilization per partition | 54% | lane 51.6% after routing (lane-route-3); top 15.8% | own, lane-route-3 and top-20 |
 | SLVT share | at most 28% of cells | lane 6.9%, top 7.0%, chip 6.9% | own, lane-route-3 and top-20 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-3 and top-19 |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-3 and top-19 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-3 and top-20 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-3 and top-20 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
