@@ -50,7 +50,8 @@ top-scan-shift: top-scan-chains
 
 # BAD INPUTS
 # The chain list must fail on a database copy whose first scan flop fed by
-# another flop takes SI from its own D net, and the simulation on a netlist
+# another flop takes SI from its own D net, and on a copy in which scan_in[0]
+# also drives a flop's D pin. The simulation must fail on a netlist
 # copy with the SI pins of two flops of one chain swapped, which cuts that
 # chain short and leaves the flops between them in a loop.
 define scan_expect_failure
@@ -62,6 +63,10 @@ lane-scan-chains-bad: lane-scan-chains
 	NAIRN_SCAN_DATABASE=$(LANE_SCAN_DATABASE) NAIRN_SCAN_BAD_DATABASE=$(SCAN_WORK)/nairn_lane_bad/broken.odb \
 	  $(SCAN_OPENROAD) $(SCAN_ROOT)/tb/scan/break_scan_chain.tcl | grep 'SI of'
 	@$(call scan_expect_failure,$(call scan_chain_list,nairn_lane_bad,$(SCAN_WORK)/nairn_lane_bad/broken.odb,$(SCAN_WORK)/nairn_lane_bad/chains.txt,),scan_chain_list.tcl)
+	NAIRN_SCAN_DATABASE=$(LANE_SCAN_DATABASE) NAIRN_SCAN_BAD_DATABASE=$(SCAN_WORK)/nairn_lane_bad/extra_load.odb \
+	  $(SCAN_OPENROAD) $(SCAN_ROOT)/tb/scan/extra_scan_load.tcl | grep 'D of'
+	@$(call scan_expect_failure,$(call scan_chain_list,nairn_lane_bad_load,$(SCAN_WORK)/nairn_lane_bad/extra_load.odb,$(SCAN_WORK)/nairn_lane_bad/extra_load.txt,),scan_chain_list.tcl)
+	grep -q 'scan chain error: scan_in\[0\]: reaches' $(SCAN_WORK)/nairn_lane_bad_load/chain_list.log
 
 top-scan-chains-bad: top-scan-chains
 	mkdir -p $(SCAN_WORK)/nairn_lce_bad

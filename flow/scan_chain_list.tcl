@@ -320,6 +320,49 @@ foreach bit $port_bits {
   lappend chains [list $bit [lindex $clocks 0] [lreverse $flops]]
 }
 
+# SCAN INPUT LOADS
+# Each scan_in port reaches one pin alone, behind any buffers: the SI of its
+# chain's first flop, or a lane's scan_in. The func and mbist constraints cut
+# the paths from scan_in on that ground, because scan_en = 0 deselects SI.
+proc forward_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] } {
+      lappend loads {*}[forward_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+foreach bit $port_bits {
+  set name "scan_in\[$bit\]"
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set loads [forward_loads [$bterm getNet]]
+  set pins {}
+  foreach iterm $loads {
+    lappend pins "[plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  }
+  set alone 0
+  if { [llength $loads] == 1 } {
+    set inst [[lindex $loads 0] getInst]
+    set pin [[[lindex $loads 0] getMTerm] getName]
+    set alone [expr { ([is_scan_flop $inst] && $pin eq "SI")
+      || ([[$inst getMaster] getType] eq "BLOCK" && [string match {scan_in*} $pin]) }]
+  }
+  if { !$alone } {
+    fail "$name: reaches [join $pins {, }], not one SI or lane scan_in alone"
+  }
+}
+
 # FLOPS LEFT OFF
 set missed {}
 set scan_flops 0

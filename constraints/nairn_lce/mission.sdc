@@ -32,8 +32,9 @@ set_output_delay {*}$axi -max 850 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # scan ports
-# scan_in reaches only SI, whose arcs scan_en = 0 turns off, and scan_out is
-# held low outside test_mode. The host budget stands in for them here.
+# scan_in reaches only SI, which scan_en = 0 deselects (func.sdc and
+# mbist.sdc cut its setup arcs), and scan_out is held low outside test_mode.
+# The host budget stands in for them here.
 set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
