@@ -278,4 +278,6 @@ run i1").
        completion merge runs on the free clock, so ``cmp_ready`` is a flop.
        Decode latency stays 7.
      - run top-20 (the failing paths); lane bench 14 of 14 and top bench 16
-       of 16 and the four-state check on ``fca9a90``
+       of 16 and the four-state check on ``fca9a90``; runs top-21 to top-23
+       (tree and global route on the change; after top-23's tree no path to
+       the write gate enable or to a lane ``cmp_ready`` misses)
