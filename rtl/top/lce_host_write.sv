@@ -114,8 +114,12 @@ module lce_host_write
   assign holding = line_valid;
 
   // INPUT REGISTER
+  // The register loads whenever it is free after this edge, so host_wr_valid
+  // stays off the enables of its 568 flops (run top-23: host_wr_valid to
+  // line_data, -44.9 ps on 279 endpoints on global routes). What it takes
+  // without a line is never used, because line_valid stays low then.
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (ready_reg) begin
       line_addr <= host_wr_addr;
       line_tag <= host_wr_tag;
       line_data <= host_wr_data;
