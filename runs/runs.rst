@@ -452,6 +452,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 87.0 after the tree (67.1 at FF)
      - not counted
      - 14,043 after 15 extra iterations, east of the bank row
+   * - `top-23 <top-23.rst>`_
+     - ``a14a2f1`` on lane-route-3's final views with the lanes' mean arrival, 4 threads
+     - global route with repair
+     - -155.0 after the tree's repair; -147.4 after setup repair on global routes (``host_rd_ready``)
+     - -16,785 on global routes
+     - -38.8 on global routes before hold repair, -3.8 after (368 hold buffers)
+     - 74.0 after the tree (44.0 at FF)
+     - 368 on global routes
+     - 0 after 10 extra iterations
 
 Sign-off runs
 -------------
