@@ -46,6 +46,16 @@ proc input_net { inst } {
   return NULL
 }
 
+# Buffers that repair_clock_nets put in long wires, and the nets around them.
+proc wire_buffer { inst } {
+  return [regexp {^(wire|max_length)[0-9]+$} [$inst getName]]
+}
+
+proc driver_inst { net } {
+  set driver [$net getFirstOutput]
+  return [expr { $driver == "NULL" ? "NULL" : [$driver getInst] }]
+}
+
 # SMALL GATED NETS
 # The top's tag FIFO has a clock gate for each of its 128 entries of 17
 # flops. The tree builder gave each entry a root, two branch buffers and a
@@ -119,47 +129,70 @@ if { [info exists ::env(NAIRN_DIRECT_GATE_SINKS)] && $::env(NAIRN_DIRECT_GATE_SI
 # BANK CLOCKS
 # Each bank gets a buffer of its own, driven from the parent net of the leaf
 # buffer nearest its clock pins, so that it is clocked at the depth of the
-# flops around it. The bank pins (25 fF each) would slow a leaf net.
-set index 0
-foreach entry $::detached_clock_pins {
-  lassign $entry inst_name net_name pin_names
-  set inst [$block findInst $inst_name]
-  set root [$block findNet $net_name]
-  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+# flops around it. The bank pins (25 fF each) would slow a leaf net. The
+# buffer is a copy of that leaf unless NAIRN_BANK_BUFFER_CELL names a cell.
+proc hang_bank_clocks { above_wire_buffers } {
+  set block [ord::get_db_block]
+  set index 0
+  foreach entry $::detached_clock_pins {
+    lassign $entry inst_name net_name pin_names
+    set inst [$block findInst $inst_name]
+    set root [$block findNet $net_name]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
 
-  set nearest NULL
-  set best 0
-  foreach leaf [leaf_buffers $root] {
-    set box [$leaf getBBox]
-    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
-    if { $nearest == "NULL" || $distance < $best } {
-      set nearest $leaf
-      set best $distance
+    set nearest NULL
+    set best 0
+    foreach leaf [leaf_buffers $root] {
+      set box [$leaf getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+      if { $nearest == "NULL" || $distance < $best } {
+        set nearest $leaf
+        set best $distance
+      }
     }
-  }
-  if { $nearest == "NULL" } {
-    utl::error FLW 941 "no tree below $net_name for $inst_name"
-  }
-  set parent [input_net $nearest]
+    if { $nearest == "NULL" } {
+      utl::error FLW 941 "no tree below $net_name for $inst_name"
+    }
+    set parent [input_net $nearest]
+    if { $above_wire_buffers } {
+      while { [driver_inst $parent] != "NULL" && [wire_buffer [driver_inst $parent]] } {
+        set parent [input_net [driver_inst $parent]]
+      }
+    }
 
-  # The buffer stands 3 um from the bank edge, on the side that holds the pins.
-  # It is built in odb because insert_buffer stops on the parasitics left by
-  # the tree step (EST-0104).
-  set box [$inst getBBox]
-  set side [expr { 2 * $pin_x > [$box xMin] + [$box xMax] ? 1 : -1 }]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_bank$index]
-  set bank_net [odb::dbNet_create $block clknet_bank$index]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $bank_net
-  foreach pin $pin_names {
-    [$inst findITerm $pin] connect $bank_net
+    # The buffer stands 3 um from the bank edge, on the side that holds the pins.
+    # It is built in odb because insert_buffer stops on the parasitics left by
+    # the tree step (EST-0104).
+    set box [$inst getBBox]
+    set side [expr { 2 * $pin_x > [$box xMin] + [$box xMax] ? 1 : -1 }]
+    set master [$nearest getMaster]
+    if { [info exists ::env(NAIRN_BANK_BUFFER_CELL)] && $::env(NAIRN_BANK_BUFFER_CELL) ne "" } {
+      set master [[ord::get_db] findMaster $::env(NAIRN_BANK_BUFFER_CELL)]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_bank$index]
+    set bank_net [odb::dbNet_create $block clknet_bank$index]
+    $bank_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $bank_net
+    foreach pin $pin_names {
+      [$inst findITerm $pin] connect $bank_net
+    }
+    $buffer setLocation [expr { $pin_x + $side * [ord::microns_to_dbu 3.0] }] $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 942 [format "%s on %s beside %s (%.1f um away)" $inst_name [$parent getName] \
+      [$nearest getName] [ord::dbu_to_microns $best]]
+    incr index
   }
-  $buffer setLocation [expr { $pin_x + $side * [ord::microns_to_dbu 3.0] }] $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 942 [format "%s on %s beside %s (%.1f um away)" $inst_name [$parent getName] \
-    [$nearest getName] [ord::dbu_to_microns $best]]
-  incr index
+}
+
+# With NAIRN_BANKS_AFTER_LONG_WIRES (lane only), the banks are hung after the
+# long clock wires are buffered, on the tree net above the long-wire buffers
+# in front of the nearest leaf. Bank 2 hung behind two of them, and its own
+# buffer drives 50 fF, so it was clocked 64 ps after the register mean at SS
+# (run lane-route-3). The spur to a single buffer input needs no buffer.
+set banks_late [expr { [info exists ::env(NAIRN_BANKS_AFTER_LONG_WIRES)] && $::env(NAIRN_BANKS_AFTER_LONG_WIRES) }]
+if { !$banks_late } {
+  hang_bank_clocks 0
 }
 
 # The parasitics are estimated afresh after the odb edits above, or the
@@ -172,15 +205,110 @@ estimate_parasitics -placement
 # 93 ps of slew at SS, nearly all of it from the wire, so TT is no better.
 repair_clock_nets -max_wire_length 50
 
+# The resizer picks small buffers for the long wires, and each costs about
+# 25 ps at SS. In the lane, the decoder's port registers behind three of them
+# were clocked 50.5 ps after the register mean at SS, past the 47.2 ps port
+# window (run lane-route-3). NAIRN_WIRE_BUFFER_CELL gives them all one
+# stronger cell.
+if { [info exists ::env(NAIRN_WIRE_BUFFER_CELL)] && $::env(NAIRN_WIRE_BUFFER_CELL) ne "" } {
+  set wire_master [[ord::get_db] findMaster $::env(NAIRN_WIRE_BUFFER_CELL)]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if { [wire_buffer $inst] && [[[$inst findITerm Y] getNet] getSigType] == "CLOCK" } {
+      $inst swapMaster $wire_master
+      incr swapped
+    }
+  }
+  utl::info FLW 962 "$swapped long-wire buffers of the tree swapped to $::env(NAIRN_WIRE_BUFFER_CELL)"
+}
+
+# LONG BRANCHES
+# The tree builder can leave leaves 100 um or more from the tree buffer that
+# feeds them, and a run of three or four long-wire buffers then clocks them
+# 50 to 75 ps after the register mean at SS, past the 47.2 ps port window.
+# A long-wire buffer costs about as much as a tree level. With
+# NAIRN_LONG_BRANCH_BUFFERS, the first buffer of such a run is fed from as
+# many levels higher as the run has buffers beyond two, and never more than
+# the shallowest tree buffer below it has beyond one. Loads right behind the
+# first buffer stay at their depth.
+if { [info exists ::env(NAIRN_LONG_BRANCH_BUFFERS)] && $::env(NAIRN_LONG_BRANCH_BUFFERS) > 0 } {
+  # Each run of long-wire buffers under a tree buffer, with the number of
+  # them above each tree buffer below it.
+  set heads {}
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] || [wire_buffer $inst] } {
+      continue
+    }
+    set count 0
+    set head NULL
+    set driver [driver_inst [input_net $inst]]
+    while { $driver != "NULL" && [wire_buffer $driver] } {
+      incr count
+      set head $driver
+      set driver [driver_inst [input_net $driver]]
+    }
+    if { $head != "NULL" } {
+      dict lappend heads $head $count
+    }
+  }
+
+  dict for {head counts} $heads {
+    set deepest [tcl::mathfunc::max {*}$counts]
+    set deeper [lsearch -all -inline -integer -not $counts 1]
+    if { $deepest < $::env(NAIRN_LONG_BRANCH_BUFFERS) || [llength $deeper] == 0 } {
+      continue
+    }
+    set wanted [expr { min($deepest - 2, [tcl::mathfunc::min {*}$deeper] - 1) }]
+    set old_net [input_net $head]
+    set net $old_net
+    set levels 0
+    while { $levels < $wanted } {
+      set tree_buffer [driver_inst $net]
+      if { $tree_buffer == "NULL" || ![string match BUF* [[$tree_buffer getMaster] getName]] } {
+        break
+      }
+      set net [input_net $tree_buffer]
+      incr levels
+    }
+    if { $levels == 0 } {
+      continue
+    }
+
+    # Loads right behind the head stay at their depth, on the net that fed it.
+    set kept 0
+    foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] && ![wire_buffer [$iterm getInst]] } {
+        $iterm disconnect
+        $iterm connect $old_net
+        incr kept
+      }
+    }
+    set input [$head findITerm A]
+    $input disconnect
+    $input connect $net
+    utl::info FLW 963 "[$head getName]: run of $deepest long-wire buffers fed $levels levels higher,\
+      from [$net getName], $kept loads kept on [$old_net getName]"
+  }
+}
+
+if { $banks_late } {
+  hang_bank_clocks 1
+}
+
 # SPREAD LEAVES
 # A leaf can have short wires and still exceed 55 ps at SS when its flops are
 # spread. The far half of its flops moves to a copy of the driver placed among
-# them, which keeps both halves at the same depth of the tree.
+# them, which keeps both halves at the same depth of the tree. The lane sets
+# its own limit in NAIRN_SPREAD_LEAF_SLEW.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set spread_limit 55.0
+if { [info exists ::env(NAIRN_SPREAD_LEAF_SLEW)] && $::env(NAIRN_SPREAD_LEAF_SLEW) > 0 } {
+  set spread_limit $::env(NAIRN_SPREAD_LEAF_SLEW)
+}
 set slow_leaves {}
 foreach pin [sta::all_registers -clock_pins] {
-  if { [get_property $pin slew_max] > 55.0 } {
+  if { [get_property $pin slew_max] > $spread_limit } {
     dict set slow_leaves [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
   }
 }

@@ -56,6 +56,29 @@ export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
+# Leaves over 35 ps at SS on placement estimates are split, with the bank
+# nets among them. Line-FIFO entry 52 was estimated at 37.8 ps and reached
+# 67.9 ps at TT once routed, against the 60 ps limit (run lane-route-3).
+export NAIRN_SPREAD_LEAF_SLEW = 35
+# Banks hang above the long-wire buffers of the tree, on buffers of a faster
+# cell. Bank 2 hung behind two long-wire buffers and was clocked 63.6 ps after
+# the register mean at SS, 13 ps after the latest register. On placement
+# estimates for this run's placement, bank 2 came to 52.3 ps after the mean
+# once hung above the long-wire buffers, and to 36.5 ps with this cell and
+# the wire buffer cell below.
+export NAIRN_BANKS_AFTER_LONG_WIRES = 1
+export NAIRN_BANK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+# Long-wire buffers of the tree. On the lane-route-3 layout with its sign-off
+# parasitics, the decoder port registers behind three of them moved from
+# 50.5 to 36.0 ps after the register mean at SS with this cell (41.7 ps with
+# BUFx16f). The port window is 47.2 ps.
+export NAIRN_WIRE_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+# Runs of long-wire buffers fed from higher up. In this run's first tree, ten
+# registers with stat_wr_size among them sat behind four such buffers at
+# 75.7 ps after the register mean at SS, and the decoder port registers
+# behind three at 52 to 56 ps, on placement estimates. Fed two levels higher,
+# they came to 8.1 and -15.2 to -11.4 ps.
+export NAIRN_LONG_BRANCH_BUFFERS = 3
 
 # REPAIR CORNERS
 # Used once the lane targets set CORNERS = slow fast. The banks have a typical
