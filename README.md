@@ -25,10 +25,14 @@ the M9 straps as built. It fails setup (-378.1 ps at a lane scan input arc,
 -272.2 ps on host write data), hold, port skew, clock slew and slew, the
 lane abstract comparison and the levels check (the lane is not signed off),
 as do its flat timing and the SRAM-path slack into four merge banks. Runs
-top-21 and top-22 take the top without inferred clock gates, with the write
-gate enable and the lanes' readies from flops, to global routing; top-22's
-placement overflowed, and its cause is reverted for the next run. Each miss
-stands with its figure in [signoff/pending](signoff/pending).
+top-21 to top-23 take the top without inferred clock gates, with the write
+gate enable and the lanes' readies from flops, to global routing: in top-23
+the tree spreads 74.0 ps at SS, global routing ends without overflow, and
+setup after repair is -147.4 ps at `host_rd_ready` into the read return's
+output stage. Run lane-route-4 takes the lane's new output flops and repair
+margins through the tree and global routing (0 overflow, setup met with its
+40 ps margin); its detailed route was still running at this commit. Each
+miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit. These
@@ -42,8 +46,9 @@ have followed:
 | `fca9a90` | top write gate enable as a register, completion merge on the free clock | -266.0 ps at the write gate enable and -173.5 ps at a lane `cmp_ready` in top-20 (C8) |
 | `e95974e` | lanes' `rd_ready` from a flop equal to the lanes' wake term | -165.7 ps at `u_lane3/rd_ready` after top-21's tree |
 | `117f165`, `a14a2f1` | merge buffer count and empty flags formed from flops (the decoded entry enables of `117f165` were taken back) | -110.0 ps at `bank_room` after top-21's tree; 14,043 overflows in top-22 |
+| `5c1600f` | host write input register loads whenever it is free after the edge | -44.9 ps from `host_wr_valid` on 279 endpoints on top-23's global routes |
 
-The frozen RTL is now `a14a2f1`. Lane bench 14 of 14 and top bench 16 of
+The frozen RTL is now `5c1600f`. Lane bench 14 of 14 and top bench 16 of
 16 pass on it, with decode latency 5 in the lane and 7 at the top.
 
 ## Targets and results
