@@ -14,7 +14,9 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 ![Top level after detailed routing, run top-20: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-20.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router violation and have a whole sign-off run. The lane (run lane-route-3)
+router violation and have a whole sign-off run, on the RTL of `b86bc22`; the
+RTL changes since then have reached global routing only (runs top-23 and
+lane-route-4). The lane (run lane-route-3)
 passes 25 checks, fails the clocks check (port-register skew 50.5 ps on 4
 registers, clock-pin slew 67.9 ps at TT on 9) and leaves setup (-34.4 ps at
 SS) and 21 pins over the slew limit open. The top (run top-20, on the lane
