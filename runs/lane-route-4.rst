@@ -5,8 +5,7 @@ This run takes the lane from the RTL of ``2568447`` (``wr_ready`` and
 ``cmp_valid`` from copies of the port block) through synthesis, the tree and
 routing in ``make lane-final`` on 8 threads. Its settings are those of
 ``flow/nairn_lane/config.mk``, ``flow/nairn_lane/global_route.tcl`` and the
-lane sections of ``flow/post_cts.tcl`` as committed with this record. It was
-in detailed routing when this record was written.
+lane sections of ``flow/post_cts.tcl`` as committed with this record.
 
 What changed since lane-route-3
 -------------------------------
@@ -30,8 +29,8 @@ Results so far
 
 Detailed routing was killed four times by the kernel when the machine ran
 out of memory, while a top detailed route, a top sign-off run and an ECO
-trial ran beside it; the fifth attempt was running when this record was
-written.
+trial ran beside it. The fifth attempt ended with no violation after
+2 h 35 min on 8 threads, with a peak of 29.3 GB.
 
 .. code-block:: text
 
@@ -48,7 +47,8 @@ written.
    repair_timing -setup_margin 40: final 40.297 ps (margin included), 0 endpoints
    [INFO RSZ-0032] Inserted 158 hold buffers.
 
-   detailed route: 28571 violations after pass 0, 3871 after pass 1
+   detailed route, violations after each pass: 28571 3871 2994 70 13 13 0
+   Elapsed time: 2:34:44[h:]min:sec. ... Peak memory: 29315000KB.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,8 @@ written.
    * - hold buffers on global routes
      - 626
      - 158
-   * - detailed route violations after passes 0 and 1
-     - 20,253 and 3,692
-     - 28,571 and 3,871
+   * - detailed route violations after passes 0 and 1, and at the end
+     - 20,253 and 3,692; 0 after 1 h 45 min on 12 threads
+     - 28,571 and 3,871; 0 after 2 h 35 min on 8 threads
 
 Not checked yet: GDS, the lane's sign-off, the own checks and the views.

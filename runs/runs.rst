@@ -296,12 +296,12 @@ over the core.
      - 53% (with banks), 51.6% of the free core (own check)
    * - `lane-route-4 <lane-route-4.rst>`_
      - ``2568447`` (``wr_ready`` and ``cmp_valid`` from flops), repair margins, tree trims, 8 threads
-     - detailed route under way
+     - detailed route (0 violations in 2 h 35 min), finish
      - +40.3 with the 40 ps margin after repair on global routes
      - 0 on global routes
      - 10.0 after hold repair on global routes (158 hold buffers)
      - 0
-     - 3,871 after pass 1
+     - 0
      - not counted
      - not counted
 
