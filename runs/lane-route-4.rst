@@ -75,4 +75,73 @@ trial ran beside it. The fifth attempt ended with no violation after
      - 20,253 and 3,692; 0 after 1 h 45 min on 12 threads
      - 28,571 and 3,871; 0 after 2 h 35 min on 8 threads
 
-Not checked yet: GDS, the lane's sign-off, the own checks and the views.
+Final report and sign-off
+-------------------------
+
+The run's last step, the GDS merge, was cut off by a stop at the deadline
+and run again alone (``do-gds``). The whole sign-off run
+(``signoff run signoff/nairn_lane.toml --record``, own output folder):
+
+.. code-block:: text
+
+   SIGNOFF FAIL nairn_lane (not signed off): 25 passed; failed: slack, electrical; open: clocks
+   fail pending/*: nothing fails under the pending row nairn_lane:slack: remove the row
+   fail pending/*: nothing fails under the pending row nairn_lane:electrical: remove the row
+   setup/func/SS: 0.021165 ns, u_write_ctrl.first_beat[57] to u_encoder.g_bdi[2].u_bdi.base_e1[35]
+   hold/func/FF: 0.003513 ns, u_encoder.line_e2[24] to u_encoder.line_e3[24]
+   fail port_skew/func/SS/clk: 0.049277 ns (at most 0.04715), u_write_ctrl.buffer_wdata[5]$_DFF_P_/CLK
+     at 0.4883, mean 0.439; 73 of 1364 port registers over
+
+Setup and hold now pass at every corner, no pin is over a slew or
+capacitance limit, and clock-pin slew at TT passes; slack and electrical
+fail only on their stale open rows, which are removed. Port-register skew is
+the one real miss left, 2.1 ps over the window on 73 registers of the write
+input (``u_write_ctrl.buffer_wdata``), as the tree trials on placement
+estimates had warned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-route-3
+     - lane-route-4
+   * - setup at SS (sign-off)
+     - -34.4 ps, 70 endpoints
+     - +21.2 ps
+   * - hold (sign-off)
+     - +2.8 ps
+     - +3.5 ps
+   * - slew over 320 ps
+     - 21 pins at SS, 19 at FF
+     - none
+   * - clock-pin slew at TT
+     - 67.9 ps on 9 pins
+     - passes (47.0 ps worst at any corner in the flow's final report)
+   * - port-register skew at SS
+     - 50.5 ps on 4 of 1,363
+     - 49.3 ps on 73 of 1,364
+   * - register arrival spread at SS, routed
+     - 131.4 ps
+     - 94.0 ps
+   * - banks against the register window (own)
+     - bank 2 13 ps past the latest register
+     - inside at every corner (+20.6 to +38.7 ps from the mean at SS)
+   * - clock-tree pin slew at TT (own)
+     - 67.9 ps
+     - 80.7 ps on 15 of 18,047 tree pins (clkbuf_bank1/A), register pins under 60
+   * - SRAM-path slack (own)
+     - 221.8 ps
+     - 275.1 ps out of a bank, 410.9 ps into one
+   * - SLVT share, utilization (own)
+     - 6.9%, 51.6%
+     - 8.0%, 52.3%
+   * - scan shift (own)
+     - 21 chains, 0 wrong bits
+     - 21 chains, 0 wrong bits (on this run's sign-off netlist)
+
+The first scan shift on this run was given lane-route-3's sign-off netlist
+by the target's default and failed with 531 wrong bits against this run's
+chain list; on this run's netlist it passes.
+
+Not done on this run: the lane views for the top, the idle-power ratio, and
+a top run on it.

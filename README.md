@@ -14,12 +14,12 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 ![Top level after detailed routing, run top-20: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-20.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router violation and have a whole sign-off run, on the RTL of `b86bc22`; the
-RTL changes since then have reached global routing only (runs top-23 and
-lane-route-4). The lane (run lane-route-3)
-passes 25 checks, fails the clocks check (port-register skew 50.5 ps on 4
-registers, clock-pin slew 67.9 ps at TT on 9) and leaves setup (-34.4 ps at
-SS) and 21 pins over the slew limit open. The top (run top-20, on the lane
+router violation and have a whole sign-off run. The lane (run lane-route-4,
+RTL of `2568447`) passes 25 checks, setup (+21.2 ps at SS), hold, slew, IR,
+DRC and LVS among them, and misses only port-register skew (49.3 ps against
+47.2 ps on 73 of 1,364 port registers); its slack and electrical checks
+failed only on their stale open rows, now removed. The top (run top-20, RTL of
+`b86bc22`, on the lane
 of run lane-route-3) passes 22 checks, LVS, routing, equivalence and the
 gate-level MBIST runs among them. Its DRC is clean but for a stale open row,
 and its IR check passes (1.29% VDD, 1.57% VSS) once the feed points stand on
@@ -31,10 +31,9 @@ top-21 to top-23 take the top without inferred clock gates, with the write
 gate enable and the lanes' readies from flops, to global routing: in top-23
 the tree spreads 74.0 ps at SS, global routing ends without overflow, and
 setup after repair is -147.4 ps at `host_rd_ready` into the read return's
-output stage. Run lane-route-4 takes the lane's new output flops and repair
-margins through the tree and global routing (0 overflow, setup met with its
-40 ps margin); its detailed route was still running at this commit. Each
-miss stands with its figure in [signoff/pending](signoff/pending).
+output stage. The top's RTL changes after `b86bc22` have reached global
+routing at most (`5c1600f` none of it yet).
+Each miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit. These
@@ -61,13 +60,13 @@ check on the RTL; "own" marks the project's own scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane setup at SS, extracted | WNS 0 | -34.4 ps (70 endpoints), hold +2.8 ps | lane sign-off, lane-route-3 |
-| lane detailed route | no violation | 0 after 1 h 45 min | lane-route-3 |
-| lane clock-pin slew at TT | at most 60 ps | 67.9 ps on 9 pins of one line-FIFO entry | lane sign-off clocks check, own clock-slew script, lane-route-3 |
-| lane port-register skew | within 5% of the period of the mean | 50.5 ps at SS on 4 of 1,363 (47.2 allowed) | lane sign-off clocks check, lane-route-3 |
-| lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off, lane-route-3 |
-| lane slew, capacitance, fanout | Liberty and SDC limits | 21 pins over 320 ps slew at SS | lane sign-off electrical check, lane-route-3 |
-| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-3 |
+| lane setup at SS, extracted | WNS 0 | +21.2 ps, hold +3.5 ps at FF | lane sign-off, lane-route-4 |
+| lane detailed route | no violation | 0 after 2 h 35 min on 8 threads | lane-route-4 |
+| lane clock-pin slew at TT | at most 60 ps | passes at every register pin; 80.7 ps at 15 tree buffer inputs (own check) | lane sign-off clocks check and own clock-slew script, lane-route-4 |
+| lane port-register skew | within 5% of the period of the mean | 49.3 ps at SS on 73 of 1,364 (47.2 allowed) | lane sign-off clocks check, lane-route-4 |
+| lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off, lane-route-4 |
+| lane slew, capacitance, fanout | Liberty and SDC limits | pass | lane sign-off electrical check, lane-route-4 |
+| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-4 |
 | top setup at SS, extracted | WNS 0 | -378.1 ps at a lane scan input arc in func; -272.2 ps on host write data behind hold buffers (1,802 endpoints) | top sign-off, top-20 |
 | top hold, extracted | 0 | -55.5 ps at SS, -53.3 ps at FF | top sign-off, top-20 |
 | top clock tree | port registers within 47 ps of the mean | 93.0 ps at SS; spread 195.2 ps at SS after routing (87.0 ps after the tree without inferred gates, top-22) | top sign-off clocks check, top-20 |
@@ -77,12 +76,12 @@ check on the RTL; "own" marks the project's own scripts.
 | top DRC | clean | clean (stock classes only) | top sign-off, top-20 |
 | top LVS, equivalence | clean | pass | top sign-off, top-20 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-20 |
-| setup slack at SRAM pins | at least 60 ps | lane 221.8 ps (worst, out of bank 2); top -215.5 ps into merge banks 4 to 7 (bank 5 write data), +183.8 ps out | own, lane-route-3 and top-20 |
+| setup slack at SRAM pins | at least 60 ps | lane 275.1 ps (worst, out of a bank); top -215.5 ps into merge banks 4 to 7 (bank 5 write data), +183.8 ps out | own, lane-route-4 and top-20 |
 | idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW); top 11.25% (5.09 mW against 45.23 mW) | own, from two sign-off power windows of each level's workload, lane-route-3 and top-20 |
-| utilization per partition | 54% | lane 51.6% after routing (lane-route-3); top 15.8% | own, lane-route-3 and top-20 |
-| SLVT share | at most 28% of cells | lane 6.9%, top 7.0%, chip 6.9% | own, lane-route-3 and top-20 |
+| utilization per partition | 54% | lane 52.3% after routing (lane-route-4); top 15.8% | own, lane-route-4 and top-20 |
+| SLVT share | at most 28% of cells | lane 8.0% (lane-route-4), top 7.0%, chip 6.9% (top-20 with lane-route-3) | own, lane-route-4 and top-20 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-3 and top-20 |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-3 and top-20 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-4 and top-20 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
