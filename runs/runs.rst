@@ -296,10 +296,10 @@ over the core.
      - 53% (with banks), 51.6% of the free core (own check)
    * - `lane-route-4 <lane-route-4.rst>`_
      - ``2568447`` (``wr_ready`` and ``cmp_valid`` from flops), repair margins, tree trims, 8 threads
-     - detailed route (0 violations in 2 h 35 min), finish
-     - +40.3 with the 40 ps margin after repair on global routes
-     - 0 on global routes
-     - 10.0 after hold repair on global routes (158 hold buffers)
+     - GDS (detailed route 0 violations in 2 h 35 min) and a whole sign-off run
+     - +21.2 (extracted, sign-off)
+     - 0
+     - 3.5 (sign-off, FF)
      - 0
      - 0
      - not counted
@@ -502,3 +502,7 @@ Sign-off runs
      - top-20, lane views of lane-route-3
      - FAIL, 22 passed (LVS, routing, equiv, gatesim, bench, mutants, coverage, crossings, power among them)
      - macros (lane abstract rewritten after the layout was made), ir (feed points on no strap; 1.29% VDD and 1.57% VSS pass in a run of the IR check alone with the points regenerated), drc (only the stale open row), slack (setup -378.1 ps at a lane SI arc, -272.2 ps on host write data, hold -55.5 ps at SS and -53.3 ps at FF), clocks (port skew 93.0 ps, clock slew 119.3 ps at TT), electrical (518 slew pins at SS), levels (the lane run says FAIL)
+   * - nairn_lane (whole, ``--record``)
+     - lane-route-4
+     - FAIL, 25 passed (LVS, DRC, IR, equiv, gatesim, bench, mutants, coverage, crossings among them)
+     - clocks (port-register skew 49.3 ps on 73 of 1,364), slack and electrical (only their stale open rows; setup +21.2 ps, hold +3.5 ps, no slew miss)
