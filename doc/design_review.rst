@@ -281,3 +281,21 @@ run i1").
        of 16 and the four-state check on ``fca9a90``; runs top-21 to top-23
        (tree and global route on the change; after top-23's tree no path to
        the write gate enable or to a lane ``cmp_ready`` misses)
+   * - C9
+     - Found by the top's global route with repair (run top-23): the read
+       return formed the output stage's next state once and sent it to
+       copies in each of the nine slices across the host port, so
+       ``host_rd_ready`` missed by 147.5 ps and a lane's ``rd_valid`` by
+       91.5 ps. The read gate's enable was still a sum of flags from across
+       the strip (-104.5 ps after the tree), the shared merge-bank read
+       enable missed by 68.1 ps at bank 6, and ``lane_awake`` reached lane
+       3's ``rd_ready`` through an AND at the centre (-49.2 ps).
+     - high
+     - Each slice steps its own copy of the output stage state from
+       ``host_rd_ready`` and the lanes' ``rd_valid``, with copies of the
+       terms that decide whether a line comes in. The read gate enable is a
+       register, like the write gate's. Every merge bank has its own empty
+       and room flags. Each lane's ``rd_ready`` is one flop that includes the
+       wake term. Decode latency stays 7.
+     - run top-23 (the failing paths); top bench 16 of 16 and the four-state
+       check on the change; run top-24

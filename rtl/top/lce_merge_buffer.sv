@@ -19,6 +19,7 @@ module lce_merge_buffer
   output logic                             read_err,
   output logic [$clog2(MERGE_LINES+1)-1:0] line_count,
   output logic                             empty,          // registered, equal to line_count == 0
+  output logic                             empty_next,
   input  logic                             bist_wen,
   input  logic                             bist_ren,
   input  logic [BANK_ADDR-1:0]             bist_addr,
@@ -34,9 +35,9 @@ module lce_merge_buffer
   logic [BANK_ADDR-1:0]   read_ptr;
   logic [MERGE_LINES-1:0] read_select;                 // one-hot copy of read_ptr
   logic [MERGE_LINES-1:0] write_select;                // one-hot copy of write_ptr
-  logic                   bank_empty;
-  logic                   bank_room;
-  logic                   bank_read;
+  logic [MERGE_BANKS-1:0] bank_empty;
+  logic [MERGE_BANKS-1:0] bank_room;
+  logic [MERGE_BANKS-1:0] bank_read;
   logic [TAG_BITS:0]      side_entry [MERGE_LINES];    // {err, tag} of each line
   logic [TAG_BITS:0]      side_head;
 
@@ -51,7 +52,6 @@ module lce_merge_buffer
   logic [COUNT_BITS-1:0]  count_up;
   logic [COUNT_BITS-1:0]  count_down;
   logic                   count_one;
-  logic                   empty_next;
 
   // POINTERS
   // The empty flag is registered from the next count, so the read decision
@@ -143,16 +143,20 @@ module lce_merge_buffer
   end
 
   // BANK READ ENABLE
-  // The banks take their read enable from copies of the empty and room flags,
-  // which keeps the 128 read-select enables and the counters off that net.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      bank_empty <= 1'b1;
-      bank_room <= 1'b1;
-    end else begin
-      bank_empty <= empty_next;
-      bank_room <= read_room_next;
+  // Each bank takes its read enable from its own copies of the empty and
+  // room flags, which stand next to it. With one pair for all eight banks
+  // the enable missed by 68.1 ps at bank 6 on the global routes of run
+  // top-23.
+  for (genvar j = 0; j < MERGE_BANKS; j++) begin : g_bank_flags
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        bank_empty[j] <= 1'b1;
+        bank_room[j] <= 1'b1;
+      end else begin
+        bank_empty[j] <= empty_next;
+        bank_room[j] <= read_room_next;
+      end
     end
   end
 
@@ -167,7 +171,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[63:0]),
-    .ren          (bank_read),
+    .ren          (bank_read[0]),
     .raddr        (read_ptr),
     .rdata        (read_data[63:0]),
     .bist_wen     (bist_wen_reg),
@@ -186,7 +190,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[127:64]),
-    .ren          (bank_read),
+    .ren          (bank_read[1]),
     .raddr        (read_ptr),
     .rdata        (read_data[127:64]),
     .bist_wen     (bist_wen_reg),
@@ -205,7 +209,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[191:128]),
-    .ren          (bank_read),
+    .ren          (bank_read[2]),
     .raddr        (read_ptr),
     .rdata        (read_data[191:128]),
     .bist_wen     (bist_wen_reg),
@@ -224,7 +228,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[255:192]),
-    .ren          (bank_read),
+    .ren          (bank_read[3]),
     .raddr        (read_ptr),
     .rdata        (read_data[255:192]),
     .bist_wen     (bist_wen_reg),
@@ -243,7 +247,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[319:256]),
-    .ren          (bank_read),
+    .ren          (bank_read[4]),
     .raddr        (read_ptr),
     .rdata        (read_data[319:256]),
     .bist_wen     (bist_wen_reg),
@@ -262,7 +266,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[383:320]),
-    .ren          (bank_read),
+    .ren          (bank_read[5]),
     .raddr        (read_ptr),
     .rdata        (read_data[383:320]),
     .bist_wen     (bist_wen_reg),
@@ -281,7 +285,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[447:384]),
-    .ren          (bank_read),
+    .ren          (bank_read[6]),
     .raddr        (read_ptr),
     .rdata        (read_data[447:384]),
     .bist_wen     (bist_wen_reg),
@@ -300,7 +304,7 @@ module lce_merge_buffer
     .wen          (write_fill),
     .waddr        (write_ptr),
     .wdata        (write_data[511:448]),
-    .ren          (bank_read),
+    .ren          (bank_read[7]),
     .raddr        (read_ptr),
     .rdata        (read_data[511:448]),
     .bist_wen     (bist_wen_reg),

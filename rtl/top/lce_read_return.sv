@@ -9,7 +9,7 @@ module lce_read_return
   input  logic                             mbist_mode,
   input  logic [LANES-1:0]                 lane_rd_valid,
   output logic [LANES-1:0]                 lane_rd_ready,
-  input  logic                             port_open,      // read gate passes the next edge
+  input  logic                             lane_wake,      // a lane is busy or offers a beat or completion
   input  logic [LANES-1:0][BEAT_BITS-1:0]  lane_rd_data,
   input  logic [LANES-1:0][TAG_BITS-1:0]   lane_rd_tag,
   input  logic [LANES-1:0]                 lane_rd_err,
@@ -25,6 +25,7 @@ module lce_read_return
   input  logic                             merge_read_err,
   input  logic [$clog2(MERGE_LINES+1)-1:0] merge_count,
   input  logic                             merge_empty,
+  input  logic                             merge_empty_next,
   output logic                             host_rd_valid,
   input  logic                             host_rd_ready,
   output logic [TAG_BITS-1:0]              host_rd_tag,
@@ -71,18 +72,14 @@ module lce_read_return
   logic                            out_valid_next;
   logic [1:0]                      skid_count;
   logic [1:0]                      skid_count_next;
-  logic                            skid_write_ptr;
-  logic                            skid_write_ptr_next;
-  logic                            skid_read_ptr;
-  logic                            skid_read_ptr_next;
-  logic [1:0]                      skid_load_next;
   logic                            skid_has;
   logic                            skid_push;
   logic                            skid_pop;
   logic [1:0]                      output_count;
   logic                            read_room;      // output_count + read_pending <= 2
   logic                            line_offered;   // the granted lane's first beat is held
-  logic [LANES-1:0]                rd_ready_reg;
+  logic [LANES-1:0]                rd_ready_next;
+  logic [LANES-1:0]                take_next;      // lane_rd_ready & asm_valid at the next edge
   logic                            pop;
 
   assign block = core_reset | mbist_mode;
@@ -91,7 +88,6 @@ module lce_read_return
   // A lane beat that arrives while its assembly register is empty is beat 0.
   // Beat 1 is only made ready for the granted lane and leaves at once with
   // its line.
-  assign lane_rd_ready = rd_ready_reg & {LANES{port_open}};
   assign beat_taken = lane_rd_valid & lane_rd_ready;
   assign first_beat = beat_taken & ~asm_valid;
   assign line_taken = beat_taken & asm_valid;
@@ -126,15 +122,21 @@ module lce_read_return
 
   assign grant_next = arbiter_grant & {LANES{merge_space & ~block}};
 
+  // Each lane's rd_ready is a flop of its own. It also waits for the wake
+  // term, which is one of the read gate's enable terms, so that a beat is
+  // only taken at an edge that the gate passes.
+  assign rd_ready_next = (~asm_valid_next | grant_next) & {LANES{~mbist_mode & lane_wake}};
+  assign take_next = rd_ready_next & asm_valid_next;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       asm_valid <= '0;
       grant <= '0;
-      rd_ready_reg <= '0;
+      lane_rd_ready <= '0;
     end else begin
       asm_valid <= asm_valid_next;
       grant <= grant_next;
-      rd_ready_reg <= (~asm_valid_next | grant_next) & {LANES{~mbist_mode}};
+      lane_rd_ready <= rd_ready_next;
     end
   end
 
@@ -170,8 +172,6 @@ module lce_read_return
   end
 
   // OUTPUT STAGE CONTROL
-  // host_rd_ready only enables the output register and steps the skid
-  // pointers.
   assign in_valid = read_pending | bypass;
 
   // PORT RESET
@@ -195,28 +195,16 @@ module lce_read_return
 
   assign out_valid_next = out_free ? (skid_has | in_valid) : out_valid;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
-  assign skid_write_ptr_next = skid_write_ptr ^ skid_push;
-  assign skid_read_ptr_next = skid_read_ptr ^ skid_pop;
-
-  // A free skid entry is rewritten on every edge, which is harmless because
-  // only entries counted in skid_count are ever read. Only the entry at the
-  // write pointer is free once both hold lines.
-  assign skid_load_next[0] = ~skid_write_ptr_next & (skid_count_next != 2'd2);
-  assign skid_load_next[1] = skid_write_ptr_next & (skid_count_next != 2'd2);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       out_valid <= 1'b0;
       skid_count <= '0;
-      skid_write_ptr <= 1'b0;
-      skid_read_ptr <= 1'b0;
       ev_rd_line <= 1'b0;
       ev_rd_err <= 1'b0;
     end else begin
       out_valid <= out_valid_next;
       skid_count <= skid_count_next;
-      skid_write_ptr <= skid_write_ptr_next;
-      skid_read_ptr <= skid_read_ptr_next;
       ev_rd_line <= pop;
       ev_rd_err <= pop & host_rd_err;
     end
@@ -232,45 +220,70 @@ module lce_read_return
   assign merge_entry = {merge_read_err, merge_read_tag, merge_read_data};
 
   // LINE MUX AND OUTPUT STAGE BY SLICE
-  // Every 64-bit slice has its own registered copies of the grant and of the
-  // output-stage state, loaded from the same next values as the originals.
-  // Each select then drives about 64 loads, and the line mux is a single
-  // AND-OR of the one-hot grant. The keep attribute stops synthesis from
-  // merging the copies.
+  // Every 64-bit slice keeps its own copy of the output stage state and of
+  // the terms that decide whether a line comes in, and steps it from
+  // host_rd_ready and the lanes' rd_valid itself. With the next state formed
+  // once and sent to copies in each slice, host_rd_ready missed by 147.5 ps
+  // and a lane's rd_valid by 91.5 ps on the global routes of run top-23. The
+  // copies follow the same rules as the state above from the same reset, so
+  // they always agree with it. Each select drives about 64 loads, and the
+  // line mux is a single AND-OR of the one-hot grant. The keep attribute
+  // stops synthesis from merging the copies.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam int LOW   = s * SLICE_BITS;
     localparam int WIDTH = (s < SLICES - 1) ? SLICE_BITS : ENTRY_BITS - LOW;
 
     logic [LANES-1:0] grant_copy;
+    logic [LANES-1:0] take_copy;
     logic             pending_copy;
+    logic             empty_copy;
     logic             out_valid_copy;
-    logic             skid_has_copy;
+    logic [1:0]       skid_count_copy;
+    logic             skid_write_copy;
     logic             skid_read_copy;
-    logic [1:0]       skid_load_copy;
+
+    logic             moves_here;
+    logic             in_here;
+    logic             free_here;
+    logic             has_here;
+    logic             push_here;
+    logic             pop_here;
+    logic [1:0]       skid_load;
 
     logic [WIDTH-1:0] line_part;
     logic [WIDTH-1:0] in_part;
     logic [WIDTH-1:0] skid_part;
     logic [WIDTH-1:0] out_part;
     logic [WIDTH-1:0] skid_part_entry [2];
-    logic             out_free_copy;
+
+    assign moves_here = ((lane_rd_valid & take_copy) != '0);
+    assign in_here = pending_copy
+                   | (moves_here & empty_copy & ~(out_valid_copy & (skid_count_copy == 2'd2)));
+    assign free_here = ~out_valid_copy | host_rd_ready;
+    assign has_here = (skid_count_copy != 2'd0);
+    assign push_here = in_here & ~(free_here & ~has_here);
+    assign pop_here = free_here & has_here;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (core_reset) begin
         grant_copy <= '0;
+        take_copy <= '0;
         pending_copy <= 1'b0;
+        empty_copy <= 1'b1;
         out_valid_copy <= 1'b0;
-        skid_has_copy <= 1'b0;
+        skid_count_copy <= '0;
+        skid_write_copy <= 1'b0;
         skid_read_copy <= 1'b0;
-        skid_load_copy <= 2'b01;
       end else begin
         grant_copy <= grant_next;
+        take_copy <= take_next;
         pending_copy <= merge_read;
-        out_valid_copy <= out_valid_next;
-        skid_has_copy <= (skid_count_next != 2'd0);
-        skid_read_copy <= skid_read_ptr_next;
-        skid_load_copy <= skid_load_next;
+        empty_copy <= merge_empty_next;
+        out_valid_copy <= free_here ? (has_here | in_here) : out_valid_copy;
+        skid_count_copy <= skid_count_copy + 2'(push_here) - 2'(pop_here);
+        skid_write_copy <= skid_write_copy ^ push_here;
+        skid_read_copy <= skid_read_copy ^ pop_here;
       end
     end
 
@@ -284,14 +297,19 @@ module lce_read_return
     assign line_entry[LOW +: WIDTH] = line_part;
     assign in_part = pending_copy ? merge_entry[LOW +: WIDTH] : line_part;
     assign skid_part = skid_read_copy ? skid_part_entry[1] : skid_part_entry[0];
-    assign out_free_copy = ~out_valid_copy | host_rd_ready;
+
+    // A free skid entry is rewritten on every edge, which is harmless because
+    // only entries counted in the skid count are ever read. Only the entry at
+    // the write pointer is free once both hold lines.
+    assign skid_load[0] = ~skid_write_copy & (skid_count_copy != 2'd2);
+    assign skid_load[1] = skid_write_copy & (skid_count_copy != 2'd2);
 
     always_ff @(posedge gated_clk) begin
-      if (out_free_copy) begin
-        out_part <= skid_has_copy ? skid_part : in_part;
+      if (free_here) begin
+        out_part <= has_here ? skid_part : in_part;
       end
       for (int i = 0; i < 2; i++) begin
-        if (skid_load_copy[i]) begin
+        if (skid_load[i]) begin
           skid_part_entry[i] <= in_part;
         end
       end

@@ -113,6 +113,7 @@ module nairn_lce
   logic                                  ev_rd_line;
   logic                                  ev_rd_err;
   logic                                  stat_merge_empty;
+  logic                                  merge_empty_next;
   logic [LANES-1:0]                      stat_lane_busy;
   logic                                  bist_wen;
   logic                                  bist_ren;
@@ -168,7 +169,6 @@ module nairn_lce
   logic                                  read_busy;
 
   // CLOCK GATES
-  logic                                  gate_force;
   logic                                  write_clk;
   logic                                  read_clk;
 
@@ -230,8 +230,6 @@ module nairn_lce
   assign scan_out = {TOP_SCAN_CHAINS'(0), lane_scan_out};
 
   // ROOT CLOCK GATES
-  assign gate_force = core_reset | mbist_mode | cfg_gate_force;
-
   // The gates are clocked near the root of the tree, hundreds of picoseconds
   // ahead of the registers, so neither a host input nor a lane output can
   // reach their enables in time. A valid wakes its gate through a register,
@@ -239,8 +237,11 @@ module nairn_lce
   // A lane's busy flag rises several cycles before its first read beat or
   // completion, so the gates are normally open by then and no cycle is lost.
   logic [LANES-1:0] lane_wake_q;
+  logic             lane_wake;
   logic             write_open;
   logic             read_open;
+
+  assign lane_wake = ((stat_lane_busy | lane_rd_valid | lane_cmp_valid) != '0);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -264,19 +265,15 @@ module nairn_lce
                 | (lane_wake_q != '0) | (queue_busy != '0);
   end
 
-  assign read_open = gate_force | (lane_wake_q != '0) | read_busy | ~stat_merge_empty;
-
-  // LANE READ READIES
-  // The lanes' rd_ready waits for a flop that equals (lane_wake_q != 0), one
-  // of the read gate's own terms, so a beat is only taken when the gate passes
-  // the next edge. With the whole read enable it crossed the strip to each
-  // lane through the read side's busy flags (run top-21: u_lane3/rd_ready,
-  // -165.7 ps after the tree). A lane's busy flag is up a cycle before its
-  // first read beat, so no beat waits for it.
-  logic lane_awake;
-
+  // READ GATE ENABLE
+  // A register as well (run top-23: bank_empty to the read gate's enable,
+  // -104.5 ps after the tree). The read side can only become busy, or the
+  // merge buffer non-empty, after a lane offered a beat, so the wake term and
+  // the present busy and non-empty flags cover the next ones. The lanes'
+  // rd_ready waits for the wake term of the cycle before, which this
+  // register holds, so no beat is taken at an edge that the gate stops.
   always_ff @(posedge clk) begin
-    lane_awake <= ~core_reset & ((stat_lane_busy | lane_rd_valid | lane_cmp_valid) != '0);
+    read_open <= ~lane_rst_n | mbist_mode | cfg_gate_force | lane_wake | read_busy | ~stat_merge_empty;
   end
 
   nairn_clock_gate u_write_gate (
@@ -418,7 +415,7 @@ module nairn_lce
     .mbist_mode       (mbist_mode),
     .lane_rd_valid    (lane_rd_valid),
     .lane_rd_ready    (lane_rd_ready),
-    .port_open        (lane_awake),
+    .lane_wake        (lane_wake),
     .lane_rd_data     (lane_rd_data),
     .lane_rd_tag      (lane_rd_tag),
     .lane_rd_err      (lane_rd_err),
@@ -434,6 +431,7 @@ module nairn_lce
     .merge_read_err   (merge_read_err),
     .merge_count      (merge_count),
     .merge_empty      (stat_merge_empty),
+    .merge_empty_next (merge_empty_next),
     .host_rd_valid    (host_rd_valid),
     .host_rd_ready    (host_rd_ready),
     .host_rd_tag      (host_rd_tag),
@@ -462,6 +460,7 @@ module nairn_lce
     .read_err       (merge_read_err),
     .line_count     (merge_count),
     .empty          (stat_merge_empty),
+    .empty_next     (merge_empty_next),
     .bist_wen       (bist_wen),
     .bist_ren       (bist_ren),
     .bist_addr      (bist_addr),
