@@ -6,11 +6,17 @@
 # analysis in each mode.
 source constraints/nairn_lce/mission.sdc
 
-# test_mode and mbist_mode are static and scan_en is timed at 10 ns in shift,
-# so paths from them are checked for hold only. This also keeps out of repair
-# the lane view's setup arcs on these pins (up to 1.55 ns), which come from
-# the lane's own unbuffered mode nets.
-set_false_path -setup -from [get_ports {test_mode scan_en mbist_mode}]
+# test_mode and mbist_mode are static, so paths from them are checked for
+# hold only. This also keeps out of repair the lane view's setup arcs on these
+# pins (up to 1.55 ns), which come from the lane's own unbuffered mode nets.
+set_false_path -setup -from [get_ports {test_mode mbist_mode}]
+
+# scan_en is timed at 10 ns in shift, with 4 ns at the tester, so the pin to
+# every SE pin and lane pin may take about 5.9 ns there. Cut for setup, it was
+# buffered for slew alone, as one string across the strip, and missed by
+# 3.36 ns in shift (run top-20). It is bounded here at 3 ns without clock
+# latency, which leaves room for the lane's own 1.55 ns arc.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en]
 
 # Scan ports carry data only in shift, where the budget is 4 ns at 10 ns. In
 # func and mbist scan_out is held low by test_mode and SI is unselected, so
