@@ -14,9 +14,11 @@ set_false_path -setup -from [get_ports {test_mode mbist_mode}]
 # scan_en is timed at 10 ns in shift, with 4 ns at the tester, so the pin to
 # every SE pin and lane pin may take about 5.9 ns there. Cut for setup, it was
 # buffered for slew alone, as one string across the strip, and missed by
-# 3.36 ns in shift (run top-20). It is bounded here at 3 ns without clock
-# latency, which leaves room for the lane's own 1.55 ns arc.
+# 3.36 ns in shift (run top-20). It is bounded here without clock latency, at
+# 3 ns to the top's own SE pins, and at 5.5 ns to the lanes' pins, whose view
+# holds the lane's own setup arc of up to 3.1 ns at SS.
 set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay 5500 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_lane*/scan_en}]
 
 # Scan ports carry data only in shift, where the budget is 4 ns at 10 ns. In
 # func and mbist scan_out is held low by test_mode and SI is unselected, so
