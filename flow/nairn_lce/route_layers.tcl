@@ -20,3 +20,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 960 "non-default rules taken off $cleared nets"
+
+# REPAIR MARGINS
+# For the repair after global routing alone, as in the lane. Run top-20 had
+# 518 pins over the 320 ps slew limit at SS after extraction, and the lane
+# read slews up to 47% higher after extraction than on global routes, so
+# repair aims at 208 ps and loads are held to 80% of the limit. Setup is
+# repaired to 20 ps.
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(SLEW_MARGIN) 35
+set ::env(CAP_MARGIN) 20
