@@ -208,8 +208,8 @@ Top
   over a registered broadcast bus.
 * **Clock gates.** The top's write path and read path each sit behind a root
   gate of their own, opened by traffic and forced open by reset, test mode,
-  MBIST mode and ``GATE_CTRL``. The write gate's enable is a register (design
-  review C8). The completion merge and the control registers run on the free
+  MBIST mode and ``GATE_CTRL``. Both gates' enables are registers (design
+  review C8 and C9). The completion merge and the control registers run on the free
   clock.
 
 Every valid/ready port has a registered ready, and no combinational path runs
