@@ -372,8 +372,11 @@ channel leave in that channel's order. Completions of different channels are
 merged round-robin, and their relative order is free.
 
 Each lane has a write queue of ``WQ_LINES`` lines ahead of its line buffer.
-``host_wr_ready`` is low only when the line in the input register cannot move
-to its lane's queue. With every memory controller ready, the top accepts one
+``host_wr_ready`` is low when the line in the input register cannot move to
+its lane's queue, and while the write path's clock gate is closed. The gate
+closes a few cycles after the last transfer on the host and memory-controller
+ports unless ``GATE_CTRL`` forces it open, and a ``host_wr_valid`` from idle
+opens it, so that line is accepted one edge later than from a busy top. With every memory controller ready, the top accepts one
 line a cycle for channel-interleaved addresses, at least 0.97 lines a cycle
 for uniformly random channels, and half a line a cycle when every line goes to
 one channel. The line buffer of a lane holds 64 lines, so a memory controller

@@ -13,6 +13,10 @@ module nairn_lce_tb;
   localparam longint NEVER    = 64'h1000_0000_0000_0000;
   localparam int MODEL_RANDOM_KLINES = 992;       // nairn_top.py, depth 3, uniform random channels
   localparam int MARCH_OPS   = 2 * 10 * BANK_WORDS; // March C- over two backgrounds, one bus operation a cycle
+  // A lane's busy flag falls 2 edges after its last transfer, the wake register and the write gate enable 1 each.
+  localparam int GATE_CLOSE_EDGES = 4;
+  localparam int GATE_WAKE_EDGES  = 1;           // a valid reaches the write gate through its enable register
+  localparam int GATE_FORCE_EDGES = 1;           // GATE_CTRL reaches the enable register by the write response
 
   // An odd step keeps tags unique over 65,536 lines and toggles every tag bit within a few lines.
   localparam logic [TAG_BITS-1:0] TAG_STEP = 16'h9E37;
@@ -488,6 +492,9 @@ module nairn_lce_tb;
   bit     dram_partial [LANES];
   stored_t dram_first [LANES];
   logic [ADDR_BITS-1:0] dram_first_addr [LANES];
+  longint last_transfer_edge;              // last edge with a transfer on a host or memory controller port
+  longint wr_ready_high_edge;              // last edge after which host_wr_ready was seen high
+  longint wr_ready_low_edge;               // last edge after which host_wr_ready was seen low
 
   // WRITE SIDE
   task automatic offer_write();
@@ -917,6 +924,17 @@ module nairn_lce_tb;
       chan_sel_pending = 1'b0;
     end
 
+    // port activity
+    if (host_wr_ready === 1'b1)
+      wr_ready_high_edge = cycle;
+    else
+      wr_ready_low_edge = cycle;
+    if (wr_fire || host_prev_fire || cmp_prev_fire)
+      last_transfer_edge = next_edge;
+    for (int k = 0; k < LANES; k++)
+      if (dram_prev_fire[k] || rd_fire[k])
+        last_transfer_edge = next_edge;
+
     // counts as of the next edge
     count_history[0][next_edge % HISTORY] = wr_total;
     count_history[1][next_edge % HISTORY] = rd_total;
@@ -1336,6 +1354,65 @@ module nairn_lce_tb;
     return real'(channels.size()) / real'(cycles);
   endfunction
 
+  // ROOT CLOCK GATES
+  // While the top is idle and out of reset its input register is empty, so
+  // host_wr_ready equals the write gate's enable. The read gate's enable
+  // reaches no port, and the bench may not look inside the design.
+  task automatic expect_write_gate_closed(string after, int idle_cycles);
+    drain(5000, "gate check traffic");
+    tick(idle_cycles);
+    if (wr_ready_high_edge >= last_transfer_edge + GATE_CLOSE_EDGES)
+      fail($sformatf("write gate still open %0d edges after the last transfer, %s (host_wr_ready high after edge %0d)",
+                     wr_ready_high_edge + 1 - last_transfer_edge, after, wr_ready_high_edge));
+    else
+      $display("write gate closed %0d edges after the last transfer, %s", wr_ready_high_edge + 1 - last_transfer_edge,
+               after);
+  endtask
+
+  task automatic check_root_gates();
+    longint offered_edge;
+    longint accepted;
+    longint written_edge;
+
+    // closed once writes and reads drain
+    write_reg(REG_GATE_CTRL, 0);
+    traffic_defaults();
+    wr_pattern = 1;
+    wr_left = 60;
+    wr_run = 1'b1;
+    reads_on(12, 20);
+    expect_write_gate_closed("after writes and reads", 200);
+    check_reg(REG_STATUS, 32'h10);
+
+    // opened by a line from idle
+    accepted = wr_total;
+    offered_edge = cycle + 1;
+    wr_pattern = 0;
+    wr_left = 1;
+    wr_run = 1'b1;
+    while (wr_total == accepted && cycle < offered_edge + GATE_WAKE_EDGES)
+      tick(1);
+    if (wr_total == accepted)
+      fail($sformatf("line offered from idle at edge %0d not accepted by edge %0d", offered_edge,
+                     offered_edge + GATE_WAKE_EDGES));
+    wr_run = 1'b0;
+    expect_write_gate_closed("after one line", 100);
+
+    // held open by GATE_CTRL while idle
+    write_reg(REG_GATE_CTRL, 1);
+    written_edge = cycle;
+    tick(300);
+    if (wr_ready_low_edge >= written_edge + GATE_FORCE_EDGES)
+      fail($sformatf("write gate closed after edge %0d with GATE_CTRL set since edge %0d", wr_ready_low_edge,
+                     written_edge));
+    write_reg(REG_GATE_CTRL, 0);
+    written_edge = cycle;
+    tick(100);
+    if (wr_ready_high_edge >= written_edge + GATE_FORCE_EDGES)
+      fail($sformatf("write gate open after edge %0d with GATE_CTRL cleared since edge %0d", wr_ready_high_edge,
+                     written_edge));
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint start_edge;
@@ -1711,6 +1788,7 @@ module nairn_lce_tb;
     write_reg(REG_CHAN_SEL, 0);
     axi_ready_pct = 100;
     axi_skew = 0;
+    check_root_gates();
     latency_probe(4);
     print_latency();
   endtask
@@ -2095,6 +2173,9 @@ module nairn_lce_tb;
     worst_latency = 0;
     best_latency = 1000;
     timed_lines = 0;
+    last_transfer_edge = 0;
+    wr_ready_high_edge = 0;
+    wr_ready_low_edge = 0;
     traffic_defaults();
 
     test_name = "workload";
