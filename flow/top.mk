@@ -10,7 +10,9 @@ TOP_RTL = $(TOP_ROOT)/rtl/nairn_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/common/
   $(sort $(wildcard $(TOP_ROOT)/rtl/lane/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/nairn_lce/*.sdc) $(TOP_ROOT)/constraints/environment.sdc \
   $(TOP_ROOT)/flow/nairn_lce/flow.sdc
-TOP_HOOKS = $(wildcard $(TOP_ROOT)/flow/nairn_lce/*.tcl) $(TOP_ROOT)/flow/scan_swap.tcl \
+# Hooks of the routing stages and pictures count only where they are read.
+TOP_HOOKS = $(filter-out %/route_layers.tcl %/global_route.tcl %/pictures.tcl, \
+  $(wildcard $(TOP_ROOT)/flow/nairn_lce/*.tcl)) $(TOP_ROOT)/flow/scan_swap.tcl \
   $(TOP_ROOT)/flow/scan_stitch.tcl $(TOP_ROOT)/flow/supplies.tcl
 
 # SYNTHESIS
