@@ -471,6 +471,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 74.0 after the tree (44.0 at FF)
      - 368 on global routes
      - 0 after 10 extra iterations
+   * - `top-24 <top-24.rst>`_
+     - ``45740a7`` (flow ``2d5d1b7``) on lane-route-4's final views, 12 threads
+     - final, GDS, views and a whole sign-off run
+     - -95.7 after setup repair on global routes; -128.9 extracted (sign-off, SS func)
+     - -45,570 extracted (751 endpoints)
+     - -35.0 on global routes after hold repair; -11.1 at FF extracted
+     - 79.8 after the tree (46.4 at FF); 119.9 routed (own check)
+     - 2,362 after the tree, 114 on global routes
+     - 0; detailed route 0 violations in 62 min
 
 Sign-off runs
 -------------
@@ -506,3 +515,7 @@ Sign-off runs
      - lane-route-4
      - FAIL, 25 passed (LVS, DRC, IR, equiv, gatesim, bench, mutants, coverage, crossings among them)
      - clocks (port-register skew 49.3 ps on 73 of 1,364), slack and electrical (only their stale open rows; setup +21.2 ps, hold +3.5 ps, no slew miss)
+   * - nairn_lce (whole, ``--record``)
+     - top-24, lane views of lane-route-4
+     - FAIL, 21 passed (LVS, DRC, routing, IR, equiv, rtl, gatesim, bench, mutants, coverage, power among them)
+     - size (53,496 synthesized cells against 48,000), crossings (84 from ``scan_in`` unlisted, listed since), macros and ir (only their stale open rows), slack (setup -128.9 ps at SS, hold -11.1 ps at FF, shift hold -58.6 ps from ``scan_en``), clocks (port skew 49.4 ps on 13 registers, clock slew 122.5 ps at TT on 5 pins), electrical (49 slew pins at SS), levels (the lane run says FAIL)

@@ -27,16 +27,16 @@ nairn_lce,bench_mbist_cycles,2568
 nairn_lce,bench_random_wr_lines_per_kcycle,993
 nairn_lce,bench_rd_lines_per_kcycle,1000
 nairn_lce,bench_wr_lines_per_kcycle,1000
-nairn_lce,cell_area_um2,9421.76
+nairn_lce,cell_area_um2,11713.1
 nairn_lce,core_area_um2,165105
 nairn_lce,die_area_um2,167024
-nairn_lce,excepted_endpoints,180
-nairn_lce,exceptions,11
-nairn_lce,hold_slack_ns,-0.059401
+nairn_lce,excepted_endpoints,392
+nairn_lce,exceptions,13
+nairn_lce,hold_slack_ns,-0.058626
 nairn_lce,max_delays_ns,0.943
 nairn_lce,period_ns,0.943
-nairn_lce,power_mw,293.966
-nairn_lce,setup_slack_ns,-3.35944
-nairn_lce,synth_cells,31592
-nairn_lce,timed_endpoints,109226
-nairn_lce,wire_length_um,1.21428e+06
+nairn_lce,power_mw,309.484
+nairn_lce,setup_slack_ns,-0.128877
+nairn_lce,synth_cells,59387
+nairn_lce,timed_endpoints,108854
+nairn_lce,wire_length_um,1.42676e+06

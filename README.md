@@ -11,28 +11,25 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after detailed routing, run top-20: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-20.png)
+![Top level after detailed routing, run top-24: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-24.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router violation and have a whole sign-off run. The lane (run lane-route-4,
-RTL of `2568447`) passes 25 checks, setup (+21.2 ps at SS), hold, slew, IR,
-DRC and LVS among them, and misses only port-register skew (49.3 ps against
-47.2 ps on 73 of 1,364 port registers); its slack and electrical checks
-failed only on their stale open rows, now removed. The top (run top-20, RTL of
-`b86bc22`, on the lane
-of run lane-route-3) passes 22 checks, LVS, routing, equivalence and the
-gate-level MBIST runs among them. Its DRC is clean but for a stale open row,
-and its IR check passes (1.29% VDD, 1.57% VSS) once the feed points stand on
-the M9 straps as built. It fails setup (-378.1 ps at a lane scan input arc,
--272.2 ps on host write data), hold, port skew, clock slew and slew, the
-lane abstract comparison and the levels check (the lane is not signed off),
-as do its flat timing and the SRAM-path slack into four merge banks. Runs
-top-21 to top-23 take the top without inferred clock gates, with the write
-gate enable and the lanes' readies from flops, to global routing: in top-23
-the tree spreads 74.0 ps at SS, global routing ends without overflow, and
-setup after repair is -147.4 ps at `host_rd_ready` into the read return's
-output stage. The top's RTL changes after `b86bc22` have reached global
-routing at most (`5c1600f` none of it yet).
+router violation, have a whole sign-off run and hand-off views from `make`.
+The lane (run lane-route-4, RTL of `2568447`) passes 25 checks, setup
+(+21.2 ps at SS), hold, slew, IR, DRC and LVS among them, and misses only
+port-register skew (49.3 ps against 47.2 ps on 73 of 1,364 port registers).
+The top (run top-24, RTL of `45740a7`, on the lane of run lane-route-4)
+passes 21 checks, DRC, LVS, IR, routing, equivalence, the RTL proof and the
+gate-level MBIST runs among them. It misses setup (-128.9 ps at SS from
+`host_rd_ready`), hold (-11.1 ps at FF, and -58.6 ps in shift from
+`scan_en`), port-register skew (49.4 ps on 13 registers), clock-pin slew
+(122.5 ps at TT on 5 pins), slew on 49 pins, the size check (53,496
+synthesized cells against 48,000, since the top infers no clock gates) and
+the levels check (the lane is not signed off). Its crossings check failed on
+84 unlisted crossings from `scan_in`, which are listed since and pass in a
+run of that check alone. About 80 ps of every host-port path goes to the 5%
+derate on the clock insertion that the port reference and the capturing
+register do not share (see the record of top-24).
 Each miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
@@ -68,21 +65,21 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off, lane-route-4 |
 | lane slew, capacitance, fanout | Liberty and SDC limits | pass | lane sign-off electrical check, lane-route-4 |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-4 |
-| top setup at SS, extracted | WNS 0 | -378.1 ps at a lane scan input arc in func; -272.2 ps on host write data behind hold buffers (1,802 endpoints) | top sign-off, top-20 |
-| top hold, extracted | 0 | -55.5 ps at SS, -53.3 ps at FF | top sign-off, top-20 |
-| top clock tree | port registers within 47 ps of the mean | 93.0 ps at SS; spread 195.2 ps at SS after routing (87.0 ps after the tree without inferred gates, top-22) | top sign-off clocks check, top-20 |
-| top clock-pin slew at TT | at most 60 ps | 119.3 ps on 19 tag FIFO pins | top sign-off clocks check, top-20 |
-| top routing | no overflow, no violation | global route 51 overflow, detailed route 0 violations in 93 min (top-21: global route 0 overflow) | top-20 |
-| top static IR drop | at most 1.7% | 1.29% VDD, 1.57% VSS (IR check alone, feed points on the built straps) | top sign-off IR check, top-20 |
-| top DRC | clean | clean (stock classes only) | top sign-off, top-20 |
-| top LVS, equivalence | clean | pass | top sign-off, top-20 |
-| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-20 |
-| setup slack at SRAM pins | at least 60 ps | lane 275.1 ps (worst, out of a bank); top -215.5 ps into merge banks 4 to 7 (bank 5 write data), +183.8 ps out | own, lane-route-4 and top-20 |
-| idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW); top 11.25% (5.09 mW against 45.23 mW) | own, from two sign-off power windows of each level's workload, lane-route-3 and top-20 |
-| utilization per partition | 54% | lane 52.3% after routing (lane-route-4); top 15.8% | own, lane-route-4 and top-20 |
-| SLVT share | at most 28% of cells | lane 8.0% (lane-route-4), top 7.0%, chip 6.9% (top-20 with lane-route-3) | own, lane-route-4 and top-20 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of 589 or 590; top 106 ports, its own 22 chains up to 634 | own chain list, lane-route-3 and top-20 |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-4 and top-20 |
+| top setup at SS, extracted | WNS 0 | -128.9 ps from `host_rd_ready` into the output stage (751 endpoints), -13.2 ps at TT | top sign-off, top-24 |
+| top hold, extracted | 0 | -11.1 ps at FF (34 endpoints); -58.6 ps at SS in shift from `scan_en` | top sign-off, top-24 |
+| top clock tree | port registers within 47 ps of the mean | 49.4 ps at SS on 13 of 1,184; register skew 119.9 ps at SS after routing, insertion 808.9 ps | top sign-off clocks check and own skew script, top-24 |
+| top clock-pin slew at TT | at most 60 ps | 122.5 ps on 5 host input register pins; 153.8 ps at 11 of 18,496 tree pins (own check) | top sign-off clocks check and own clock-slew script, top-24 |
+| top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 62 min | top-24 |
+| top static IR drop | at most 1.7% | passes | top sign-off IR check, top-24 |
+| top DRC | clean | clean (stock classes only) | top sign-off, top-24 |
+| top LVS, equivalence | clean | pass | top sign-off, top-24 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-24 |
+| setup slack at SRAM pins | at least 60 ps | lane 275.1 ps (worst, out of a bank); top -22.2 ps into merge banks 4 to 7 (bank 7 `wen_in`), +290.0 ps out | own, lane-route-4 and top-24 |
+| idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW, lane-route-3); top 8.36% (5.73 mW against 68.56 mW, top-24) | own, from two sign-off power windows of each level's workload |
+| utilization per partition | 54% | lane 52.3% after routing (lane-route-4); top 19.6% (top-24) | own, lane-route-4 and top-24 |
+| SLVT share | at most 28% of cells | lane 8.0%, top 42.4% (the enable muxes of the top), chip 14.4% | own, lane-route-4 and top-24 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of up to 590; top 106 ports, its own 22 chains up to 636 | own chain list, lane-route-4 and top-24 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-4 and top-24 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
@@ -91,9 +88,10 @@ check on the RTL; "own" marks the project's own scripts.
 | decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
 | MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL; lane netlists pass in gate-level runs | bench, lane sign-off gatesim |
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
-| coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, v3_top_full |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 19; top pass, survivors listed | runs v3_lane_full, s2_top_mut |
-| flat timing across both levels | WNS 0 | setup -472.6 ps (a lane scan input arc) and hold -36.7 ps at SS, setup -209.6 ps and hold -41.0 ps at FF, in func | own, top-20 with lane-route-3 |
+| top size in synthesis | at most 1.5 times the planned 32,000 cells | 53,496 cells, fails (no inferred clock gates at the top) | top sign-off size check, top-24 |
+| coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 | run v3_lane_full; top sign-off of top-24 |
+| flat timing across both levels | WNS 0 | setup -115.6 ps and hold -20.0 ps at SS, hold -15.9 ps at FF in func; hold -81.2 ps at SS in shift; port registers up to 55.1 ps from the mean | own, top-24 with lane-route-4 |
 
 ## Using it
 
