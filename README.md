@@ -116,6 +116,9 @@ fails on a miss and has a target that shows it failing on a bad input:
 `flat-timing-bad`, `idle-ratio-bad`, `idle-power-bad`, `xcheck-bad` and
 `lane-floorplan-check-bad`.
 
+`make signoff` has not yet run end to end from a clean checkout; its steps have
+run one by one on the layouts of runs lane-route-4 and top-24.
+
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Layout of the repository
