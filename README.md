@@ -75,7 +75,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass | top sign-off, top-24 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-24 |
 | setup slack at SRAM pins | at least 60 ps | lane 275.1 ps (worst, out of a bank); top -22.2 ps into merge banks 4 to 7 (bank 7 `wen_in`), +290.0 ps out | own, lane-route-4 and top-24 |
-| idle standard-cell power | at most 14% of full load | lane 4.20% (2.00 mW against 47.71 mW, lane-route-3); top 8.36% (5.73 mW against 68.56 mW, top-24) | own, from two sign-off power windows of each level's workload |
+| idle standard-cell power | at most 14% of full load | lane 4.73% (2.28 mW against 48.21 mW, lane-route-4); top 8.36% (5.73 mW against 68.56 mW, top-24) | own, from two sign-off power windows of each level's workload |
 | utilization per partition | 54% | lane 52.3% after routing (lane-route-4); top 19.6% (top-24) | own, lane-route-4 and top-24 |
 | SLVT share | at most 28% of cells | lane 8.0%, top 42.4% (the enable muxes of the top), chip 14.4% | own, lane-route-4 and top-24 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590; top 106 ports, its own 22 chains up to 636 | own chain list, lane-route-4 and top-24 |
