@@ -480,6 +480,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 79.8 after the tree (46.4 at FF); 119.9 routed (own check)
      - 2,362 after the tree, 114 on global routes
      - 0; detailed route 0 violations in 62 min
+   * - `top-25 <top-25.rst>`_
+     - ``4993354`` with gates inferred on enables of 512 flops or more (13 gates), 4 threads
+     - global route with repair, stopped in hold repair
+     - -113.5 after setup repair on global routes
+     - -45,353 on global routes (1,233 endpoints)
+     - -49.4 on global routes, hold repair stopped
+     - 79.7 after the tree (72.1 at FF)
+     - 2,837 after the tree
+     - 29 after 15 extra iterations
 
 Sign-off runs
 -------------
