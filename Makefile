@@ -10,6 +10,7 @@ include flow/verif.mk
 include flow/flat.mk
 include flow/scan.mk
 include flow/power.mk
+include flow/handoff.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 

@@ -391,6 +391,20 @@ A change to ``CHAN_SEL`` takes effect for lines accepted on ``host_wr_`` after
 the write response of the register write. Lines accepted before keep their
 lane.
 
+Clearing bit ``k`` of ``LANE_EN`` stops lane ``k`` from taking new lines at
+its next line boundary. A line whose first beat the lane has already taken is
+completed, sent to ``dram<k>_wr_`` and answered on ``host_cmp_`` as usual, so
+the lane takes at most one more line after the register write. Lines for
+channel ``k`` are still accepted on ``host_wr_`` and wait in the lane's write
+queue. Once that queue is full, the next line for channel ``k`` waits in the
+input register, and ``host_wr_ready`` stays low for lines of every channel
+until bit ``k`` is set again. No line is dropped, answered early or sent to
+another lane. Once the bit is set, the waiting lines go to the lane in the
+order in which they were accepted, and the port takes lines again. Reads and
+read returns of a lane do not depend on its bit. ``LANE_EN`` is for
+quiescing a channel, for example while its memory controller is reset, and
+its reset value enables every lane.
+
 Reads
 ~~~~~
 
