@@ -363,7 +363,7 @@ proc ::balance_tree::split_gated_leaves { limit } {
   utl::info FLW 959 "[dict size $nets] gated nets over $limit ps split onto $index buffers"
 }
 
-proc ::balance_tree::run { root_net block_views } {
+proc ::balance_tree::run { root_net block_views percentile } {
   variable block_latency
   variable arrival
   variable sink_pins
@@ -386,12 +386,12 @@ proc ::balance_tree::run { root_net block_views } {
     utl::error FLW 952 "no clocked sinks below [$root_net getName]"
   }
 
-  # The target is the 99.5th percentile of the sinks, so that a handful of
-  # late sinks do not pull every branch after them, but never earlier than
-  # the latest hardened block. Each block is one sink for thousands of
+  # The target is a high percentile of the sinks, so that a handful of late
+  # sinks do not pull every branch after them, but never earlier than the
+  # latest hardened block. Each block is one sink for thousands of
   # registers, and below the target it would be left late (run top-21: the
   # lanes 44 to 56 ps after a target of 806.3 ps).
-  set target [lindex $times [expr { int(0.995 * ([llength $times] - 1)) }]]
+  set target [lindex $times [expr { int($percentile / 100.0 * ([llength $times] - 1)) }]]
   dict for {iterm pin} $sink_pins {
     if { [dict exists $block_latency [[[$iterm getInst] getMaster] getName]] } {
       set time [sink_arrival $iterm]

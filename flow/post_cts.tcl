@@ -295,80 +295,145 @@ if { $banks_late } {
   hang_bank_clocks 1
 }
 
-# SPREAD LEAVES
-# A leaf can have short wires and still exceed 55 ps at SS when its flops are
-# spread. The far half of its flops moves to a copy of the driver placed among
-# them, which keeps both halves at the same depth of the tree. The lane sets
-# its own limit in NAIRN_SPREAD_LEAF_SLEW.
+# SPREAD NETS
+# A tree net can have short wires and still exceed 55 ps at SS when its loads
+# are spread. The far half of its loads moves to a copy of the driver placed
+# among them, which keeps both halves at the same depth of the tree. The lane
+# applies its own limit, NAIRN_SPREAD_LEAF_SLEW, to every net of the tree,
+# since the inputs of its bank, split and leaf buffers reached 88 ps at SS
+# once routed while every register clock pin stayed under 60 (lane-route-4).
+# The top applies it to register leaves alone. Splitting adds a load to the
+# net above, so the lane takes three rounds.
+proc tree_nets { clock_pins } {
+  set nets {}
+  set frontier $clock_pins
+  while { [llength $frontier] } {
+    set frontier [lassign $frontier pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [dict exists $nets [get_full_name $net]] } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    dict set nets [get_full_name $net] [list $net $driver]
+    if { $driver eq "" } {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if { [regexp {^(BUF|ICG|INV)} [get_property $cell ref_name]] } {
+      lappend frontier {*}[get_pins -of_objects $cell -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"]
+    }
+  }
+  return [dict values $nets]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set spread_limit 55.0
+set spread_rounds 1
+set whole_tree 0
 if { [info exists ::env(NAIRN_SPREAD_LEAF_SLEW)] && $::env(NAIRN_SPREAD_LEAF_SLEW) > 0 } {
   set spread_limit $::env(NAIRN_SPREAD_LEAF_SLEW)
-}
-set slow_leaves {}
-foreach pin [sta::all_registers -clock_pins] {
-  if { [get_property $pin slew_max] > $spread_limit } {
-    dict set slow_leaves [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
-  }
+  set spread_rounds 3
+  set whole_tree 1
 }
 set index 0
-foreach net [dict keys $slow_leaves] {
-  set net_name [$net getName]
-  set driver [[$net getFirstOutput] getInst]
-  if { ![string match BUF* [[$driver getMaster] getName]] } {
-    utl::warn FLW 944 "$net_name: driven by [$driver getName], not split"
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
+for { set round 0 } { $round < $spread_rounds } { incr round } {
+  set slow_nets {}
+  if { $whole_tree } {
+    set sinks [sta::all_registers -clock_pins]
+    foreach bank [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] {
+      lappend sinks {*}[get_pins -of_objects $bank -filter "is_clock == 1"]
+    }
+    foreach entry [tree_nets $sinks] {
+      lassign $entry net driver
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if { [get_property $pin slew_max] > $spread_limit } {
+          dict set slow_nets [sta::sta_to_db_net $net] 1
+          break
+        }
+      }
+    }
+  } else {
+    foreach pin [sta::all_registers -clock_pins] {
+      if { [get_property $pin slew_max] > $spread_limit } {
+        dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+      }
     }
   }
-  if { [llength $sinks] < 2 } {
-    continue
+  utl::info FLW 946 "[dict size $slow_nets] tree nets over $spread_limit ps in round $round"
+  if { [dict size $slow_nets] == 0 } {
+    break
   }
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  set median [lindex $sorted $half $axis]
-  set location [$driver getLocation]
-  set moved [expr { [lindex $location [expr { $axis - 1 }]] < $median ?
-                    [lrange $sorted $half end] : [lrange $sorted 0 [expr { $half - 1 }]] }]
 
-  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split$index]
-  set copy_net [odb::dbNet_create $block clknet_split$index]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [input_net $driver]
-  [$copy findITerm Y] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $moved {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
+  foreach net [dict keys $slow_nets] {
+    set net_name [$net getName]
+    if { [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      utl::warn FLW 944 "$net_name: driven by [$driver getName], not split"
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr { [llength $sorted] / 2 }]
+    set median [lindex $sorted $half $axis]
+    set location [$driver getLocation]
+    set moved [expr { [lindex $location [expr { $axis - 1 }]] < $median ?
+                      [lrange $sorted $half end] : [lrange $sorted 0 [expr { $half - 1 }]] }]
+
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split$index]
+    set copy_net [odb::dbNet_create $block clknet_split$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [input_net $driver]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moved {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 943 "$net_name: [llength $moved] of [llength $sinks] sinks moved to [$copy getName]"
+    incr index
   }
-  $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
-  $copy setPlacementStatus PLACED
-  utl::info FLW 943 "$net_name: [llength $moved] of [llength $sinks] sinks moved to [$copy getName]"
-  incr index
+  estimate_parasitics -placement
 }
 
 # BRANCH BALANCE
 # At the top, the gated branches reach their registers up to 280 ps apart
 # and the lanes' clock pins are not lined up with their own insertion delay
-# (run top-12). Early branches get delay chains up to a common target, with
-# each hardened block counted at the insertion delay of its slow view.
-if { [info exists ::env(NAIRN_BALANCE_VIEWS)] && $::env(NAIRN_BALANCE_VIEWS) ne "" } {
+# (run top-12). Early branches get delay chains up to a common target, the
+# NAIRN_BALANCE_PERCENTILE of the sink arrivals, with each hardened block
+# counted at the insertion delay of its slow view. In the lane, port
+# registers behind two long-wire buffers were clocked 49.3 ps after the
+# register mean at SS and the decoder's output registers 37.5 ps before it,
+# against a 47.2 ps window (lane-route-4).
+if { [info exists ::env(NAIRN_BALANCE_PERCENTILE)] && $::env(NAIRN_BALANCE_PERCENTILE) ne "" } {
   source $::env(NAIRN_ROOT)/flow/balance_tree.tcl
-  ::balance_tree::run [[$block findBTerm clk] getNet] $::env(NAIRN_BALANCE_VIEWS)
+  set views {}
+  if { [info exists ::env(NAIRN_BALANCE_VIEWS)] } {
+    set views $::env(NAIRN_BALANCE_VIEWS)
+  }
+  ::balance_tree::run [[$block findBTerm clk] getNet] $views $::env(NAIRN_BALANCE_PERCENTILE)
   detailed_placement
 }
 

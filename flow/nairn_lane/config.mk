@@ -56,9 +56,11 @@ export PRE_CTS_TCL = $(NAIRN_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(NAIRN_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
-# Leaves over 35 ps at SS on placement estimates are split, with the bank
-# nets among them. Line-FIFO entry 52 was estimated at 37.8 ps and reached
-# 67.9 ps at TT once routed, against the 60 ps limit (run lane-route-3).
+# Tree nets over 35 ps at SS on placement estimates are split, leaves, bank
+# nets and the nets above them alike. Line-FIFO entry 52 was estimated at
+# 37.8 ps and reached 67.9 ps at TT once routed, against the 60 ps limit (run
+# lane-route-3), and the bank and split buffer inputs reached 88 ps at SS
+# (lane-route-4).
 export NAIRN_SPREAD_LEAF_SLEW = 35
 # Banks hang above the long-wire buffers of the tree, on buffers of a faster
 # cell. Bank 2 hung behind two long-wire buffers and was clocked 63.6 ps after
@@ -79,6 +81,11 @@ export NAIRN_WIRE_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
 # behind three at 52 to 56 ps, on placement estimates. Fed two levels higher,
 # they came to 8.1 and -15.2 to -11.4 ps.
 export NAIRN_LONG_BRANCH_BUFFERS = 3
+# Branches more than 15 ps early are delayed to the 90th percentile of the
+# register arrivals. On lane-route-4's arrivals, that raises the mean by about
+# 13 ps and brings every port register within about 36 ps of it, where the
+# window is 47.2 ps.
+export NAIRN_BALANCE_PERCENTILE = 90
 
 # REPAIR CORNERS
 # Used once the lane targets set CORNERS = slow fast. The banks have a typical

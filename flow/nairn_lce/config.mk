@@ -84,6 +84,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export NAIRN_TREE_SDC = $(SDC_FILE)
 export NAIRN_DELAYED_CLOCK = aclk
 export NAIRN_BALANCE_VIEWS = nairn_lane $(LANE_SLOW_LIB)
+export NAIRN_BALANCE_PERCENTILE = 99.5
 # The root gates stay where placement put them, beside their enable flops.
 export NAIRN_GATES_TO_SINKS = 0
 export NAIRN_DIRECT_GATE_SINKS = 24
