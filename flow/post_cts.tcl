@@ -195,6 +195,61 @@ if { !$banks_late } {
   hang_bank_clocks 0
 }
 
+# TRUNK AND LANE BRANCH
+# The top's registers reached a common target 770 ps or more below a split
+# near the root, so the 5% derate on that unshared insertion cost each
+# host-port path about 80 ps (run top-24). With NAIRN_LANE_BRANCH, the port
+# drives two buffers only. The trunk buffer takes every tree that the tree
+# builder made, so the delay chain that the branch balance later adds in
+# front of it is common to every register of the top. The lane branch
+# reaches the lanes' clock pins early, each through a buffer of its own at
+# its pin, since each lane adds its own insertion delay below the pin.
+if { [info exists ::detached_lane_pins] && [llength $::detached_lane_pins] } {
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set port_y [$pin_box yMin]
+  set core [$block getCoreArea]
+  set port_y [expr { min($port_y, [$core yMax] - [ord::microns_to_dbu 5.0]) }]
+  set branch_master [[ord::get_db] findMaster $::env(NAIRN_LANE_BRANCH_CELL)]
+
+  set trunk [odb::dbInst_create $block $branch_master clkbuf_trunk]
+  set trunk_net [odb::dbNet_create $block clknet_trunk]
+  $trunk_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  [$trunk findITerm A] connect $port_net
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation $port_x $port_y
+  $trunk setPlacementStatus PLACED
+
+  set lanes_net [odb::dbNet_create $block clknet_lanes]
+  $lanes_net setSigType CLOCK
+  set lane_root [odb::dbInst_create $block $branch_master clkbuf_lanes]
+  [$lane_root findITerm A] connect $port_net
+  [$lane_root findITerm Y] connect $lanes_net
+  $lane_root setLocation $port_x $port_y
+  $lane_root setPlacementStatus PLACED
+  foreach entry $::detached_lane_pins {
+    lassign $entry inst_name pin_name
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $branch_master clkbuf_lane_[string map {. _} $inst_name]]
+    set lane_net [odb::dbNet_create $block clknet_lane_[string map {. _} $inst_name]]
+    $lane_net setSigType CLOCK
+    [$buffer findITerm A] connect $lanes_net
+    [$buffer findITerm Y] connect $lane_net
+    $pin connect $lane_net
+    $buffer setLocation $pin_x [expr { $pin_y + [ord::microns_to_dbu 3.0] }]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 934 "$inst_name/$pin_name on [$buffer getName]"
+  }
+  detailed_placement
+}
+
 # The parasitics are estimated afresh after the odb edits above, or the
 # resizer stops on them (EST-0104).
 estimate_parasitics -placement

@@ -38,6 +38,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   utl::info FLW 931 "[$inst getName]: [join $pins {, }] taken off [$clock_net getName]"
 }
 
+# LANE CLOCK PINS
+# With NAIRN_LANE_BRANCH, the lanes' clock pins come off the clock net too,
+# so that the tree builder makes no common tree of lanes and root gates.
+# flow/post_cts.tcl hangs them on a branch of their own straight from the
+# port, ahead of the trunk that carries the registers' delay.
+set ::detached_lane_pins {}
+if { [info exists ::env(NAIRN_LANE_BRANCH)] && $::env(NAIRN_LANE_BRANCH) } {
+  set root [[[ord::get_db_block] findBTerm clk] getNet]
+  foreach iterm [$root getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] && [$master getName] ne "fakeregfile_128x64" } {
+      lappend ::detached_lane_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  foreach entry $::detached_lane_pins {
+    lassign $entry inst_name pin_name
+    [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] disconnect
+    utl::info FLW 933 "$inst_name/$pin_name taken off [$root getName]"
+  }
+}
+
 # GATES AMONG THEIR REGISTERS
 # With NAIRN_GATES_TO_SINKS, each clock gate moves beside one of the
 # registers it clocks, the n-th gate beside its n-th register from the west.

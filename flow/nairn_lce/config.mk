@@ -38,13 +38,14 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_SCRIPT = $(NAIRN_ROOT)/flow/synth.tcl
-# The top infers no clock gates below its two root gates. Its 180 or so
-# enable gates made as many small gated branches, which the tree spread over
-# 143.6 ps at SS and 106.8 ps at FF, and whose hold repair chained up to 11
-# buffers on host inputs (run top-20). Without them the spread is 103.8 ps
-# and 64.0 ps after the tree, and global routing ends with no overflow (run
-# top-21). The root gates hold the idle power.
-export NAIRN_CLOCK_GATES ?= 0
+# Clock gates are inferred only on enables of 512 flops or more: the twelve
+# write-queue entries and the host input register. About 180 gates on every
+# enable made as many small gated branches, which the tree spread over
+# 143.6 ps at SS (run top-20). Without any, each of some 20,000 enable flops
+# took a mux, mostly SLVT, and the top had 53,496 cells and 42.4% SLVT (run
+# top-24). With these 13, 38,673 cells and 2,974 SLVT (run top-25).
+export NAIRN_CLOCK_GATES ?= 1
+export NAIRN_CLOCK_GATE_MIN_FLOPS ?= 512
 
 # FLOORPLAN
 export DIE_AREA = 0 0 577.968 288.984
@@ -85,6 +86,11 @@ export NAIRN_TREE_SDC = $(SDC_FILE)
 export NAIRN_DELAYED_CLOCK = aclk
 export NAIRN_BALANCE_VIEWS = nairn_lane $(LANE_SLOW_LIB)
 export NAIRN_BALANCE_PERCENTILE = 99.5
+# The lanes hang on a branch of their own from the port, and every tree of
+# the top's registers below one trunk buffer, whose delay chain is then
+# common to all of them.
+export NAIRN_LANE_BRANCH = 1
+export NAIRN_LANE_BRANCH_CELL = BUFx12_ASAP7_75t_L
 # The root gates stay where placement put them, beside their enable flops.
 export NAIRN_GATES_TO_SINKS = 0
 export NAIRN_DIRECT_GATE_SINKS = 24
