@@ -426,7 +426,17 @@ for { set round 0 } { $round < $spread_rounds } { incr round } {
       continue
     }
     set driver [[$net getFirstOutput] getInst]
-    if { ![string match BUF* [[$driver getMaster] getName]] } {
+    set driver_master [[$driver getMaster] getName]
+
+    # A slow net behind a clock gate gets a stronger gate instead, since a
+    # copy of the gate would need its enable too. The lane's inferred gates
+    # are ICGx1, and each split below one adds a load to its net.
+    if { [regexp {^ICGx[123]_ASAP7_75t_(.*)$} $driver_master -> flavor] } {
+      $driver swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavor]
+      utl::info FLW 948 "$net_name: [$driver getName] from $driver_master to ICGx4"
+      continue
+    }
+    if { ![string match BUF* $driver_master] } {
       utl::warn FLW 944 "$net_name: driven by [$driver getName], not split"
       continue
     }
