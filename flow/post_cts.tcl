@@ -351,14 +351,16 @@ if { $banks_late } {
 }
 
 # SPREAD NETS
-# A tree net can have short wires and still exceed 55 ps at SS when its loads
-# are spread. The far half of its loads moves to a copy of the driver placed
-# among them, which keeps both halves at the same depth of the tree. The lane
+# A leaf can have short wires and still exceed 55 ps at SS when its flops are
+# spread. The far half of its flops moves to a copy of the driver placed among
+# them, which keeps both halves at the same depth of the tree. The lane
 # applies its own limit, NAIRN_SPREAD_LEAF_SLEW, to every net of the tree,
 # since the inputs of its bank, split and leaf buffers reached 88 ps at SS
 # once routed while every register clock pin stayed under 60 (lane-route-4).
-# The top applies it to register leaves alone. Splitting adds a load to the
-# net above, so the lane takes three rounds.
+# A slow net that drives tree buffers gets a stronger driver instead of a
+# split: split copies of upper nets need new long wires above them, and with
+# them the lane's latest register moved from 496 to 603 ps on placement
+# estimates. The top applies the limit to register leaves alone.
 proc tree_nets { clock_pins } {
   set nets {}
   set frontier $clock_pins
@@ -427,6 +429,25 @@ for { set round 0 } { $round < $spread_rounds } { incr round } {
     }
     set driver [[$net getFirstOutput] getInst]
     set driver_master [[$driver getMaster] getName]
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        incr tree_loads
+      }
+    }
+    if { $tree_loads && [regexp {^BUFx([0-9]+)f?_ASAP7_75t_(.*)$} $driver_master -> strength flavor] } {
+      if { $strength < 16 } {
+        set stronger BUFx16f_ASAP7_75t_$flavor
+      } elseif { $strength < 24 } {
+        set stronger BUFx24_ASAP7_75t_$flavor
+      } else {
+        utl::warn FLW 949 "$net_name: driven by [$driver getName] ($driver_master), left as it is"
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster $stronger]
+      utl::info FLW 948 "$net_name: [$driver getName] from $driver_master to $stronger"
+      continue
+    }
 
     # A slow net behind a clock gate gets a stronger gate instead, since a
     # copy of the gate would need its enable too. The lane's inferred gates
