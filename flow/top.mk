@@ -2,7 +2,7 @@
 # Recipes use the orfs and stamp macros and ORFS_FLOW of flow.mk, which is
 # included beside this file.
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_WORK := $(TOP_ROOT)/build/flow/nairn_lce
+TOP_WORK := $(FLOW_BUILD)/nairn_lce
 TOP_RESULTS := $(TOP_WORK)/results/asap7/nairn_lce/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG = $(TOP_ROOT)/flow/nairn_lce/config.mk
