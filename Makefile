@@ -11,6 +11,7 @@ include flow/flat.mk
 include flow/scan.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/reports.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 
