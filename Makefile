@@ -45,11 +45,11 @@ top-signoff:
 # when this one started.
 SIGNOFF_STEPS := lane-signoff top-signoff lane-scan-chains top-scan-chains lane-scan-shift \
   top-scan-shift lane-own-checks top-own-checks flat-timing lane-idle-ratio top-idle-ratio lane-idle-power \
-  top-idle-power xcheck
+  top-idle-power xcheck handoff handoff-checks mbist-map reports-measure reports
 
 signoff:
 	$(MAKE) lane-final
-	$(MAKE) top-final handoff
+	$(MAKE) top-final top-views
 	status=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || { echo "failed: $$step"; status=1; }; \
 	done; exit $$status

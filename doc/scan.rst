@@ -24,10 +24,71 @@ How chains are built
 The scan flop has only QN, so each flop inverts. A bit shifted into a chain
 of length L appears at ``scan_out`` after L clocks, inverted when L is odd.
 
-In shift both ``clk`` and ``aclk`` run at 10 ns from the tester, with
-``test_mode`` and ``scan_en`` high and ``mbist_mode`` low. ``test_mode``
-forces every clock gate open. A capture cycle (``scan_en`` low) pulses only
-one of the two clocks.
+Chains of the final layouts
+---------------------------
+
+The chain lists of the hand-off are traced from the final databases of runs
+lane-route-4 and top-24. Every chain runs from ``scan_in[p]`` to
+``scan_out[p]`` of the same bit ``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - level
+     - clock
+     - chains
+     - flops a chain
+     - flops
+   * - ``21k`` to ``21k+20`` (k = 0 to 3)
+     - ``nairn_lane`` as ``u_lane<k>``
+     - ``clk``
+     - 84
+     - 589 or 590
+     - 49,532
+   * - 84 to 104
+     - ``nairn_lce``
+     - ``clk``
+     - 21
+     - 635 or 636
+     - 13,354
+   * - 105
+     - ``nairn_lce``
+     - ``aclk``
+     - 1
+     - 70
+     - 70
+
+The lane on its own has the same 21 chains on bits 0 to 20, 12,383 flops in
+all. The longest chain holds 636 flops, so one load or unload takes 6.36 us
+at the 10 ns shift period. The hand-off gives, for each chain, its ports,
+clock, length, level and first and last flop in a table beside the full list.
+
+Test protocol
+-------------
+
+The rules below are those of "Nairn-LCE interface" (Resets and Modes) and of
+"Nairn-LCE integration notes" (Clocks and Test).
+
+#. With ``rst_n`` and ``aresetn`` both asserted and both clocks running,
+   ``test_mode`` is set to 1 and ``mbist_mode`` is held at 0. Both resets stay
+   asserted for at least their minimum length (8 ``clk`` cycles and 4
+   ``aclk`` cycles), because they are sampled by synchronizers, and
+   ``test_mode`` stays at 1 for the whole test. ``test_mode`` forces every
+   clock gate open.
+#. Shift: ``scan_en`` is 1, and ``clk`` and ``aclk`` are both driven by the
+   tester at 10 ns, in phase. Every chain shifts at each rising edge.
+#. Capture: ``scan_en`` is 0 for one cycle in which exactly one of the two
+   clocks pulses while the other is held low. No pin offset between the two
+   clocks is defined in shift mode, so a capture with both clocks would time
+   the short crossing paths against the tester's skew.
+#. ``scan_en`` returns to 1 and the captured state is shifted out while the
+   next pattern is shifted in.
+#. To leave test mode, both resets are asserted again before ``test_mode``
+   falls, and they stay asserted for their minimum length after it.
+
+``scan_out`` is held low whenever ``test_mode`` is 0. While ``test_mode`` is 1,
+each bank's read data is replaced by its write data.
 
 Chain list
 ----------
@@ -64,9 +125,12 @@ then follows as a header line and its flops, one a line, from ``scan_in`` to
   u_encoder.out_data[40]$_DFFE_PP_
   ...
 
-The hand-off copies are build/handoff/nairn_lane_scan_chains.txt and
-build/handoff/nairn_lce_scan_chains.txt. The same run writes the level's
-netlist from the database for the simulation below.
+The targets below write build/handoff/nairn_lane_scan_chains.txt and
+build/handoff/nairn_lce_scan_chains.txt from the newest stage database, and
+the same run writes the level's netlist from that database for the simulation
+below. ``make handoff`` traces both levels again from their final databases
+and writes each list, with its summary table, into the level's folder of the
+hand-off.
 
 Shift and capture simulation
 ----------------------------

@@ -1,6 +1,6 @@
 # SCAN CHAIN LISTS AND SHIFT SIMULATION
-# Chain lists are traced from the newest stage database of each level and go
-# to build/handoff. The netlists are written from the same database, except
+# Chain lists are traced from the latest stage database of each level, the
+# final one whenever it exists, and go to build/handoff. The netlists are written from the same database, except
 # that a level's sign-off netlist is used once it exists beside 6_final.odb.
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCAN_WORK := $(SCAN_ROOT)/build/scan
@@ -9,7 +9,7 @@ SCAN_STAGES := 6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_6_place_repair_ti
 SCAN_OPENROAD := TMPDIR=/tmp openroad -no_init -exit -threads 1
 SCAN_PYTHON ?= python3
 
-scan_newest_stage = $(firstword $(shell ls -t $(addprefix $(1)/,$(SCAN_STAGES)) 2>/dev/null))
+scan_newest_stage = $(firstword $(wildcard $(addprefix $(1)/,$(SCAN_STAGES))))
 
 LANE_SCAN_DATABASE ?= $(call scan_newest_stage,$(SCAN_ROOT)/build/flow/nairn_lane/results/asap7/nairn_lane/base)
 TOP_SCAN_DATABASE ?= $(call scan_newest_stage,$(SCAN_ROOT)/build/flow/nairn_lce/results/asap7/nairn_lce/base)
