@@ -158,7 +158,7 @@ decoded line leaves on ``rd_`` as two beats with its tag and error flag.
    * - 6
      - top: first beat in the return assembly register, second beat on ``rd_``
    * - 7
-     - top: both beats into the ``host_rd_`` register through the merge-buffer bypass, ``host_rd_valid`` high
+     - top: both beats into the ``host_rd_`` output stage through the merge-buffer bypass, ``host_rd_valid`` high
 
 Decode latency at the block's ports is therefore 7 cycles against the
 specification's 8, which leaves one cycle for a wake-up from idle. The lane's
@@ -197,10 +197,24 @@ Top
 * **Read returns.** Each lane's first decoded beat waits in an assembly
   register beside the merge buffer until its second beat arrives, so 256-bit
   beats rather than whole lines cross the strip. A round-robin arbiter moves
-  one whole line a cycle into the ``host_rd_`` register while the merge buffer
-  is empty and no older line waits, or else into the merge buffer: eight banks
-  side by side (512 bits by 128 lines), with tag and error in a 128-entry flop
-  FIFO. The buffer drains to ``host_rd_`` one line a cycle.
+  one whole line a cycle into the ``host_rd_`` output stage while the merge
+  buffer is empty and no older line waits, or else into the merge buffer,
+  which drains to the output stage one line a cycle.
+* **Read output stage.** Each 64-bit slice holds three entries, written at a
+  one-hot write select and driven onto ``host_rd_`` through an AND-OR on a
+  one-hot read select. A line only comes in while the registered count leaves
+  an entry free, so the entries load on flops alone. ``host_rd_ready`` steps
+  only the count, the valid flag, the room flags and the read selects (41
+  flops) and drives no data enable. Three entries cover a bank read in flight
+  while the port is stalled, which keeps the drain at one line a cycle. The
+  completion merge has the same stage with two entries on ``host_cmp_``.
+* **Merge buffer.** Eight banks side by side (512 bits by 128 lines), with
+  tag and error in a 128-entry flop FIFO. Each bank takes its write enable,
+  address and data from registers of its own beside it, so a line is written
+  into its bank one edge after it moves. The staged line is counted as held,
+  so the bypass stays closed behind it, but it is not read before its write
+  has landed. A line through the buffer reaches ``host_rd_`` at least three
+  cycles later than one through the bypass, whose latency is unchanged.
 * **Registers.** A 32-bit AXI4-Lite slave on ``aclk``. Settings and counters
   are ``clk``-domain registers reset by ``rst_n`` alone, reached over the
   synchronous crossing between ``aclk`` and ``clk``.

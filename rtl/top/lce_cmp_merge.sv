@@ -24,10 +24,15 @@ module lce_cmp_merge
 
   logic                           in_valid;
   logic [TAG_BITS-1:0]            in_tag;
-  logic                           out_valid;
-  logic                           out_free;
-  logic                           skid_valid;
-  logic [TAG_BITS-1:0]            skid_tag;
+  logic                           out_valid;      // stage_count != 0
+  logic [1:0]                     stage_count;
+  logic                           stage_full;
+  logic [1:0]                     count_if_wait;
+  logic [1:0]                     count_if_ready;
+  logic                           write_select;
+  logic                           read_select;
+  logic [1:0]                     entry_load;
+  logic [TAG_BITS-1:0]            stage_tag [2];
 
   // LANE HOLDING REGISTERS
   // The merge runs on the free clock, so lane_cmp_ready is a flop and waits
@@ -65,7 +70,7 @@ module lce_cmp_merge
     .grant      (grant)
   );
 
-  assign in_valid = (hold_valid != '0) & ~skid_valid;
+  assign in_valid = (hold_valid != '0) & ~stage_full;
 
   always_comb begin
     in_tag = '0;
@@ -74,8 +79,16 @@ module lce_cmp_merge
     end
   end
 
-  // OUTPUT REGISTER AND SKID
-  assign out_free = ~out_valid | host_cmp_ready;
+  // OUTPUT STAGE
+  // Two entries, written on a write select and read out through a 2:1 mux on
+  // a read select. A completion only comes in while the count, without the
+  // pop of this edge, leaves an entry free, so the tag entries load on flops
+  // alone and host_cmp_ready only steps the count, the valid flag and the
+  // read select.
+  assign stage_full = (stage_count == 2'd2);
+  assign count_if_wait = stage_count + 2'(in_valid);
+  assign count_if_ready = count_if_wait - 2'(out_valid);
+
   // PORT RESET
   // A copy of the core reset taken from the synchronizer next to this port, so
   // the port gate does not wait on the reset's own fanout tree. It asserts at
@@ -92,23 +105,31 @@ module lce_cmp_merge
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      stage_count <= '0;
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= skid_valid | in_valid;
-      skid_valid <= 1'b0;
-    end else if (in_valid) begin
-      skid_valid <= 1'b1;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+    end else begin
+      stage_count <= host_cmp_ready ? count_if_ready : count_if_wait;
+      out_valid <= host_cmp_ready ? (count_if_ready != 2'd0) : (count_if_wait != 2'd0);
+      write_select <= write_select ^ in_valid;
+      read_select <= host_cmp_ready ? (read_select ^ out_valid) : read_select;
     end
   end
 
+  // Both selects point at the same entry only when the stage is empty or full.
+  // A free entry at the write select is rewritten on every edge.
+  assign entry_load[0] = ~write_select & ~(out_valid & ~read_select);
+  assign entry_load[1] = write_select & ~(out_valid & read_select);
+
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      host_cmp_tag <= skid_valid ? skid_tag : in_tag;
-    end
-    if (~skid_valid) begin
-      skid_tag <= in_tag;
+    for (int i = 0; i < 2; i++) begin
+      if (entry_load[i]) begin
+        stage_tag[i] <= in_tag;
+      end
     end
   end
+
+  assign host_cmp_tag = read_select ? stage_tag[1] : stage_tag[0];
 
 endmodule

@@ -38,6 +38,9 @@ module lce_merge_buffer
   logic [MERGE_BANKS-1:0] bank_empty;
   logic [MERGE_BANKS-1:0] bank_room;
   logic [MERGE_BANKS-1:0] bank_read;
+  logic [MERGE_BANKS-1:0]                bank_wen;
+  logic [MERGE_BANKS-1:0][BANK_ADDR-1:0] bank_waddr;
+  logic [MERGE_BANKS-1:0][BANK_BITS-1:0] bank_wdata;
   logic [TAG_BITS:0]      side_entry [MERGE_LINES];    // {err, tag} of each line
   logic [TAG_BITS:0]      side_head;
 
@@ -109,7 +112,8 @@ module lce_merge_buffer
   // Only write_valid moves the pointer, and the entry at the pointer is free
   // whenever a line is offered, because the arbiter only grants with room
   // for it. Read out through a register so that tag and error line up with
-  // the bank read data.
+  // the bank read data. The tag entry is written at once, its bank word one
+  // edge later.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < MERGE_LINES; i++) begin
       if (write_fill & write_select[i]) begin
@@ -142,11 +146,40 @@ module lce_merge_buffer
     end
   end
 
+  // BANK WRITE STAGE
+  // Each bank takes its write enable, address and data from registers of its
+  // own, which stand next to it, so a line is written one edge after it
+  // moves. Driven straight from the line mux and the pointer, the write
+  // enable of bank 7 had -22.2 ps against the 60 ps that a bank pin must keep
+  // (run top-24). The keep attribute stops synthesis from merging the copies.
+  // The staged line is counted in line_count and empty, so the bypass stays
+  // closed behind it.
+  for (genvar j = 0; j < MERGE_BANKS; j++) begin : g_bank_write
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (core_reset) begin
+        bank_wen[j] <= 1'b0;
+      end else begin
+        bank_wen[j] <= write_fill;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      bank_waddr[j] <= write_ptr;
+      bank_wdata[j] <= write_data[j*BANK_BITS +: BANK_BITS];
+    end
+  end
+
   // BANK READ ENABLE
   // Each bank takes its read enable from its own copies of the empty and
   // room flags, which stand next to it. With one pair for all eight banks
   // the enable missed by 68.1 ps at bank 6 on the global routes of run
   // top-23.
+  //
+  // The empty copies leave out the line staged for a write, whose bank word
+  // lands only at the next edge, so no entry is read in the cycle its write
+  // lands. The read return forms the same flag for its read decision.
   for (genvar j = 0; j < MERGE_BANKS; j++) begin : g_bank_flags
     (* keep *)
     always_ff @(posedge clk) begin
@@ -154,7 +187,7 @@ module lce_merge_buffer
         bank_empty[j] <= 1'b1;
         bank_room[j] <= 1'b1;
       end else begin
-        bank_empty[j] <= empty_next;
+        bank_empty[j] <= empty | (read_valid & count_one);
         bank_room[j] <= read_room_next;
       end
     end
@@ -168,9 +201,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[63:0]),
+    .wen          (bank_wen[0]),
+    .waddr        (bank_waddr[0]),
+    .wdata        (bank_wdata[0]),
     .ren          (bank_read[0]),
     .raddr        (read_ptr),
     .rdata        (read_data[63:0]),
@@ -187,9 +220,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[127:64]),
+    .wen          (bank_wen[1]),
+    .waddr        (bank_waddr[1]),
+    .wdata        (bank_wdata[1]),
     .ren          (bank_read[1]),
     .raddr        (read_ptr),
     .rdata        (read_data[127:64]),
@@ -206,9 +239,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[191:128]),
+    .wen          (bank_wen[2]),
+    .waddr        (bank_waddr[2]),
+    .wdata        (bank_wdata[2]),
     .ren          (bank_read[2]),
     .raddr        (read_ptr),
     .rdata        (read_data[191:128]),
@@ -225,9 +258,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[255:192]),
+    .wen          (bank_wen[3]),
+    .waddr        (bank_waddr[3]),
+    .wdata        (bank_wdata[3]),
     .ren          (bank_read[3]),
     .raddr        (read_ptr),
     .rdata        (read_data[255:192]),
@@ -244,9 +277,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[319:256]),
+    .wen          (bank_wen[4]),
+    .waddr        (bank_waddr[4]),
+    .wdata        (bank_wdata[4]),
     .ren          (bank_read[4]),
     .raddr        (read_ptr),
     .rdata        (read_data[319:256]),
@@ -263,9 +296,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[383:320]),
+    .wen          (bank_wen[5]),
+    .waddr        (bank_waddr[5]),
+    .wdata        (bank_wdata[5]),
     .ren          (bank_read[5]),
     .raddr        (read_ptr),
     .rdata        (read_data[383:320]),
@@ -282,9 +315,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[447:384]),
+    .wen          (bank_wen[6]),
+    .waddr        (bank_waddr[6]),
+    .wdata        (bank_wdata[6]),
     .ren          (bank_read[6]),
     .raddr        (read_ptr),
     .rdata        (read_data[447:384]),
@@ -301,9 +334,9 @@ module lce_merge_buffer
     .clk          (gated_clk),
     .test_mode    (test_mode),
     .mbist_mode   (mbist_mode),
-    .wen          (write_fill),
-    .waddr        (write_ptr),
-    .wdata        (write_data[511:448]),
+    .wen          (bank_wen[7]),
+    .waddr        (bank_waddr[7]),
+    .wdata        (bank_wdata[7]),
     .ren          (bank_read[7]),
     .raddr        (read_ptr),
     .rdata        (read_data[511:448]),

@@ -40,6 +40,7 @@ module lce_read_return
   localparam int COUNT_BITS = $clog2(MERGE_LINES + 1);
   localparam int SLICE_BITS = BANK_BITS;
   localparam int SLICES     = LINE_BITS / SLICE_BITS + 1;   // the last slice holds tag and err
+  localparam int STAGE_LINES = 3;
 
   logic                            block;
 
@@ -67,16 +68,16 @@ module lce_read_return
   logic                            bypass;
 
   logic                            in_valid;
-  logic                            out_valid;
-  logic                            out_free;
-  logic                            out_valid_next;
-  logic [1:0]                      skid_count;
-  logic [1:0]                      skid_count_next;
-  logic                            skid_has;
-  logic                            skid_push;
-  logic                            skid_pop;
-  logic [1:0]                      output_count;
-  logic                            read_room;      // output_count + read_pending <= 2
+  logic                            out_valid;      // stage_count != 0
+  logic [1:0]                      stage_count;    // lines held in the output stage
+  logic                            stage_full;
+  logic [1:0]                      count_if_wait;
+  logic [1:0]                      count_if_ready;
+  logic [2:0]                      room_sum;
+  logic                            room_if_wait;
+  logic                            room_if_ready;
+  logic                            read_room;      // stage_count + read_pending <= 2
+  logic                            read_empty;     // no unread line has landed in the banks
   logic                            line_offered;   // the granted lane's first beat is held
   logic [LANES-1:0]                rd_ready_next;
   logic [LANES-1:0]                take_next;      // lane_rd_ready & asm_valid at the next edge
@@ -145,8 +146,8 @@ module lce_read_return
   // BYPASS OR MERGE BUFFER
   // Lines take the bypass only while nothing older is in the merge buffer or
   // on its way out of it.
-  assign output_count = 2'(out_valid) + skid_count;
-  assign bypass_open = merge_empty & ~read_pending & (output_count != 2'd3);
+  assign stage_full = (stage_count == 2'd3);
+  assign bypass_open = merge_empty & ~read_pending & ~stage_full;
   assign bypass = line_moves & bypass_open;
 
   assign merge_write = line_moves & ~bypass_open;
@@ -158,21 +159,41 @@ module lce_read_return
   // later with no host_rd_ready, counting the read already in flight. Both
   // terms come from flops loaded with their next values, because the read
   // enable reaches all eight banks across the strip.
-  assign merge_read = ~merge_empty & read_room;
-  assign read_room_next = (3'(out_valid_next) + 3'(skid_count_next) + 3'(merge_read)) <= 3'd2;
+  //
+  // The room term leaves out a line that takes the bypass. That line leaves
+  // the merge buffer empty at the next edge, so no read follows it, and the
+  // count that the next room term starts from holds it. This keeps the lanes'
+  // rd_valid off the room flags. host_rd_ready only picks between two terms
+  // formed ahead of it.
+  assign merge_read = ~read_empty & read_room;
+  assign room_sum = 3'(stage_count) + 3'(read_pending) + 3'(merge_read);
+  assign room_if_wait = (room_sum <= 3'd2);
+  assign room_if_ready = (room_sum <= 3'd2 + 3'(out_valid));
+  assign read_room_next = host_rd_ready ? room_if_ready : room_if_wait;
 
+  // A line written into the buffer lands in the banks one edge later, so
+  // the read decision leaves out the line written at the last edge. The
+  // merge buffer forms the same flag for its banks' read enables.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_pending <= 1'b0;
       read_room <= 1'b1;
+      read_empty <= 1'b1;
     end else begin
       read_pending <= merge_read;
       read_room <= read_room_next;
+      read_empty <= merge_empty | (merge_read & (merge_count == COUNT_BITS'(1)));
     end
   end
 
   // OUTPUT STAGE CONTROL
+  // Three lines cover a bank read in flight while the host is stalled. A line
+  // only comes in while the count, without the pop of this edge, leaves an
+  // entry free, so the entries load on flops alone. host_rd_ready only steps
+  // the count, the valid flag, the room flags and the read selects.
   assign in_valid = read_pending | bypass;
+  assign count_if_wait = stage_count + 2'(in_valid);
+  assign count_if_ready = count_if_wait - 2'(out_valid);
 
   // PORT RESET
   // A copy of the core reset taken from the synchronizer next to this port, so
@@ -188,23 +209,16 @@ module lce_read_return
 
   assign host_rd_valid = out_valid & ~port_reset;
   assign pop = host_rd_valid & host_rd_ready;
-  assign out_free = ~out_valid | host_rd_ready;
-  assign skid_has = (skid_count != 2'd0);
-  assign skid_push = in_valid & ~(out_free & ~skid_has);
-  assign skid_pop = out_free & skid_has;
-
-  assign out_valid_next = out_free ? (skid_has | in_valid) : out_valid;
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      stage_count <= '0;
       out_valid <= 1'b0;
-      skid_count <= '0;
       ev_rd_line <= 1'b0;
       ev_rd_err <= 1'b0;
     end else begin
-      out_valid <= out_valid_next;
-      skid_count <= skid_count_next;
+      stage_count <= host_rd_ready ? count_if_ready : count_if_wait;
+      out_valid <= host_rd_ready ? (count_if_ready != 2'd0) : (count_if_wait != 2'd0);
       ev_rd_line <= pop;
       ev_rd_err <= pop & host_rd_err;
     end
@@ -220,49 +234,44 @@ module lce_read_return
   assign merge_entry = {merge_read_err, merge_read_tag, merge_read_data};
 
   // LINE MUX AND OUTPUT STAGE BY SLICE
-  // Every 64-bit slice keeps its own copy of the output stage state and of
-  // the terms that decide whether a line comes in, and steps it from
-  // host_rd_ready and the lanes' rd_valid itself. With the next state formed
-  // once and sent to copies in each slice, host_rd_ready missed by 147.5 ps
-  // and a lane's rd_valid by 91.5 ps on the global routes of run top-23. The
-  // copies follow the same rules as the state above from the same reset, so
-  // they always agree with it. Each select drives about 64 loads, and the
-  // line mux is a single AND-OR of the one-hot grant. The keep attribute
-  // stops synthesis from merging the copies.
+  // Every 64-bit slice keeps its own copy of the terms that decide whether a
+  // line comes in, and its own write and read selects, one-hot over the three
+  // entries. The entries load on the write select alone, and the port is a
+  // single AND-OR of the entries on the read select. With the output register
+  // loaded on host_rd_ready, the port drove 751 enables and missed by
+  // 128.9 ps in run top-24. The copies follow the same rules as the state
+  // above from the same reset, so they always agree with it. The line mux is
+  // a single AND-OR of the one-hot grant. The keep attribute stops synthesis
+  // from merging the copies.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam int LOW   = s * SLICE_BITS;
     localparam int WIDTH = (s < SLICES - 1) ? SLICE_BITS : ENTRY_BITS - LOW;
 
-    logic [LANES-1:0] grant_copy;
-    logic [LANES-1:0] take_copy;
-    logic             pending_copy;
-    logic             empty_copy;
-    logic             out_valid_copy;
-    logic [1:0]       skid_count_copy;
-    logic             skid_write_copy;
-    logic             skid_read_copy;
+    logic [LANES-1:0]       grant_copy;
+    logic [LANES-1:0]       take_copy;
+    logic                   pending_copy;
+    logic                   empty_copy;
+    logic [STAGE_LINES-1:0] write_select;
+    logic [STAGE_LINES-1:0] read_select;
 
-    logic             moves_here;
-    logic             in_here;
-    logic             free_here;
-    logic             has_here;
-    logic             push_here;
-    logic             pop_here;
-    logic [1:0]       skid_load;
+    logic                   moves_here;
+    logic                   full_here;
+    logic                   in_here;
+    logic [STAGE_LINES-1:0] write_step;
+    logic [STAGE_LINES-1:0] read_step;
+    logic [STAGE_LINES-1:0] entry_load;
 
-    logic [WIDTH-1:0] line_part;
-    logic [WIDTH-1:0] in_part;
-    logic [WIDTH-1:0] skid_part;
-    logic [WIDTH-1:0] out_part;
-    logic [WIDTH-1:0] skid_part_entry [2];
+    logic [WIDTH-1:0]       line_part;
+    logic [WIDTH-1:0]       in_part;
+    logic [WIDTH-1:0]       out_part;
+    logic [WIDTH-1:0]       stage_entry [STAGE_LINES];
 
+    // Both selects point at the same entry only when the stage is empty or full.
     assign moves_here = ((lane_rd_valid & take_copy) != '0);
-    assign in_here = pending_copy
-                   | (moves_here & empty_copy & ~(out_valid_copy & (skid_count_copy == 2'd2)));
-    assign free_here = ~out_valid_copy | host_rd_ready;
-    assign has_here = (skid_count_copy != 2'd0);
-    assign push_here = in_here & ~(free_here & ~has_here);
-    assign pop_here = free_here & has_here;
+    assign full_here = out_valid & ((write_select & read_select) != '0);
+    assign in_here = pending_copy | (moves_here & empty_copy & ~full_here);
+    assign write_step = in_here ? {write_select[STAGE_LINES-2:0], write_select[STAGE_LINES-1]} : write_select;
+    assign read_step = out_valid ? {read_select[STAGE_LINES-2:0], read_select[STAGE_LINES-1]} : read_select;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -271,19 +280,15 @@ module lce_read_return
         take_copy <= '0;
         pending_copy <= 1'b0;
         empty_copy <= 1'b1;
-        out_valid_copy <= 1'b0;
-        skid_count_copy <= '0;
-        skid_write_copy <= 1'b0;
-        skid_read_copy <= 1'b0;
+        write_select <= STAGE_LINES'(1);
+        read_select <= STAGE_LINES'(1);
       end else begin
         grant_copy <= grant_next;
         take_copy <= take_next;
         pending_copy <= merge_read;
         empty_copy <= merge_empty_next;
-        out_valid_copy <= free_here ? (has_here | in_here) : out_valid_copy;
-        skid_count_copy <= skid_count_copy + 2'(push_here) - 2'(pop_here);
-        skid_write_copy <= skid_write_copy ^ push_here;
-        skid_read_copy <= skid_read_copy ^ pop_here;
+        write_select <= write_step;
+        read_select <= host_rd_ready ? read_step : read_select;
       end
     end
 
@@ -296,22 +301,24 @@ module lce_read_return
 
     assign line_entry[LOW +: WIDTH] = line_part;
     assign in_part = pending_copy ? merge_entry[LOW +: WIDTH] : line_part;
-    assign skid_part = skid_read_copy ? skid_part_entry[1] : skid_part_entry[0];
 
-    // A free skid entry is rewritten on every edge, which is harmless because
-    // only entries counted in the skid count are ever read. Only the entry at
-    // the write pointer is free once both hold lines.
-    assign skid_load[0] = ~skid_write_copy & (skid_count_copy != 2'd2);
-    assign skid_load[1] = skid_write_copy & (skid_count_copy != 2'd2);
+    // The entry at the write select is rewritten on every edge while it is
+    // free, which is harmless because only entries counted in the stage are
+    // ever read.
+    assign entry_load = write_select & ~(read_select & {STAGE_LINES{out_valid}});
 
     always_ff @(posedge gated_clk) begin
-      if (free_here) begin
-        out_part <= has_here ? skid_part : in_part;
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (skid_load[i]) begin
-          skid_part_entry[i] <= in_part;
+      for (int i = 0; i < STAGE_LINES; i++) begin
+        if (entry_load[i]) begin
+          stage_entry[i] <= in_part;
         end
+      end
+    end
+
+    always_comb begin
+      out_part = '0;
+      for (int i = 0; i < STAGE_LINES; i++) begin
+        out_part = out_part | (stage_entry[i] & {WIDTH{read_select[i]}});
       end
     end
 
@@ -320,6 +327,6 @@ module lce_read_return
 
   assign {host_rd_err, host_rd_tag, host_rd_data} = out_entry;
 
-  assign busy = (asm_valid != '0) | read_pending | out_valid | skid_has;
+  assign busy = (asm_valid != '0) | read_pending | out_valid;
 
 endmodule
