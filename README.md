@@ -46,8 +46,9 @@ have followed:
 | `117f165`, `a14a2f1` | merge buffer count and empty flags formed from flops (the decoded entry enables of `117f165` were taken back) | -110.0 ps at `bank_room` after top-21's tree; 14,043 overflows in top-22 |
 | `5c1600f` | host write input register loads whenever it is free after the edge | -44.9 ps from `host_wr_valid` on 279 endpoints on top-23's global routes |
 | `45740a7` | read return output stage stepped in each slice, read gate enable as a register, one read-enable flag pair per merge bank, lane `rd_ready` as one flop | -147.5 ps from `host_rd_ready`, -91.5 ps from a lane `rd_valid`, -104.5 ps at the read gate enable, -68.1 ps at bank 6 `ren`, -49.2 ps at lane 3 `rd_ready` on top-23's global routes (design review C9) |
+| `cf687f5` | host read output stage as three entries a slice on registered write and read selects, completion output as two entries; merge-bank write enable, address and data from registers at each bank | -128.9 ps from `host_rd_ready` into the output stage's data enables (751 endpoints) in the top-24 sign-off; -22.2 ps at bank 7 `wen_in` against 60 ps in the own SRAM-path check of top-24 |
 
-The frozen RTL is now `45740a7`. Lane bench 14 of 14 and top bench 16 of
+The frozen RTL is now `cf687f5`. Lane bench 14 of 14 and top bench 16 of
 16 pass on it, with decode latency 5 in the lane and 7 at the top.
 
 ## Targets and results
