@@ -245,7 +245,7 @@ if { [info exists ::detached_lane_pins] && [llength $::detached_lane_pins] } {
     $pin connect $lane_net
     $buffer setLocation $pin_x [expr { $pin_y + [ord::microns_to_dbu 3.0] }]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 934 "$inst_name/$pin_name on [$buffer getName]"
+    utl::info FLW 965 "$inst_name/$pin_name on [$buffer getName]"
   }
   detailed_placement
 }
@@ -417,7 +417,7 @@ for { set round 0 } { $round < $spread_rounds } { incr round } {
       }
     }
   }
-  utl::info FLW 946 "[dict size $slow_nets] tree nets over $spread_limit ps in round $round"
+  utl::info FLW 966 "[dict size $slow_nets] tree nets over $spread_limit ps in round $round"
   if { [dict size $slow_nets] == 0 } {
     break
   }
@@ -583,6 +583,9 @@ if { [info exists ::env(NAIRN_DELAYED_CLOCK)] && $::env(NAIRN_DELAYED_CLOCK) ne 
 # with 89 ns of slew. Their nets are repaired with the case analysis lifted,
 # before the SDC is read again.
 unset_case_analysis [get_ports {test_mode scan_en mbist_mode}]
+if { [info exists ::env(NAIRN_SCAN_EN_TREE)] && $::env(NAIRN_SCAN_EN_TREE) } {
+  source $::env(NAIRN_ROOT)/flow/scan_enable_tree.tcl
+}
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -55,7 +55,7 @@ if { [info exists ::env(NAIRN_LANE_BRANCH)] && $::env(NAIRN_LANE_BRANCH) } {
   foreach entry $::detached_lane_pins {
     lassign $entry inst_name pin_name
     [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] disconnect
-    utl::info FLW 933 "$inst_name/$pin_name taken off [$root getName]"
+    utl::info FLW 964 "$inst_name/$pin_name taken off [$root getName]"
   }
 }
 

@@ -93,7 +93,7 @@ $(TOP_STAMPS)/cts.sha: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow-always
 	$(call stamp,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) $(TOP_CONFIG) \
 	  $(LANE_VIEWS)/nairn_lane_slow.lib $(LANE_VIEWS)/nairn_lane_fast.lib \
 	  $(TOP_ROOT)/flow/pre_cts.tcl $(TOP_ROOT)/flow/post_cts.tcl \
-	  $(TOP_ROOT)/flow/balance_tree.tcl,$(TOP_CONFIG),ROUTING AND FINISH)
+	  $(TOP_ROOT)/flow/balance_tree.tcl $(TOP_ROOT)/flow/scan_enable_tree.tcl,$(TOP_CONFIG),ROUTING AND FINISH)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb

@@ -91,6 +91,10 @@ export NAIRN_BALANCE_PERCENTILE = 99.5
 # common to all of them.
 export NAIRN_LANE_BRANCH = 1
 export NAIRN_LANE_BRANCH_CELL = BUFx12_ASAP7_75t_L
+# scan_en reaches its 13,424 SE pins and the lanes' pins through a buffered
+# tree built from its west pin (flow/scan_enable_tree.tcl) instead of the
+# string of buffers that repair made along one net (run top-24).
+export NAIRN_SCAN_EN_TREE = 1
 # The root gates stay where placement put them, beside their enable flops.
 export NAIRN_GATES_TO_SINKS = 0
 export NAIRN_DIRECT_GATE_SINKS = 24

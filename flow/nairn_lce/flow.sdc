@@ -11,18 +11,25 @@ source constraints/nairn_lce/mission.sdc
 # pins (up to 1.55 ns), which come from the lane's own unbuffered mode nets.
 set_false_path -setup -from [get_ports {test_mode mbist_mode}]
 
-# scan_en is timed at 10 ns in shift, with 4 ns at the tester, so the pin to
-# every SE pin and lane pin may take about 5.9 ns there. Cut for setup, it was
-# buffered for slew alone, as one string across the strip, and missed by
-# 3.36 ns in shift (run top-20). It is bounded here without clock latency, at
-# 3 ns to the top's own SE pins, and at 5.5 ns to the lanes' pins, whose view
-# holds the lane's own setup arc of up to 3.1 ns at SS.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en]
-set_max_delay 5500 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_lane*/scan_en}]
+# MODE AND SCAN PORTS
+# These ports take the budgets of shift, 4 ns after the mean clk arrival at
+# most and 0 at least. func and mbist hold the mode pins constant and give
+# the scan ports the same minimum. Without a minimum on scan_en, hold repair
+# never saw its paths, and they missed hold at the SE pins by 58.6 ps at SS
+# in shift (run top-24).
+set test_ports [get_ports {test_mode scan_en mbist_mode scan_in[*]}]
+set_input_delay {*}$core -max 4000 $test_ports
+set_input_delay {*}$core -min 0 $test_ports
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# Scan ports carry data only in shift, where the budget is 4 ns at 10 ns. In
-# func and mbist scan_out is held low by test_mode and SI is unselected, so
-# their paths here are checked for hold only. A lane chain's scan_out crosses
-# the die to the west edge, which at 943 ps would draw repair for nothing.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# Paths from scan_en and the scan ports carry data only in shift, since in
+# func and mbist scan_out is held low by test_mode and SI is unselected. They
+# are bounded at the shift period of 10 ns with clock latency, which times
+# them as shift does. At 943 ps, a chain that ends far from the west edge
+# would draw repair for nothing. The lane view's setup arc on scan_en (up to
+# 3.1 ns at SS) is counted at the lane pin. Cut for setup, scan_en was
+# buffered for slew alone, as one string across the strip, and missed by
+# 3.36 ns in shift (run top-20).
+set_max_delay 10000 -from [get_ports {scan_en scan_in[*]}]
+set_max_delay 10000 -to [get_ports {scan_out[*]}]
