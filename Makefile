@@ -12,6 +12,7 @@ include flow/scan.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/reports.mk
+include flow/chip.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 
@@ -45,7 +46,8 @@ top-signoff:
 # when this one started.
 SIGNOFF_STEPS := lane-signoff top-signoff lane-scan-chains top-scan-chains lane-scan-shift \
   top-scan-shift lane-own-checks top-own-checks flat-timing lane-idle-ratio top-idle-ratio lane-idle-power \
-  top-idle-power xcheck handoff handoff-checks mbist-map reports-measure reports
+  top-idle-power xcheck chip-mbist chip-mbist-stuck chip-scan-shift chip-capture-clk chip-capture-aclk \
+  handoff handoff-checks mbist-map reports-measure reports
 
 signoff:
 	$(MAKE) lane-final

@@ -162,8 +162,14 @@ run i1").
      - medium
      - Each capture cycle pulses only ``clk`` or only ``aclk`` (integration
        notes and scan hand-off).
-     - not built yet: the capture simulation of each kind comes with the scan
-       shift simulation once chains are stitched
+     - capture simulations on the stitched final netlists of the whole chip
+       (top-24 with four copies of lane-route-4, ``make chip-capture-clk``
+       and ``chip-capture-aclk``): a capture that pulses only ``clk`` checks
+       62,886 captured bits and 70 ``aclk`` bits that must keep their loaded
+       value, and one that pulses only ``aclk`` checks 70 captured bits and
+       62,886 kept ones, each against a second simulation that deposits the
+       loaded state and applies one edge of the same clock; 0 wrong bits in
+       both (see the chip simulation notes)
    * - C1
      - Found by the first lane clock tree, not by the review: the root gate's
        enable took ``wr_valid`` and ``dram_rd_valid`` straight from the ports,
