@@ -89,10 +89,10 @@ Notes on the files:
   files of a level come from one extraction and are the same. Sign-off sets
   its own via resistances before it extracts, so they differ slightly from the
   SPEF that the flow wrote and that the timing views were made with.
-* The mode constraints as written source the sign-off helper for the port
-  budgets, which refer each port delay to the register at the mean clock
-  arrival. The flattened files need no helper, but they hold that register by
-  name, so there is one a corner. They also carry sign-off's port driver
+* The mode constraints as written source the sign-off command's SDC
+  procedures for the port budgets, which refer each port delay to the
+  register at the mean clock arrival. The flattened files need none of them,
+  but they hold that register by name, so there is one a corner. They also carry sign-off's port driver
   (``BUFx4_ASAP7_75t_R``) and 4 fF port load.
 * The SRAM macros (``fakeregfile_128x64``) are black boxes of the kit and have
   no layout in either GDS. Their LEF and Liberty come from the kit.
