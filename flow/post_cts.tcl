@@ -177,7 +177,21 @@ proc hang_bank_clocks { above_wire_buffers } {
     foreach pin $pin_names {
       [$inst findITerm $pin] connect $bank_net
     }
-    $buffer setLocation [expr { $pin_x + $side * [ord::microns_to_dbu 3.0] }] $pin_y
+    set buffer_x [expr { $pin_x + $side * [ord::microns_to_dbu 3.0] }]
+    set buffer_y $pin_y
+
+    # With NAIRN_BANK_BUFFER_MIDWAY, the buffer stands halfway between the
+    # parent net's driver and that point. Beside the bank, the lane's bank
+    # buffers hung 40 to 50 um from a BUFx24 and their inputs read 67 to
+    # 77 ps at SS on placement estimates (lane-route-5), against 60 ps.
+    set parent_driver [driver_inst $parent]
+    if { [info exists ::env(NAIRN_BANK_BUFFER_MIDWAY)] && $::env(NAIRN_BANK_BUFFER_MIDWAY)
+         && $parent_driver != "NULL" } {
+      lassign [$parent_driver getLocation] driver_x driver_y
+      set buffer_x [expr { ($buffer_x + $driver_x) / 2 }]
+      set buffer_y [expr { ($buffer_y + $driver_y) / 2 }]
+    }
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     utl::info FLW 942 [format "%s on %s beside %s (%.1f um away)" $inst_name [$parent getName] \
       [$nearest getName] [ord::dbu_to_microns $best]]

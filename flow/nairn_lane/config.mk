@@ -70,6 +70,7 @@ export NAIRN_SPREAD_LEAF_SLEW = 35
 # the wire buffer cell below.
 export NAIRN_BANKS_AFTER_LONG_WIRES = 1
 export NAIRN_BANK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+export NAIRN_BANK_BUFFER_MIDWAY = 1
 # Long-wire buffers of the tree. On the lane-route-3 layout with its sign-off
 # parasitics, the decoder port registers behind three of them moved from
 # 50.5 to 36.0 ps after the register mean at SS with this cell (41.7 ps with
