@@ -170,6 +170,22 @@ run i1").
        62,886 kept ones, each against a second simulation that deposits the
        loaded state and applies one edge of the same clock; 0 wrong bits in
        both (see the chip simulation notes)
+   * - S4
+     - A line for a lane whose ``LANE_EN`` bit is clear: the register and the
+       lane's ``cfg_enable`` existed, but the specification did not say what
+       happens to such a line, to ``host_wr_ready``, or to a line whose first
+       beat the lane has already taken when the bit clears.
+     - medium
+     - The interface notes now specify it: the lane takes at most one more
+       line after the register write, lines for that channel wait in its
+       write queue, and once the queue is full ``host_wr_ready`` stays low
+       for every channel until the bit is set again; no line is dropped,
+       answered early or sent to another lane.
+     - top bench, ``test=backpressure`` seeds 3 and 4 (six clears a lane
+       while its lines stream at full rate, at four offsets, and one with
+       the lane full; 12 of 12 runs pass on ``cf687f5``); the same runs fail
+       on copies of the RTL that ignore the bit or drop a disabled lane's
+       lines
    * - C1
      - Found by the first lane clock tree, not by the review: the root gate's
        enable took ``wr_valid`` and ``dram_rd_valid`` straight from the ports,

@@ -387,6 +387,8 @@ module nairn_lce_tb;
     int                   channel_a;
     int                   channel_b;
     bit                   done;
+    longint               edge_in;              // accepted on host_wr_
+    longint               edge_out;             // last beat accepted on dram<k>_wr_
   } write_t;
 
   typedef struct {
@@ -459,6 +461,7 @@ module nairn_lce_tb;
   // COUNTS
   longint wr_total;
   longint rd_total;
+  longint rd_lane_total [LANES];
   longint rd_err_total;
   longint enc_bytes_total;
   longint cmp_total;
@@ -495,6 +498,7 @@ module nairn_lce_tb;
   longint last_transfer_edge;              // last edge with a transfer on a host or memory controller port
   longint wr_ready_high_edge;              // last edge after which host_wr_ready was seen high
   longint wr_ready_low_edge;               // last edge after which host_wr_ready was seen low
+  bit     wr_stall_history [HISTORY];      // a line offered with host_wr_ready low after each edge
 
   // WRITE SIDE
   task automatic offer_write();
@@ -530,6 +534,8 @@ module nairn_lce_tb;
     entry.tag = host_wr_tag;
     entry.index = wr_index;
     entry.done = 1'b0;
+    entry.edge_in = edge_index;
+    entry.edge_out = NEVER;
     if (chan_sel_pending && edge_index > chan_sel_until) begin
       chan_sel = chan_sel_next;
       chan_sel_pending = 1'b0;
@@ -576,6 +582,7 @@ module nairn_lce_tb;
       return;
     end
     writes[id].done = 1'b1;
+    writes[id].edge_out = cycle + 1;
     expected = line_cases[writes[id].index];
     meta = case_meta(expected);
     if (line.enc != meta[11:8] || line.size != meta[6:0])
@@ -765,6 +772,7 @@ module nairn_lce_tb;
     if (host_prev_fire && host_channel >= 0) begin
       void'(read_queue[host_channel].pop_front());
       rd_total++;
+      rd_lane_total[host_channel]++;
       if (host_rd_err)
         rd_err_total++;
       host_channel = -1;
@@ -929,6 +937,7 @@ module nairn_lce_tb;
       wr_ready_high_edge = cycle;
     else
       wr_ready_low_edge = cycle;
+    wr_stall_history[cycle % HISTORY] = host_wr_valid && host_wr_ready !== 1'b1;
     if (wr_fire || host_prev_fire || cmp_prev_fire)
       last_transfer_edge = next_edge;
     for (int k = 0; k < LANES; k++)
@@ -952,6 +961,7 @@ module nairn_lce_tb;
   int   axi_skew;
   int   axi_writes_open;
   int   axi_reads_open;
+  longint axi_response_edge;              // clk edge of the last write response
   bit   axi_prev_b;
   bit   axi_prev_r;
   logic [1:0]  axi_prev_bresp;
@@ -1057,6 +1067,7 @@ module nairn_lce_tb;
         b_done = 1'b1;
         resp = axi_bresp;
         axi_writes_open--;
+        axi_response_edge = cycle + 1;
         if (chan_sel_pending && chan_sel_until == NEVER)
           chan_sel_until = cycle + 1;
       end
@@ -1413,6 +1424,194 @@ module nairn_lce_tb;
                      written_edge));
   endtask
 
+  // LANE ENABLES
+  // The bench sees only ports, so it cannot tell a line still in the write
+  // queue from one the lane has taken. Lines of channel k accepted on host_wr_
+  // and not yet written on dram<k>_wr_ count as waiting. With the bit clear and
+  // every lane drained, exactly WQ_LINES + 1 lines must wait: a full queue and
+  // the input register.
+  localparam int LANE_SETTLE_EDGES = 40;         // for the lane to send what it took before it stopped
+  localparam int LANE_HOLD_EDGES   = 120;        // host_wr_ready must stay low this long with the bit clear
+  localparam int LANE_RESUME_EDGES = 24;         // for the port to take a line once the bit is set
+  localparam int LANE_READS        = 24;         // read lines of the lane while its bit is clear
+
+  function automatic int channel_lines(int lane, longint edge_index, bit written);
+    int count;
+    count = 0;
+    foreach (writes[i])
+      if (writes[i].channel_a == lane && (written ? writes[i].edge_out : writes[i].edge_in) <= edge_index)
+        count++;
+    return count;
+  endfunction
+
+  // Last of the 16 edges before the response after which a line waited with
+  // host_wr_ready low, or -1. Used where every line is of the cleared channel.
+  function automatic longint stall_before(longint response_edge);
+    for (longint edge_index = response_edge - 1; edge_index >= response_edge - 16; edge_index--)
+      if (wr_stall_history[edge_index % HISTORY])
+        return edge_index;
+    return -1;
+  endfunction
+
+  // Holds the lane with its bit clear while the stream goes on, with reads of
+  // the lane, and gives a lower bound of the lines the lane took after the
+  // write response. All but the waiting lines of those accepted after the
+  // response were taken after it. With host_wr_ready low after stall_edge the
+  // queue was full, so at least WQ_LINES lines had not been taken then (the
+  // head may have lost its first beat), and the lane takes a line in two
+  // edges at most up to the response.
+  task automatic lane_held(int lane, longint cleared_edge, longint stall_edge, string how,
+                           output int accepted_after, output int taken_least);
+    longint reads_before;
+    int accepted;
+    int waiting;
+    longint hold_start;
+    reads_before = rd_lane_total[lane];
+    rd_left[lane] = LANE_READS;
+    rd_gap_pct[lane] = 0;
+    rd_run[lane] = 1'b1;
+    tick(LANE_SETTLE_EDGES);
+
+    // host_wr_ready low for every channel
+    hold_start = cycle;
+    accepted = wr_total;
+    while (cycle < hold_start + LANE_HOLD_EDGES && host_wr_ready !== 1'b1 && wr_total == accepted)
+      tick(1);
+    if (cycle < hold_start + LANE_HOLD_EDGES) begin
+      fail($sformatf("LANE_EN[%0d] clear since edge %0d (%s): host_wr_ready high after edge %0d, channel %0d offered",
+                     lane, cleared_edge, how, cycle, channel_of(host_wr_addr, chan_sel)));
+      tick(int'(hold_start + LANE_HOLD_EDGES - cycle));
+    end
+
+    // lines waiting, lines taken after the response, completions of those sent
+    accepted = channel_lines(lane, cycle, 1'b0);
+    waiting = accepted - channel_lines(lane, cycle, 1'b1);
+    accepted_after = accepted - channel_lines(lane, cleared_edge, 1'b0);
+    taken_least = accepted_after - waiting;
+    if (stall_edge >= 0) begin
+      int from_stall;
+      from_stall = accepted - channel_lines(lane, stall_edge, 1'b0) - (waiting - WQ_LINES)
+                   - int'((cleared_edge - stall_edge + 1) / 2);
+      taken_least = from_stall > taken_least ? from_stall : taken_least;
+    end
+    if (waiting != WQ_LINES + 1)
+      fail($sformatf("LANE_EN[%0d] clear since edge %0d (%s): %0d lines of channel %0d wait, expected %0d", lane,
+                     cleared_edge, how, waiting, lane, WQ_LINES + 1));
+    if (taken_least > 1)
+      fail($sformatf("LANE_EN[%0d] clear since edge %0d (%s): the lane took at least %0d lines after the response",
+                     lane, cleared_edge, how, taken_least));
+    if (cmp_queue[lane].size() != 0)
+      fail($sformatf("LANE_EN[%0d] clear since edge %0d (%s): %0d lines written on dram%0d not completed", lane,
+                     cleared_edge, how, cmp_queue[lane].size(), lane));
+
+    // reads of the lane went on
+    if (rd_lane_total[lane] - reads_before != LANE_READS || read_source[lane].size() != 0)
+      fail($sformatf("LANE_EN[%0d] clear since edge %0d (%s): %0d of %0d reads of dram%0d returned", lane,
+                     cleared_edge, how, rd_lane_total[lane] - reads_before, LANE_READS, lane));
+  endtask
+
+  // Sets every bit again while the stream goes on, then drains. The scoreboard
+  // checks that each waiting line goes to its own channel once, in order, and
+  // is completed once.
+  task automatic lane_released(int lane, string how);
+    longint accepted;
+    longint set_edge;
+    accepted = wr_total;
+    write_reg(REG_LANE_EN, 32'hF);
+    set_edge = axi_response_edge;
+    while (wr_total == accepted && cycle < set_edge + LANE_RESUME_EDGES)
+      tick(1);
+    if (wr_total == accepted)
+      fail($sformatf("LANE_EN[%0d] set again at edge %0d (%s): no line accepted by edge %0d", lane, set_edge, how,
+                     cycle));
+    tick(20);
+    wr_run = 1'b0;
+    reads_off();
+    drain(4000, $sformatf("lines held by LANE_EN[%0d] (%s)", lane, how));
+  endtask
+
+  // The stream starts offset edges after an aclk edge, so the clear lands at
+  // another point of the lane's two-beat handoff for each offset. Only in the
+  // one-channel stream does the queue fill before the clear.
+  task automatic lane_enable_stream(int lane, int offset, bit one_channel, output int taken_least);
+    string how;
+    int accepted_after;
+    longint cleared_edge;
+    how = $sformatf("%s stream, offset %0d", one_channel ? "one-channel" : "interleaved", offset);
+    traffic_defaults();
+    wr_pattern = one_channel ? 2 : 0;
+    wr_channel = lane;
+    tick_aligned();
+    tick(offset);
+    wr_run = 1'b1;
+    tick(40);
+    write_reg(REG_LANE_EN, 32'(4'hF & ~(4'b1 << lane)));
+    cleared_edge = axi_response_edge;
+    lane_held(lane, cleared_edge, one_channel ? stall_before(cleared_edge) : -1, how, accepted_after, taken_least);
+    lane_released(lane, how);
+  endtask
+
+  // With completions held back the lane fills up and host_wr_ready stays low,
+  // so the queue and the input register hold WQ_LINES + 1 untaken lines when
+  // the bit is cleared. Each line accepted after the response then stands for
+  // one that the lane took after it.
+  task automatic lane_enable_full(int lane, output int accepted_after);
+    string how;
+    int low_edges;
+    int guard;
+    int taken_least;
+    longint stalled_edge;
+    longint cleared_edge;
+    how = "lane full";
+    traffic_defaults();
+    cmp_ready_pct = 0;
+    wr_pattern = 2;
+    wr_channel = lane;
+    wr_run = 1'b1;
+    low_edges = 0;
+    guard = 0;
+    while (low_edges < 32 && guard < 3000) begin
+      tick(1);
+      guard++;
+      low_edges = host_wr_ready === 1'b1 ? 0 : low_edges + 1;
+    end
+    stalled_edge = cycle - low_edges;
+    if (low_edges < 32)
+      fail($sformatf("completions held back for %0d cycles and host_wr_ready still rises", guard));
+    write_reg(REG_LANE_EN, 32'(4'hF & ~(4'b1 << lane)));
+    if (wr_ready_high_edge > stalled_edge)
+      fail($sformatf("host_wr_ready rose after edge %0d, before the write response that cleared LANE_EN[%0d]",
+                     wr_ready_high_edge, lane));
+    cleared_edge = axi_response_edge;
+    cmp_ready_pct = 100;
+    lane_held(lane, cleared_edge, -1, how, accepted_after, taken_least);
+    if (accepted_after > 1)
+      fail($sformatf("LANE_EN[%0d] clear since edge %0d (%s): the lane took %0d lines after the response", lane,
+                     cleared_edge, how, accepted_after));
+    lane_released(lane, how);
+  endtask
+
+  task automatic check_lane_enables();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int taken;
+      int least;
+      int most;
+      least = 1000;
+      most = -1000;
+      for (int run = 0; run < 6; run++) begin
+        lane_enable_stream(lane, run % 4, run >= 4, taken);
+        taken = taken > 0 ? taken : 0;
+        least = taken < least ? taken : least;
+        most = taken > most ? taken : most;
+      end
+      lane_enable_full(lane, taken);
+      $display("LANE_EN[%0d] cleared: the lane took at least %0d to %0d lines after the response in 4 interleaved",
+               lane, least, most);
+      $display("  and 2 one-channel streams, and exactly %0d with the lane full (at most 1 each)", taken);
+    end
+    check_reg(REG_LANE_EN, 32'hF);
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint start_edge;
@@ -1624,6 +1823,9 @@ module nairn_lce_tb;
     reads_off();
     rd_stall = 1'b0;
     drain(5000, "merge buffer");
+
+    // lane enables cleared and set again under traffic
+    check_lane_enables();
     check_reg(REG_STATUS, 32'h10);
     check_counters_exact();
     latency_probe(4);
@@ -2142,6 +2344,7 @@ module nairn_lce_tb;
       dram_partial[k] = 1'b0;
       dram_prev_valid[k] = 1'b0;
       dram_prev_fire[k] = 1'b0;
+      rd_lane_total[k] = 0;
     end
     axi_awvalid = 1'b0;
     axi_awaddr = '0;
