@@ -13,6 +13,7 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/reports.mk
 include flow/chip.mk
+include flow/eco.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 
