@@ -14,6 +14,7 @@ include flow/handoff.mk
 include flow/reports.mk
 include flow/chip.mk
 include flow/eco.mk
+include flow/bench_bad.mk
 
 .PHONY: test model-test bench signoff lane-signoff top-signoff cases
 

@@ -17,6 +17,9 @@ module nairn_lce_tb;
   localparam int GATE_CLOSE_EDGES = 4;
   localparam int GATE_WAKE_EDGES  = 1;           // a valid reaches the write gate through its enable register
   localparam int GATE_FORCE_EDGES = 1;           // GATE_CTRL reaches the enable register by the write response
+  localparam int DRAIN_FIRST_EDGES = 1;          // host_rd_valid is already high when the stall ends
+  localparam int DRAIN_WINDOW      = 100;        // cycles, fewer than the lines of a full merge buffer
+  localparam int DRAIN_SLACK       = 2;          // lines
 
   // An odd step keeps tags unique over 65,536 lines and toggles every tag bit within a few lines.
   localparam logic [TAG_BITS-1:0] TAG_STEP = 16'h9E37;
@@ -1424,6 +1427,36 @@ module nairn_lce_tb;
                      written_edge));
   endtask
 
+  // MERGE BUFFER DRAIN
+  // Once a stall has filled the merge buffer and host_rd_ready stays high,
+  // lines must leave one a cycle from the first on. Order and data checks
+  // alone pass a buffer that drains in short bursts.
+  task automatic check_drain_rate();
+    longint released_edge;
+    longint lines_before;
+    int lines;
+    int rate;
+    released_edge = cycle;
+    lines_before = rd_total;
+    while (rd_total == lines_before && cycle < released_edge + DRAIN_FIRST_EDGES)
+      tick(1);
+    if (rd_total == lines_before) begin
+      fail($sformatf("no host_rd_ line by edge %0d after a stall that ended at edge %0d",
+                     released_edge + DRAIN_FIRST_EDGES, released_edge));
+      return;
+    end
+
+    lines_before = rd_total;
+    tick(DRAIN_WINDOW);
+    lines = int'(rd_total - lines_before);
+    rate = lines * 1000 / DRAIN_WINDOW;
+    $display("merge buffer drain: %0d lines in the %0d cycles after the first", lines, DRAIN_WINDOW);
+    $display("FIGURE drain_lines_per_kcycle %0d", rate);
+    if (lines < DRAIN_WINDOW - DRAIN_SLACK)
+      fail($sformatf("merge buffer drained %0d lines in %0d cycles with host_rd_ready high, expected at least %0d",
+                     lines, DRAIN_WINDOW, DRAIN_WINDOW - DRAIN_SLACK));
+  endtask
+
   // LANE ENABLES
   // The bench sees only ports, so it cannot tell a line still in the write
   // queue from one the lane has taken. Lines of channel k accepted on host_wr_
@@ -1822,6 +1855,7 @@ module nairn_lce_tb;
     end
     reads_off();
     rd_stall = 1'b0;
+    check_drain_rate();
     drain(5000, "merge buffer");
 
     // lane enables cleared and set again under traffic
