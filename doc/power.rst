@@ -29,6 +29,27 @@ its RVT cells, so the script repeats those modules under the LVT and SLVT
 names, whose functions are the same. Simulation has zero delay, so glitches
 are not counted.
 
+The script changes the kit models in three ways before the build:
+
+* The flop UDP (``altos_dff``) is replaced by a nonblocking register. Under
+  Verilator the UDP output can change before every flop of the same edge has
+  sampled it, so a flop behind more clock-tree buffers or behind a clock gate
+  takes the new value. With the UDP, the workload run on the lane of run
+  lane-route-4 read wrong ``rd_data`` bits from edge 27 on, while the
+  sign-off's gate-level run of the same netlist passed. Cells on the set and
+  reset flop UDPs are left out, so a netlist that uses one fails to build
+  instead of racing.
+* The timing section of each model is cut. Verilator ignores it except for
+  the delayed input copies that ``$setuphold`` drives, and these become plain
+  assignments.
+* The models are kept out of the value dump. Only the nets of the netlist
+  are read, and the signals inside the cells made up six in seven of the
+  traced signals of the lane.
+
+The latch UDP of the clock gates is kept. It is closed while the clock is
+high, and the enables it samples come from registers, which now change only
+after the edge.
+
 ``scripts/idle_power.py`` reads the value dump of each run, counts the
 transitions and the high time of every net of the design within each
 window, and writes a SAIF file that gives each cell pin the activity of its
@@ -66,19 +87,19 @@ The script exits non-zero when any of these holds:
 
 The annotated share is taken from ``report_activity_annotation``. On the
 lane the only pins left without activity are the unconnected outputs of the
-clock tree's dummy loads (984 pins).
+clock tree's dummy loads (1,008 pins on run lane-route-4).
 
 Clock nets
 ----------
 
-With the clock process of these testbenches, Verilator 5.046 marks its
-trace as changed after the rising assignment only, so the clock is recorded
-at its first rising edge and then stays high in the dump. Every net the
-simulator merges with that clock (the port and the ungated buffers of the
-tree) is affected. Gated clocks and all other nets are
-recorded in full. The script therefore gives those merged nets the activity
-of the ideal clock whenever fewer than half of its edges were seen, and
-records how many nets it replaced in ``result.json``.
+While the cell models were traced with the design, Verilator 5.046 recorded
+the testbench clock, and every net it merges with it (the port and the
+ungated buffers of the tree), at the first rising edge only. With the models
+kept out of the dump the clock is recorded in full. No net was rebuilt in
+the lane windows of run lane-route-4, and the top's idle run records every
+edge of ``clk`` and ``aclk``. The script still gives those merged nets the
+activity of the ideal clock whenever fewer than half of its edges were seen,
+and records how many nets it replaced in ``result.json``.
 
 Running
 -------
@@ -102,19 +123,25 @@ Running
      - lane global-route database, wires estimated from placement
      - ``build/power/dev/``
 
-The fragment is ``flow/power.mk``. Each Verilator build of the lane takes
-12 to 16 minutes on two threads and is kept until the netlist or a
-testbench changes. A lane run then takes about 12 minutes, most of it spent
-reading the 1.1 GB value dump of the workload run.
+The fragment is ``flow/power.mk``. ``POWER_BUILD`` moves the results and
+the builds to another folder. The Verilator builds use ``POWER_BUILD_THREADS``
+compile jobs (2 by default) and OpenROAD uses ``POWER_THREADS`` (1). On run
+lane-route-4 the two lane builds took 379 s and 214 s on two threads, with a
+peak of 1.8 GB, and are kept until the netlist, a testbench or the cell
+models change. The whole lane target took 14 minutes with its builds, and
+the value dump of the workload run is 368 MB.
 
 Figures
 -------
 
-These are development figures, from a netlist written out of an older lane
-global-route database (18 scan chains, tied by name) with wires estimated from
-placement. That netlist predates the rule that an idle lane holds
-``wr_ready`` low, so both testbenches report that one error on it. The root
-gate's output (``lane_clk``) has no edge in either idle window.
+Lane
+~~~~
+
+These figures are from the final lane netlist of run lane-route-4 with its
+typical-corner SPEF. Both testbenches pass on it, and the workload run
+reports the same load and idle windows and the same stall counts as the
+sign-off's gate-level run of that netlist. The bank figures rest on the
+typical-only model of the macro and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -125,38 +152,86 @@ gate's output (``lane_clk``) has no edge in either idle window.
      - banks, left out (mW)
      - share of load
    * - load, 299.874 to 3128.874 ns
-     - 44.43
-     - 10.08
+     - 48.25
+     - 12.11
      - 23.34
      - 100%
    * - idle run, 203.688 to 2089.688 ns
-     - 0.284
-     - 0.184
+     - 0.316
+     - 0.197
      - 0.516
-     - 0.64%
-   * - end of the workload run, 4595.239 to 6481.239 ns
-     - 1.971
-     - 0.184
+     - 0.66%
+   * - end of the workload run, 4596.182 to 6482.182 ns
+     - 2.279
+     - 0.197
      - 0.516
-     - 4.44%
+     - 4.72%
 
-Activity was annotated on 99.65% of the 278,764 cell pins in every window.
-With ``cfg_gate_force`` held high in the idle run, the ratio is
-36.32% (standard cells 16.14 mW, Clock group 8.46 mW) and the script fails, as it must.
+Activity was annotated on 99.65% of the 290,628 cell pins in every window.
+With ``cfg_gate_force`` held high in the idle run, the ratio is 37.07%
+(standard cells 17.89 mW, Clock group 10.20 mW) and the script fails, as it
+must.
 
-The idle power is mostly leakage and the free-running part of the clock tree
+The sign-off power check over the same two windows of the workload run
+gives 4.73% (2.28 mW idle against 48.21 mW), which agrees with the last row
+to within rounding.
+
+The root gate's output (``lane_clk``) has no edge in either idle window. The
+idle power is mostly leakage and the free-running part of the clock tree
 above the root gate. At the end of the workload run the data inputs keep
-changing while the valids are low. The Clock group is the same as in the idle
-run, so the extra 1.7 mW is in the input buffers and the logic in front of
-the input registers.
+changing while the valids are low. The Clock group is the same as in the
+idle run, and the extra 1.96 mW is in the Combinational (1.80 mW) and
+Sequential (0.16 mW) groups.
+
+Top
+~~~
+
+Both testbenches pass on the top-24 netlist with the lanes of run
+lane-route-4, and the workload run reports the same windows and line counts
+as the sign-off's gate-level run. The two Verilator builds took 1,035 s and
+1,146 s on two threads, with a peak of 4.8 GB.
+
+``top-idle-power`` still stops at the power step. OpenROAD's ``link_design``
+flattens the lanes into the top, so ``read_spef -path u_lane0`` finds no
+instance (STA-0276) and the top SPEF's pins on the lane boundary are not
+found. With ``link_design -hier`` in ``flow/power/power.tcl``, run by hand on
+the same SAIF files, the figures are these. The tool warns that its
+hierarchical mode is still in development.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - standard cells (mW)
+     - of which Clock group (mW)
+     - banks, left out (mW)
+     - share of load
+   * - load, 620.259 to 3449.259 ns
+     - 187.27
+     - 53.99
+     - 140.24
+     - 100%
+   * - idle run, 199.916 to 2085.916 ns
+     - 6.004
+     - 3.538
+     - 3.094
+     - 3.21%
+   * - end of the workload run, 3489.808 to 5375.808 ns
+     - 7.358
+     - 3.538
+     - 3.094
+     - 3.93%
+
+Activity was annotated on 99.66% of the 1,423,353 cell pins. The 4,842 pins
+left match in number the outputs of the dummy loads (810 in the top, 1,008
+in each lane). The bank figures are estimates, as on the lane. These figures count the cells of the four lanes, while the sign-off
+power windows of the top (8.36%) count the lanes as macros and give the
+ratio of the top's own cells only.
 
 Open items
 ----------
 
-* The top has not been run at gate level, since no top netlist with its
-  lanes exists yet. Its idle testbench passes on the RTL. The SAIF nests the
-  lane cells under ``u_lane0`` to ``u_lane3``, and whether the reader finds
-  them in the linked design is shown only by the annotated share. Its build
-  and its value dump are about five times the lane's.
-* Wires on development data are estimated from placement. The final figures
-  use the extracted SPEF.
+* ``flow/power/power.tcl`` must link with ``-hier`` before
+  ``top-idle-power`` can pass.
+* The ratio that the specification limits is also taken from the sign-off
+  power windows (``lane-idle-ratio``, ``top-idle-ratio``).

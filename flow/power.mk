@@ -3,9 +3,11 @@
 # runs of the sign-off netlists with their typical-corner SPEF. POWER_DEV=1
 # takes the lane's older global-route database instead, with estimated wires.
 POWER_BUILD := $(NAIRN_ROOT)/build/power
-POWER_THREADS ?= 2
+POWER_THREADS ?= 1
+POWER_BUILD_THREADS ?= 2
 POWER_DEV ?= 0
-POWER_SCRIPT = cd $(NAIRN_ROOT) && $(PYTHON) scripts/idle_power.py --threads $(POWER_THREADS)
+POWER_SCRIPT = cd $(NAIRN_ROOT) && $(PYTHON) scripts/idle_power.py --threads $(POWER_THREADS) \
+  --build-threads $(POWER_BUILD_THREADS)
 
 SIGNOFF_LANE := build/signoff/nairn_lane
 SIGNOFF_TOP := build/signoff/nairn_lce

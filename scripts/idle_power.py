@@ -14,8 +14,7 @@ KIT = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', '
 PERIOD_NS = 0.943
 VT_SUFFIXES = ('R', 'L', 'SL')
 
-# Trace depths reach the nets of the design and of its hardened instances,
-# but not the insides of the cell models.
+# Trace depths reach the nets of the design and of its hardened instances.
 LEVELS = {
     'lane': {
         'top': 'nairn_lane',
@@ -63,6 +62,39 @@ def run(command, log_path, cwd=ROOT, env=None):
 # The kit ships behavioural models of its RVT cells only. The LVT and SLVT
 # cells have the same functions, so the RVT modules are repeated under their
 # names. Physical-only cells get empty modules.
+#
+# Under Verilator the output of the kit's flop UDP can change before every
+# flop of the same clock edge has sampled it, so a flop behind more tree
+# buffers or a clock gate takes the new value. The UDP is therefore replaced
+# by a nonblocking register. Cells still built on a flop UDP after that (the
+# set and reset flops) are left out, so that a netlist using one fails to build.
+FLOP_UDP = re.compile(r'^(\s*)altos_dff\s*\(\s*(\w+)\s*,\s*\w+\s*,\s*(\w+)\s*,\s*(\w+)\s*,\s*\w+\s*\)\s*;', re.M)
+ANY_FLOP_UDP = re.compile(r'^\s*altos_dff(_r|_s|_sr_\d)?\s*\(', re.M)
+CLOCK_CHECK_UDP = re.compile(r'^\s*altos_dff_err\s*\([^;]*\);\n', re.M)
+
+
+def nonblocking_flop(match):
+    indent, output, clock, data = match.groups()
+    return ('%sreg %s_state;\n%salways @(posedge %s) %s_state <= %s;\n%sassign %s = %s_state;'
+            % (indent, output, indent, clock, output, data, indent, output, output))
+
+
+# Verilator ignores the timing section of each model but for the delayed
+# copies of the inputs that $setuphold drives. The section is cut and those
+# copies become plain assignments, which saves about a quarter of the
+# memory of the lane's build.
+TIMING = re.compile(r'\n\s*// Timing\n.*?endspecify', re.S)
+
+
+def without_timing(model):
+    match = TIMING.search(model)
+    if not match:
+        return model
+    delayed = sorted(set(re.findall(r'\bdelayed_(\w+)', match.group(0))))
+    assigns = ''.join('\n\tassign delayed_%s = %s;' % (name, name) for name in delayed)
+    return model[:match.start()] + assigns + model[match.end():]
+
+
 def write_cell_models(path):
     source = os.path.join(KIT, 'verilog', 'stdcell')
     primitives = {}
@@ -72,10 +104,18 @@ def write_cell_models(path):
         for match in re.finditer(r'^primitive\s+(\w+).*?^endprimitive', text, re.S | re.M):
             primitives.setdefault(match.group(1), match.group(0))
         for match in re.finditer(r'^module\b.*?^endmodule', text, re.S | re.M):
+            model, flops = FLOP_UDP.subn(nonblocking_flop, match.group(0))
+            if ANY_FLOP_UDP.search(model):
+                continue
+            if flops:
+                model = CLOCK_CHECK_UDP.sub('', model)
+            model = without_timing(model)
             for suffix in VT_SUFFIXES:
-                modules.append(match.group(0).replace('_ASAP7_75t_R', '_ASAP7_75t_' + suffix))
+                modules.append(model.replace('_ASAP7_75t_R', '_ASAP7_75t_' + suffix))
+    # Only the nets of the netlist are read from the value dump, so the
+    # signals inside the cells, six in seven of the traced ones, are left out.
     with open(path, 'w') as handle:
-        handle.write('`timescale 1ns/1ps\n')
+        handle.write('`timescale 1ns/1ps\n/* verilator tracing_off */\n')
         handle.write('\n\n'.join(list(primitives.values()) + modules) + '\n')
 
 
@@ -436,14 +476,24 @@ def build(args, bench, depth, files, obj, out):
         log('%s: build is up to date' % bench)
         return binary
     os.makedirs(obj, exist_ok=True)
-    command = ['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-Wno-fatal', '-Wno-lint',
-               '-Wno-style', '-Wno-UNOPTFLAT', '-Wno-MULTITOP', '-Wno-MODDUP', '-Wno-TIMESCALEMOD',
+    if os.path.exists(binary):
+        os.remove(binary)
+
+    # Verilator holds its memory until a --build has compiled, so the C++
+    # is compiled in a second step.
+    command = ['verilator', '--cc', '--exe', '--main', '--timing', '--timescale', '1ns/1ps', '-Wno-fatal',
+               '-Wno-lint', '-Wno-style', '-Wno-UNOPTFLAT', '-Wno-MULTITOP', '-Wno-MODDUP', '-Wno-TIMESCALEMOD',
                '--trace', '--trace-underscore', '--trace-depth', str(depth), '--top-module', bench,
-               '-j', str(args.threads), '--threads', '1', '--output-split-cfuncs', '1000',
-               '--Mdir', obj, '-o', 'sim'] + files
-    code, seconds = run(command, os.path.join(out, bench + '_build.log'))
+               '--threads', '1', '--output-split-cfuncs', '1000', '--Mdir', obj, '-o', 'sim'] + files
+    build_log = os.path.join(out, bench + '_build.log')
+    code, seconds = run(command, build_log)
+    if code == 0:
+        command = ['make', '-C', obj, '-f', 'V%s.mk' % bench, '-j', str(args.build_threads)]
+        code, compile_seconds = run(command, os.path.join(out, bench + '_compile.log'))
+        seconds += compile_seconds
+        build_log = os.path.join(out, bench + '_compile.log')
     if code != 0 or not os.path.exists(binary):
-        raise Failure('%s did not build, see %s' % (bench, os.path.join(out, bench + '_build.log')))
+        raise Failure('%s did not build, see %s' % (bench, build_log))
     with open(stamp_path, 'w') as handle:
         handle.write(digest)
     log('%s: built in %.0f s' % (bench, seconds))
@@ -480,7 +530,8 @@ def main():
     parser.add_argument('--idle-plusarg', action='append', default=[])
     parser.add_argument('--limit-pct', type=float, default=14.0)
     parser.add_argument('--min-annotated-pct', type=float, default=95.0)
-    parser.add_argument('--threads', type=int, default=2)
+    parser.add_argument('--threads', type=int, default=1, help='OpenROAD threads')
+    parser.add_argument('--build-threads', type=int, default=2, help='compile jobs of a Verilator build')
     parser.add_argument('--development', action='store_true',
                         help='older netlist: figures are marked, bench errors are reported but not fatal')
     args = parser.parse_args()

@@ -18,7 +18,9 @@ if {[info exists ::env(POWER_ODB)]} {
   foreach netlist $::env(POWER_NETLISTS) {
     read_verilog $netlist
   }
-  link_design $::env(POWER_TOP)
+  # The lanes stay as instances, so that each one's parasitics are read
+  # into it (read_spef -path); a flat link loses them (STA-0276).
+  link_design -hier $::env(POWER_TOP)
 }
 
 read_sdc $::env(POWER_SDC)
