@@ -72,3 +72,21 @@ lane-eco-gate: $(LANE_ECO_RESULTS)/6_final.gds
 	if $(call orfs,nairn_lane) $(call eco_args,$(LANE_TREE_ARGS),$(LANE_ECO_SOURCE),$(LANE_ECO_GATE)) run \
 	  RUN_LOG_NAME_STEM=5_3_eco_gate NAIRN_ECO_STAGE=route NAIRN_ECO_ROUND=$(ECO_ROUNDS); then exit 1; fi
 	grep -q "nets left unrouted" $(LANE_WORK)/logs/asap7/nairn_lane/$(LANE_ECO_GATE)/5_3_eco_gate.log
+
+# THRESHOLD SWAP
+# Cells on the paths within the setup margin go one threshold faster on the
+# routed database, which keeps every wire; the stock finish then writes the
+# variant's GDS, netlist and parasitics. Lane-route-5 missed setup by 2.9 ps
+# at one endpoint, and the rerouting ECO above left corner-spacing
+# violations beside the nets it routed again.
+ECO_VT_VARIANT ?= vt
+ECO_VT_MARGIN ?= 15
+LANE_ECO_VT_RESULTS = $(LANE_WORK)/results/asap7/nairn_lane/$(ECO_VT_VARIANT)
+
+$(LANE_ECO_VT_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/flow/eco_vt.tcl
+	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) FLOW_VARIANT=$(ECO_VT_VARIANT) NAIRN_ECO_SOURCE=../$(ECO_SOURCE)/6_final \
+	  SETUP_SLACK_MARGIN=$(ECO_VT_MARGIN) run RUN_SCRIPT=$(NAIRN_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) FLOW_VARIANT=$(ECO_VT_VARIANT) do-6_report do-gds
+
+.PHONY: lane-eco-vt
+lane-eco-vt: $(LANE_ECO_VT_RESULTS)/6_final.gds
