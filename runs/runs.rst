@@ -304,6 +304,16 @@ over the core.
      - 0
      - not counted
      - not counted
+   * - `lane-route-5 <lane-route-5.rst>`_
+     - ``2568447`` on lane-route-4's placement, tree of ``709598b`` (balance to the 90th percentile, tree nets held to 35 ps), 8 and 10 threads
+     - GDS (detailed route 0 violations in 2 h 05 min), whole sign-off, threshold-swap ECO and a second whole sign-off
+     - -2.9 extracted (sign-off, 1 endpoint); +16.4 after the threshold-swap ECO (sign-off, SIGNOFF PASS)
+     - -2.9
+     - 2.5 (sign-off, FF); 0.9 after the threshold-swap ECO (sign-off, FF)
+     - 0
+     - 0
+     - not counted
+     - 52.4% of the free core (own check)
 
 Top tree and route runs
 -----------------------
@@ -489,6 +499,24 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 79.7 after the tree (72.1 at FF)
      - 2,837 after the tree
      - 29 after 15 extra iterations
+   * - `top-26 <top-26.rst>`_
+     - ``d8a0b4e`` to placement, tree of ``709598b``, working-copy RTL of the read return, 4 threads
+     - tree; global route stopped in setup repair
+     - -2,865 (scan_en bound of the old flow constraints); -6.3 on other paths
+     - -56,155
+     - 10.0 after hold repair
+     - 74.1 after the tree (52.4 at FF)
+     - 2,516 after the tree
+     - 0
+   * - `top-27 <top-27.rst>`_
+     - ``f165031`` (RTL ``cf687f5``, trunk, 13 gates, scan_en tree), 4 and 6 threads
+     - global route; repair stopped in its slew pass
+     - +1.6 after the tree; -339.6 on global routes before repair
+     - not recorded
+     - -32.1 on global routes before repair
+     - 63.3 after the tree (48.4 at FF)
+     - 3,476 after the tree
+     - 47 after 15 extra iterations
 
 Sign-off runs
 -------------
@@ -528,3 +556,15 @@ Sign-off runs
      - top-24, lane views of lane-route-4
      - FAIL, 21 passed (LVS, DRC, routing, IR, equiv, rtl, gatesim, bench, mutants, coverage, power among them)
      - size (53,496 synthesized cells against 48,000), crossings (84 from ``scan_in`` unlisted, listed since), macros and ir (only their stale open rows), slack (setup -128.9 ps at SS, hold -11.1 ps at FF, shift hold -58.6 ps from ``scan_en``), clocks (port skew 49.4 ps on 13 registers, clock slew 122.5 ps at TT on 5 pins), electrical (49 slew pins at SS), levels (the lane run says FAIL)
+   * - nairn_lane (whole, ``--record``)
+     - lane-route-5
+     - FAIL, 26 passed (clocks on its own terms, LVS, DRC, IR, electrical, equiv, gatesim among them)
+     - slack (setup -2.9 ps at SS at one endpoint), clocks (only its stale open row: port-register skew 40.0 ps passes)
+   * - nairn_lane (whole, ``--record``)
+     - lane-route-5 after the rerouting ECO (``make lane-eco``)
+     - FAIL, 26 passed (slack among them)
+     - routing (98 corner-spacing and end-of-line violations on M2 to M4 beside rerouted nets), drc (37 corner-spacing markers on M2 and M3)
+   * - nairn_lane (whole, ``--record``)
+     - lane-route-5 after the threshold-swap ECO (``make lane-eco-vt``)
+     - PASS, 28 passed
+     - none (setup +16.4 ps at SS, hold +0.9 ps at FF, port-register skew 41.4 ps)

@@ -13,23 +13,23 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
 ![Top level after detailed routing, run top-24: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-24.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violation, have a whole sign-off run and hand-off views from `make`.
-The lane (run lane-route-4, RTL of `2568447`) passes 25 checks, setup
-(+21.2 ps at SS), hold, slew, IR, DRC and LVS among them, and misses only
-port-register skew (49.3 ps against 47.2 ps on 73 of 1,364 port registers).
-The top (run top-24, RTL of `45740a7`, on the lane of run lane-route-4)
-passes 21 checks, DRC, LVS, IR, routing, equivalence, the RTL proof and the
-gate-level MBIST runs among them. It misses setup (-128.9 ps at SS from
-`host_rd_ready`), hold (-11.1 ps at FF, and -58.6 ps in shift from
-`scan_en`), port-register skew (49.4 ps on 13 registers), clock-pin slew
-(122.5 ps at TT on 5 pins), slew on 49 pins, the size check (53,496
-synthesized cells against 48,000, since the top infers no clock gates) and
-the levels check (the lane is not signed off). Its crossings check failed on
-84 unlisted crossings from `scan_in`, which are listed since and pass in a
-run of that check alone. About 80 ps of every host-port path goes to the 5%
-derate on the clock insertion that the port reference and the capturing
-register do not share (see the record of top-24).
+The design is **not signed off**. The lane partition is: its run
+lane-route-5 (RTL of `2568447`, a new tree balanced to the 90th percentile
+of its register arrivals) with the threshold-swap ECO of `make lane-eco-vt`
+gives `SIGNOFF PASS nairn_lane` with 28 checks passed, setup +16.4 ps at SS,
+hold +0.9 ps at FF and port-register skew 41.4 ps against 47.2 ps. That
+database comes from `make lane-final` followed by `make lane-eco-vt`; the ECO
+is not yet a step of `make lane-final`. The top's last routed run is still
+top-24 (RTL of `45740a7`, on the lane of lane-route-4), which passes 21
+checks and misses setup (-128.9 ps at SS from `host_rd_ready`), hold
+(-11.1 ps at FF, -58.6 ps in shift from `scan_en`), port-register skew,
+clock-pin slew, slew on 49 pins, the size check and the levels check. The
+RTL (`cf687f5`: a registered host read ready, registered merge-bank inputs)
+and flow (a common clock trunk, 13 inferred clock gates, a scan_en tree and
+the shift budgets in the flow's constraints) that answer those misses have
+reached global routing only (run top-27): setup +1.6 ps after the tree on
+placement estimates, 39,789 synthesized cells, but 47 global-route overflows
+beside the east merge banks.
 Each miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
@@ -59,13 +59,13 @@ check on the RTL; "own" marks the project's own scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane setup at SS, extracted | WNS 0 | +21.2 ps, hold +3.5 ps at FF | lane sign-off, lane-route-4 |
-| lane detailed route | no violation | 0 after 2 h 35 min on 8 threads | lane-route-4 |
-| lane clock-pin slew at TT | at most 60 ps | passes at every register pin; 80.7 ps at 15 tree buffer inputs (own check) | lane sign-off clocks check and own clock-slew script, lane-route-4 |
-| lane port-register skew | within 5% of the period of the mean | 49.3 ps at SS on 73 of 1,364 (47.2 allowed) | lane sign-off clocks check, lane-route-4 |
-| lane static IR drop | at most 0.8% | 0.47% (3.3 mV) | lane sign-off, lane-route-4 |
-| lane slew, capacitance, fanout | Liberty and SDC limits | pass | lane sign-off electrical check, lane-route-4 |
-| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-4 |
+| lane setup at SS, extracted | WNS 0 | -2.9 ps at one endpoint before the ECO; +16.4 ps after the threshold-swap ECO, hold +0.9 ps at FF | lane sign-off, lane-route-5 and its ECO |
+| lane detailed route | no violation | 0 after 2 h 05 min on 10 threads (30.4 GB) | lane-route-5 |
+| lane clock-pin slew at TT | at most 60 ps | 43.7 ps at register pins, passes; 68.7 ps at 4 tree buffer inputs (own check) | lane sign-off clocks check and own clock-slew script, lane-route-5 |
+| lane port-register skew | within 5% of the period of the mean | 40.0 ps at SS, none of 1,364 over 47.2 | lane sign-off clocks check, lane-route-5 |
+| lane static IR drop | at most 0.8% | 0.47% VDD and VSS | lane sign-off, lane-route-5 |
+| lane slew, capacitance, fanout | Liberty and SDC limits | pass (301.1 ps worst at FF) | lane sign-off electrical check, lane-route-5 |
+| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-5 |
 | top setup at SS, extracted | WNS 0 | -128.9 ps from `host_rd_ready` into the output stage (751 endpoints), -13.2 ps at TT | top sign-off, top-24 |
 | top hold, extracted | 0 | -11.1 ps at FF (34 endpoints); -58.6 ps at SS in shift from `scan_en` | top sign-off, top-24 |
 | top clock tree | port registers within 47 ps of the mean | 49.4 ps at SS on 13 of 1,184; register skew 119.9 ps at SS after routing, insertion 808.9 ps | top sign-off clocks check and own skew script, top-24 |
@@ -75,23 +75,25 @@ check on the RTL; "own" marks the project's own scripts.
 | top DRC | clean | clean (stock classes only) | top sign-off, top-24 |
 | top LVS, equivalence | clean | pass | top sign-off, top-24 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-24 |
-| setup slack at SRAM pins | at least 60 ps | lane 275.1 ps (worst, out of a bank); top -22.2 ps into merge banks 4 to 7 (bank 7 `wen_in`), +290.0 ps out | own, lane-route-4 and top-24 |
-| idle standard-cell power | at most 14% of full load | lane 4.73% (2.28 mW against 48.21 mW, lane-route-4); top 8.36% (5.73 mW against 68.56 mW, top-24) | own, from two sign-off power windows of each level's workload |
-| utilization per partition | 54% | lane 52.3% after routing (lane-route-4); top 19.6% (top-24) | own, lane-route-4 and top-24 |
-| SLVT share | at most 28% of cells | lane 8.0%, top 42.4% (the enable muxes of the top), chip 14.4% | own, lane-route-4 and top-24 |
+| setup slack at SRAM pins | at least 60 ps | lane 268.1 ps (worst, out of a bank, lane-route-5); top -22.2 ps into merge banks 4 to 7 (bank 7 `wen_in`), +290.0 ps out (top-24); every pin group by macro in the reports | own, lane-route-5 and top-24 |
+| idle standard-cell power | at most 14% of full load | lane 4.73% (2.28 mW against 48.21 mW, lane-route-4), 4.72% in the own gate-level simulation; top 8.36% (5.73 mW against 68.56 mW, top-24); chip 5.68% | own, from two sign-off power windows of each level's workload, and the own idle simulation of the lane |
+| utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 19.6% (top-24) | own, lane-route-5 and top-24 |
+| SLVT share | at most 28% of cells | lane 7.9% (lane-route-5); top 42.4% (the enable muxes of the top, top-24), 834 of 39,789 synthesized cells with inferred gates (top-27, not laid out past global routing); chip 14.4% (top-24 with lane-route-4) | own |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590; top 106 ports, its own 22 chains up to 636 | own chain list, lane-route-4 and top-24 |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits | own, lane-route-4 and top-24 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits; whole chip through the top's ports, 0 wrong bits | own, lane-route-4 and top-24 |
+| scan capture, one clock each | every captured bit | only `clk`: 62,886 captured and 70 kept bits, 0 wrong; only `aclk`: 70 captured and 62,886 kept, 0 wrong | own whole-chip simulation, top-24 with lane-route-4 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
 | lane throughput each way | 495 lines a kcycle | 500 and 500 | bench, lane `test=workload` |
 | decode latency, top | at most 8 cycles | 7 | bench, s2_top_bench3 |
 | decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
-| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL; lane netlists pass in gate-level runs | bench, lane sign-off gatesim |
+| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-24 with lane-route-4 |
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
-| top size in synthesis | at most 1.5 times the planned 32,000 cells | 53,496 cells, fails (no inferred clock gates at the top) | top sign-off size check, top-24 |
+| top size in synthesis | at most 1.5 times the planned 32,000 cells | 53,496 cells, fails (no inferred clock gates, top-24); 39,789 with 13 inferred gates on `cf687f5` (own count, top-27, no sign-off yet) | top sign-off size check, top-24; own count, top-27 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 | run v3_lane_full; top sign-off of top-24 |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
+| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; merged top GDS holds the lanes; lane Liberty clock to output up to 67.5 ps early against the lane's own timing at SS, fails | own hand-off checks, lane-route-4 and top-24 |
 | flat timing across both levels | WNS 0 | setup -115.6 ps and hold -20.0 ps at SS, hold -15.9 ps at FF in func; hold -81.2 ps at SS in shift; port registers up to 55.1 ps from the mean | own, top-24 with lane-route-4 |
 
 ## Using it
@@ -109,16 +111,23 @@ from `signoff` counts as signed off.
 | `make lane-place`, `make top-place`, `make top-global-route` | the physical flow of each level; every stage reruns only when its inputs' content changes |
 | `make lane-final`, `make top-final` | each level from synthesis to GDS |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the project's own scripts (scan chain list and shift, own checks, flat timing, idle power, four-state check) |
+| `make lane-eco`, `make lane-eco-vt`, `make top-eco` | post-route ECO on a level's routed database in a variant of its own: repair and reroute of the changed nets, or threshold swaps alone |
+| `make chip-mbist`, `chip-mbist-stuck`, `chip-scan-shift`, `chip-capture-clk`, `chip-capture-aclk` | gate-level simulations of the whole chip (the top's netlist with four lanes) |
+| `make handoff-checks`, `make mbist-map`, `make reports` | the hand-off checks, the MBIST macro map and the report tables in `doc/` |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the project's own scripts (scan chain list and shift, own checks, flat timing, idle power, four-state check, whole-chip simulations, hand-off checks, reports) |
 
 The project's own scripts stand in for what `signoff` does not measure. Each
 fails on a miss and has a target that shows it failing on a bad input:
 `lane-scan-chains-bad`, `lane-scan-shift-bad`, `own-checks-bad`,
-`flat-timing-bad`, `idle-ratio-bad`, `idle-power-bad`, `xcheck-bad` and
-`lane-floorplan-check-bad`.
+`flat-timing-bad`, `idle-ratio-bad`, `idle-power-bad`, `xcheck-bad`,
+`lane-floorplan-check-bad`, `chip-mbist-bad`, `chip-scan-shift-bad`,
+`chip-capture-bad`, `handoff-checks-bad`, `reports-bad`, `lane-eco-gate`,
+`bench-lane-enable-bad` and `bench-drain-bad`.
 
 `make signoff` has not yet run end to end from a clean checkout; its steps have
-run one by one on the layouts of runs lane-route-4 and top-24.
+run one by one on the layouts of runs lane-route-4, lane-route-5 and top-24.
+The post-route ECO stages are not yet steps of `make lane-final` or
+`top-final`.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -133,5 +142,5 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | ORFS configurations and the project's hook scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | the plan (specification), the interface, integration notes and the design review |
+| `doc/` | the plan (specification), the interface, integration notes, the design review, the reports, the lane port budgets, the hand-off notes with the MBIST macro map, scan and power notes, and the whole-chip simulations |
 | `runs/` | the run table and a record of each run that decided something |
