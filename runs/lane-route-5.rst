@@ -1,5 +1,5 @@
 lane-route-5: the lane tree balanced to its 90th percentile
-==========================================================
+===========================================================
 
 This run takes lane-route-4's placement (RTL ``2568447``, unchanged since)
 through a new tree, global and detailed routing and the finish, in its own
