@@ -63,10 +63,15 @@ Diagnosis
 * The overflows sit in the same places as top-25's: in gcells along the
   east pin edge of merge bank 6 (x 328 to 330 um) and along bank 7 and the
   east end of the bank row (x 349 to 352 um), from y 235 to 287 um, where
-  the banks leave two to seven horizontal tracks. The registered bank inputs
-  of ``cf687f5`` (72 flops beside each bank) and the inferred gates add
-  cells at those pin edges. The next try needs a placement keep-out or a
-  lower density along the bank pin edges, read on the congestion map first.
+  the banks leave two to seven horizontal tracks. Counted on the tree
+  database, those two patches hold 997 and 1,230 cells: 506 and 756 logic
+  cells without a register name, 153 and 121 hold buffers, 82 and 186 flops
+  of the tag FIFO's side entries, and fewer than eight each of the new bank
+  input registers (``bank_wdata``). The cause is not found yet. Top-24,
+  without the gates, the trunk and the new read return, had no overflow, and
+  top-26 with the gates and the trunk had none either, so the new read
+  return and its extra hold buffers are the first suspects; the congestion
+  map is to be read before the next try.
 * The slew repair on global routes moved through about 1,000 nets every
   10 to 15 minutes after its first 50,000, and was stopped. The nets of
   the congested patch and of the scan_en tree are the first to check.
