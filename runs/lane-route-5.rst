@@ -218,8 +218,13 @@ whole sign-off ran on them (``--record``); see below. Neither ECO stage is
 yet a step of ``make lane-final``, so ``make`` alone rebuilds the layout
 before the ECO.
 
-Own checks (pre-ECO layout, sign-off parasitics)
-------------------------------------------------
+Own checks (sign-off parasitics)
+--------------------------------
+
+Run first on the layout before the ECO, then on the signed-off layout of
+the threshold-swap ECO with its own sign-off parasitics; the figures below
+are the same in both, but for the SLVT count (6,472 and then 6,485 SLVT
+cells) and the SS insertion (432.8 and then 431.4 ps).
 
 .. code-block:: text
 
@@ -228,6 +233,12 @@ Own checks (pre-ECO layout, sign-off parasitics)
    PASS  utilization/nairn_lane  52.4% (at most 54%)
    clock_skew: 27 passed, 0 failed (SS insertion 432.8 ps mean, skew 63.2 ps)
    FAIL  clock_slew/nairn_lane/TT/func  worst 68.7 ps at clkbuf_bank2/A, 4 of 18633 clock-tree pins over 60 ps
+
+The scan shift simulation through the 21 chains on the signed-off netlist
+(``make lane-scan-shift`` with that run's netlist) checked 2,128 bits with
+0 wrong. The lane's views were then written again from the signed-off
+database (``make lane-views``): mean register arrival 408.1 ps in the slow
+view.
 
 The four slow tree pins are the inputs of the two east bank buffers and two
 split buffers, as the tree's own reading showed (76.8 ps on placement

@@ -80,7 +80,7 @@ check on the RTL; "own" marks the project's own scripts.
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 19.6% (top-24) | own, lane-route-5 and top-24 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-5); top 42.4% (the enable muxes of the top, top-24), 834 of 39,789 synthesized cells with inferred gates (top-27, not laid out past global routing); chip 14.4% (top-24 with lane-route-4) | own |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590; top 106 ports, its own 22 chains up to 636 | own chain list, lane-route-4 and top-24 |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the final netlist; top 106 of 106 chains, 0 wrong bits; whole chip through the top's ports, 0 wrong bits | own, lane-route-4 and top-24 |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the signed-off netlist (lane-route-5); top 106 of 106 chains, 0 wrong bits (top-24); whole chip through the top's ports, 0 wrong bits (top-24 with lane-route-4) | own |
 | scan capture, one clock each | every captured bit | only `clk`: 62,886 captured and 70 kept bits, 0 wrong; only `aclk`: 70 captured and 62,886 kept, 0 wrong | own whole-chip simulation, top-24 with lane-route-4 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
