@@ -43,6 +43,9 @@ log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5
 
 log_cmd estimate_parasitics -global_routing
 repair_timing_helper -setup
+if { [env_var_exists_and_non_empty NAIRN_HOLD_CELLS] } {
+  unset_dont_use [get_lib_cells $::env(NAIRN_HOLD_CELLS)]
+}
 repair_timing_helper -hold
 log_cmd global_route -start_incremental
 log_cmd detailed_placement

@@ -616,6 +616,14 @@ report_tree $reports/4_cts_tree.rpt "after the tree, before repair"
 # different gated branches, whose arrivals differ by up to the tree's spread.
 # At the top that took over 10,000 hold buffers, beyond the resizer's default
 # cap of a fifth of the instances.
+# Where the level names them, hold is fixed with the kit's delay cells, which
+# the platform lists as dont-use with every other xp67 cell. An HB4xp67 gives
+# about 36 ps at FF where the BUFx2 that repair takes otherwise gives 15 ps,
+# so the top's host inputs need a third of the cells (run top-27 took 3,476
+# hold buffers here).
+if { [env_var_exists_and_non_empty NAIRN_HOLD_CELLS] } {
+  unset_dont_use [get_lib_cells $::env(NAIRN_HOLD_CELLS)]
+}
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

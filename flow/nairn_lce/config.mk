@@ -106,6 +106,8 @@ LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(LANE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(LANE_FAST_LIB)
 export HOLD_SLACK_MARGIN = 10
+# Hold is fixed with delay cells (flow/post_cts.tcl).
+export NAIRN_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
 
 # ROUTING AND FINISH
 # The top's global route step is the project's own (flow/global_route.tcl).

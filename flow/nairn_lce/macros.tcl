@@ -131,5 +131,32 @@ dict for {bank inst} $banks {
   set x [expr { $x + $bank_width + ($bank % 2 == 0 ? $pair_channel : $back_gap) }]
 }
 
+# TAG FIFO
+# The merge buffer's tag and error entries and their one-hot pointers (about
+# 2,400 flops) are fenced in a box east of the bank row for global placement.
+# Left free, they settled under banks 6 and 7 (run top-27), where the banks
+# cut M2 and M4, and global routing kept 47 overflows along the pin edges
+# there. Top-24 had them east of the row and routed without overflow.
+set tag_gap [expr { round(8.0 * $dbu) }]
+set tag_width [expr { round(40.0 * $dbu) }]
+set tag_height [expr { round(62.0 * $dbu) }]
+set tag_x [expr { $row_x + $row_width + $tag_gap }]
+set tag_region [odb::dbRegion_create $block tag_fifo_box]
+$tag_region setRegionType EXCLUSIVE
+odb::dbBox_create $tag_region $tag_x [expr { [$core yMax] - $tag_height }] \
+  [expr { $tag_x + $tag_width }] [$core yMax]
+set tag_group [odb::dbGroup_create $tag_region tag_fifo_box]
+set tag_cells 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_merge_buffer\.(side_entry|read_select|write_select)} [$inst getName]] } {
+    $tag_group addInst $inst
+    incr tag_cells
+  }
+}
+if { $tag_cells == 0 } {
+  utl::error FLW 938 "no tag FIFO registers found in u_merge_buffer"
+}
+utl::info FLW 939 "tag FIFO: $tag_cells cells fenced at x [microns $tag_x] to [microns [expr { $tag_x + $tag_width }]] um"
+
 utl::info FLW 936 [format "lanes %s um wide, channels %s um, strip %s um from the lanes to the core edge" \
   [microns $lane_width] [microns $channel] [microns [expr { [$core yMax] - $lane_top }]]]
