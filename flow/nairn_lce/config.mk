@@ -100,6 +100,11 @@ export NAIRN_GATES_TO_SINKS = 0
 export NAIRN_DIRECT_GATE_SINKS = 24
 export NAIRN_GATES_BELOW_DELAY = 3
 export NAIRN_SPLIT_GATED_SLEW = 50
+# Every tree net is held to 35 ps at SS on placement estimates, as in the
+# lane. The top's sign-off read 153.8 ps at TT on a balance buffer input and
+# 122.5 ps on five host register clock pins (run top-24), where the limit on
+# tree pins is 60 ps.
+export NAIRN_SPREAD_LEAF_SLEW = 35
 
 # REPAIR CORNERS
 LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib
