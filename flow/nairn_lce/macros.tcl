@@ -138,8 +138,8 @@ dict for {bank inst} $banks {
 # cut M2 and M4, and global routing kept 47 overflows along the pin edges
 # there. Top-24 had them east of the row and routed without overflow.
 set tag_gap [expr { round(8.0 * $dbu) }]
-set tag_width [expr { round(40.0 * $dbu) }]
-set tag_height [expr { round(62.0 * $dbu) }]
+set tag_width [expr { round(48.0 * $dbu) }]
+set tag_height [expr { round(70.0 * $dbu) }]
 set tag_x [expr { $row_x + $row_width + $tag_gap }]
 set tag_region [odb::dbRegion_create $block tag_fifo_box]
 $tag_region setRegionType EXCLUSIVE
@@ -155,6 +155,53 @@ foreach inst [$block getInsts] {
 }
 if { $tag_cells == 0 } {
   utl::error FLW 938 "no tag FIFO registers found in u_merge_buffer"
+}
+
+# The head select is an AND-OR tree whose cells lost their names in synthesis.
+# Left out of the fence, it piled up along the box's edges, and global routing
+# kept 16,600 overflows there after five rounds. Every logic cell fed only by
+# fenced cells joins the fence, down to the head.
+set fenced [dict create]
+foreach inst [$tag_group getInsts] {
+  dict set fenced [$inst getName] 1
+}
+set frontier [$tag_group getInsts]
+while { [llength $frontier] } {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set candidate [$load getInst]
+        set name [$candidate getName]
+        if { [dict exists $fenced $name] || [[$candidate getMaster] isBlock] \
+            || [regexp {^(DFF|SDF|ICG|ASYNC)} [[$candidate getMaster] getName]] } {
+          continue
+        }
+        set inside 1
+        foreach input [$candidate getITerms] {
+          if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+            continue
+          }
+          set driver [[$input getNet] getFirstOutput]
+          if { $driver == "NULL" || ![dict exists $fenced [[$driver getInst] getName]] } {
+            set inside 0
+            break
+          }
+        }
+        if { $inside } {
+          dict set fenced $name 1
+          $tag_group addInst $candidate
+          lappend next $candidate
+          incr tag_cells
+        }
+      }
+    }
+  }
+  set frontier $next
 }
 utl::info FLW 939 "tag FIFO: $tag_cells cells fenced at x [microns $tag_x] to [microns [expr { $tag_x + $tag_width }]] um"
 
