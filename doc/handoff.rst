@@ -56,7 +56,8 @@ Each level's folder holds the files below, named after the level.
      - ``handoff-lef-check``
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing view at SS, TT and FF
-     - flow/block_views.tcl, OpenSTA's write_timing_model with the flow's SPEF
+     - flow/block_views.tcl, OpenSTA's write_timing_model with the flow's
+       SPEF, and the port arcs from the block's own timing
      - ``handoff-liberty-check``, lane only
    * - ``<level>.v``
      - netlist, the same as sign-off's
@@ -133,7 +134,7 @@ fail on a bad input.
      - one shape dropped (``handoff-gds-check-bad``)
    * - lane Liberty against the lane's timing on its final layout
      - ``handoff-liberty-check``
-     - fails at every corner on clock to output, see below
+     - pass at every corner on the views of lane-route-5, see below
      - one setup arc 20 ps larger (``handoff-liberty-check-bad``)
    * - MBIST map: one macro a bit, bit as documented
      - ``make mbist-map``, and ``make handoff`` compares the committed map
@@ -154,48 +155,142 @@ session for each corner and output load (1.44, 11.52 and 46.08 fF, points of
 the view's tables). Each input is launched at the clock edge with no delay, so
 its setup and hold margins follow from the port slacks, and each output is
 captured at the next edge with no delay, which gives its clock to output
-delay. The tolerance is 2 ps.
+delay. The check reads the view as the top's timer does. Setup and hold arcs
+are compared with the margins under the OCV derates of the view constraints,
+clock to output arcs with the delays without derates, and each table is read
+at the load plus the output pin's capacitance. The tolerance is 2 ps.
+
+Lane timing views
+~~~~~~~~~~~~~~~~~
+
+write_timing_model builds the table of each output from the delay table of
+the cell that drives the output. It takes the path's arrival at the port,
+removes the driver's delay at the output net's own capacitance, adds the
+driver's delay at the table's load, and puts the net's capacitance on the
+output pin, where the parent adds it to its own load. The wire's capacitance
+is kept that way, but its resistance is lost, and with it the wire delay that
+the load adds and the slew that the wire degrades. In lane-route-5,
+``rd_tag[8]`` is driven by a ``BUFx2`` through 2.3 kohm and 15.8 fF of wire,
+and its view from write_timing_model alone was early at SS by 0.9 ps at
+1.44 fF, 7.2 ps at 11.52 fF and 27.2 ps at 46.08 fF. The check of
+lane-route-4 read the tables at the load without the pin's capacitance, which
+overstated the error (42.2 ps at 1.44 fF).
+
+The settings around write_timing_model do not change this. Every port net is
+annotated from the SPEF (the only drivers without parasitics are the clock
+tree's dummy loads), and the flow's SPEF of lane-route-5 is the same as each
+of sign-off's SS, TT and FF files, because the kit has one extraction corner.
+A ``set_load`` of 11.52 fF on the outputs before the SPEF is read moved the
+whole table of ``rd_tag[8]`` up by 36.5 ps and left its pin capacitance as it
+was, because the arrival is taken with the load and the driver's delay is
+removed without it.
+
+flow/block_views.tcl therefore replaces the port arcs of the model with the
+lane's own timing in the same session. Each output is timed at every load of
+its table, with the SPEF read again after each ``set_load``, since the timer
+keeps the reduced output nets of the first load otherwise. The table takes
+the clock to output delay and the slew at the port, and the output pins carry
+no capacitance. The combinational arcs (``test_mode`` to ``scan_out``) are
+rebuilt the same way.
+
+write_timing_model also leaves out every derate. The top's constraints derate
+every cell delay by 5%, and OpenSTA applies that derate to the clock to output
+arcs of the lane instances as to those of any cell, which gives the flat
+timing's derated delay, since no lane output path starts at a bank. OpenSTA
+derates no timing check with it, so the setup and hold arcs reach the top as
+written and must hold the lane's own derates. The views therefore carry the
+derates in their setup and hold arcs and none in their delays, where the
+top's derate would count them twice. A lane instance timed in OpenSTA with
+propagated clocks showed both: its clock to output arc grew by exactly 5%
+under the top's derates, its setup and hold arcs not at all.
+
+The check on the views of lane-route-5, with write_timing_model's arcs and
+with the arcs replaced:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
+     - port arcs
      - setup and hold, 2,568 values
      - clock to output, 3,822 values
      - over 2 ps
    * - SS
+     - write_timing_model
+     - short of the derated margins by 21.2 to 185.4 ps (``scan_en``)
+     - early by up to 33.7 ps (``rd_tag[9]`` at 46.08 fF)
+     - 3,982
+   * - SS
+     - replaced
      - within 0.01 ps
-     - view early by up to 67.5 ps (``rd_tag[8]`` at 46.08 fF), ``scan_out`` by up to 106.8 ps
-     - 2,407
+     - within 0.01 ps
+     - 0
    * - TT
+     - write_timing_model
+     - short by 15.4 to 133.8 ps
+     - early by up to 44.6 ps (``rd_tag[9]``)
+     - 3,940
+   * - TT
+     - replaced
      - within 0.01 ps
-     - up to 65.1 ps, ``scan_out`` 82.6 ps
-     - 2,189
+     - within 0.01 ps
+     - 0
    * - FF
+     - write_timing_model
+     - short by 12.3 to 108.1 ps
+     - early by up to 54.3 ps (``scan_out[18]``)
+     - 3,956
+   * - FF
+     - replaced
      - within 0.01 ps
-     - up to 67.8 ps, ``scan_out`` 82.1 ps
-     - 2,057
+     - within 0.01 ps
+     - 0
 
-At 11.52 fF the view is early by up to 47.6 ps at SS (569 of 1,232 values
-over 2 ps). The view is early on the outputs with long wires inside the lane
-at every load, and it falls further behind as the load grows. ``rd_tag[8]``,
-which drives about 16 fF of wire from its output buffer to the pin, is 42.2 ps
-early at 1.44 fF and 67.5 ps at 46.08 fF. So the lane's own output wires are
-not fully in the tables that write_timing_model builds, and the top's timing
-on the lane views is optimistic on the lane outputs. The flat timing of both
-levels times these wires in full.
+The top's timing on the lane will change with the views. At SS the setup arcs
+grew by 21.2 to 185.4 ps (median 28.3 ps) and the hold arcs by 25.4 to
+35.7 ps (median 28.9 ps). At FF the hold arcs grew by 15.0 to 21.4 ps. Clock
+to output, read as the top reads it, grew by at most 1.4 ps at 1.44 fF,
+8.8 ps at 11.52 fF and 33.7 ps at 46.08 fF at SS. Some arcs at SS:
 
-The view's setup and hold arcs match the layout without OCV derates.
-write_timing_model leaves out the derates of the view constraints, so the
-arcs hold none of the 5% OCV on the lane's own clock and data paths. At SS
-the derated margins would be up to 42.6 ps larger on functional inputs
-(``wr_valid`` setup) and 189.5 ps on ``scan_en``. The check compares without
-derates and writes the derated margins beside the others in its tables.
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - write_timing_model (ps)
+     - replaced (ps)
+   * - ``wr_valid`` setup, rising data
+     - 0.8
+     - 38.5
+   * - ``wr_valid`` hold, rising data
+     - 267.7
+     - 298.3
+   * - ``dram_rd_tag[8]`` setup, rising data
+     - -250.3
+     - -224.4
+   * - ``scan_en`` setup, rising data
+     - 2,986.5
+     - 3,171.8
+   * - ``rd_tag[8]`` clock to output, rising, 1.44 fF
+     - 606.7
+     - 607.7
+   * - ``rd_tag[8]`` clock to output, rising, 11.52 fF
+     - 632.4
+     - 639.6
+   * - ``rd_tag[8]`` clock to output, rising, 46.08 fF
+     - 720.3
+     - 747.5
+   * - ``dram_wr_valid`` clock to output, rising, 11.52 fF
+     - 851.1
+     - 853.7
 
 Open
 ----
 
-* The lane Liberty fails its check on clock to output at every corner.
-* The top's Liberty is built the same way and has no check of its own.
-* The lane's combinational arcs (``test_mode`` to ``scan_out``), the pin
-  capacitances and the output transition tables are not compared.
+* The top's Liberty is built by the same script and has no check of its own.
+* The lane's combinational arcs (``test_mode`` to ``scan_out``), the input pin
+  capacitances and the output slews are not compared.
+* Each output has one clock to output table, from its latest path, and the
+  top times hold at the lane outputs with it too. Hold there is optimistic
+  where an output's earliest path is shorter.
+* top-24 was timed on the lane-route-4 views, whose setup and hold arcs held
+  no derates. The top's timing has to be run again on these views.

@@ -5,12 +5,17 @@ read_sdc $::env(NAIRN_VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
+# They are read again after each change of output load, because the timer
+# keeps the output nets as reduced for the load it first timed them with.
 set spef [file rootname $::env(NAIRN_VIEW_DATABASE)].spef
-if { [file exists $spef] } {
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
+proc read_parasitics {} {
+  if { [file exists $::spef] } {
+    read_spef $::spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+read_parasitics
 
 # Clocks are propagated once the block has its tree, so that the view's clock
 # tree path arcs carry the real insertion delay.
@@ -19,10 +24,14 @@ if { [llength [get_cells -quiet clkbuf_*]] } {
 }
 
 # TIMING VIEW
+# The model is written beside the view, whose port arcs are replaced below.
+# A view is left only when every arc has been replaced.
 set view $::env(NAIRN_VIEW_LIB)
+set model $view.model
 set cell [[ord::get_db_block] getName]
 file mkdir [file dirname $view]
-write_timing_model -library_name [file rootname [file tail $view]] -cell_name $cell $view
+file delete -force $view
+write_timing_model -library_name [file rootname [file tail $view]] -cell_name $cell $model
 
 # MEAN REGISTER ARRIVAL
 # The parent's tree balances against the block's mean register clock
@@ -41,3 +50,231 @@ if { [llength [get_cells -quiet clkbuf_*]] } {
 if { [env_var_exists_and_non_empty NAIRN_VIEW_LEF] } {
   write_abstract_lef -bloat_occupied_layers $::env(NAIRN_VIEW_LEF)
 }
+
+# PORT ARCS
+# write_timing_model builds each output table from the output driver's own
+# table, swapping the driver's delay at the net's capacitance for its delay at
+# the table's load, and puts the net's capacitance on the output pin. The
+# output wire's resistance is lost that way, so the view is early on long
+# output wires, and more so with a larger load. Every output table is
+# therefore replaced with the block's own timing at each load of the table,
+# and the output pins carry no capacitance.
+#
+# write_timing_model also leaves out every derate. The parent derates the
+# view's delay arcs as those of any cell but none of its setup and hold arcs,
+# so the delays are written without derates and the setup and hold arcs with
+# them.
+set channel [open $model]
+set lines [split [read $channel] \n]
+close $channel
+
+# Each values line of the model with its pin, arc and table, and the
+# capacitance line of each output pin
+set tables {}
+set capacitances {}
+set pin ""
+set direction ""
+set number 0
+foreach line $lines {
+  if { [regexp {^\s*(pin|bus)\("([^"]+)"\)\s*\{} $line -> group name] } {
+    set pin [expr { $group eq "pin" ? $name : "" }]
+    set direction ""
+  } elseif { [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] } {
+  } elseif { [regexp {^\s*capacitance\s*:} $line] } {
+    if { $pin ne "" && $direction eq "output" } {
+      lappend capacitances $number
+    }
+  } elseif { [regexp {^\s*timing\(\)\s*\{} $line] } {
+    set related ""
+    set type ""
+  } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+  } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
+  } elseif { [regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table] } {
+    set index {}
+  } elseif { [regexp {^\s*index_1\("([^"]*)"\)} $line -> values] } {
+    set index [regexp -all -inline {[-+0-9.eE]+} $values]
+  } elseif { [regexp {^\s*values\(} $line] } {
+    lappend tables [list $number $pin $type $related $table $index]
+  }
+  incr number
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] [get_property $clock name]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if { ![dict exists $clock_ports [get_full_name $port]] } {
+    lappend data_inputs $port
+  }
+}
+
+set loads {}
+set clocks {}
+set combinational {}
+foreach table $tables {
+  lassign $table number pin type related kind index
+  switch $type {
+    setup_rising - hold_rising - rising_edge {
+      if { ![dict exists $clock_ports $related] } {
+        error "view arc $pin $type: $related is no clock source"
+      }
+      set clock [dict get $clock_ports $related]
+      if { $clock ni $clocks } {
+        lappend clocks $clock
+      }
+    }
+    combinational {
+      dict lappend combinational $related $pin
+    }
+    min_clock_tree_path - max_clock_tree_path {
+    }
+    default {
+      error "view arc $pin $type is not rebuilt here"
+    }
+  }
+  foreach load $index {
+    if { $load ni $loads } {
+      lappend loads $load
+    }
+  }
+}
+foreach {related pins} $combinational {
+  dict set combinational $related [lsort -unique $pins]
+}
+
+# With several clocks, each is timed alone against its own port delays.
+proc time_alone { clock } {
+  set others {}
+  foreach other [all_clocks] {
+    if { [get_property $other name] ne $clock } {
+      lappend others [get_property $other name]
+    }
+  }
+  if { [llength $others] } {
+    set_clock_groups -name view_arcs -asynchronous -group [get_clocks $clock] -group [get_clocks $others]
+  }
+}
+
+proc time_together {} {
+  if { [llength [all_clocks]] > 1 } {
+    unset_clock_groups -asynchronous -name view_arcs
+  }
+}
+
+proc reached { slack } {
+  return [expr { abs($slack) < 1e6 }]
+}
+
+# SETUP AND HOLD
+# Each input is launched at the clock edge with no delay, so its setup margin
+# is the period less the port slack and its hold margin the negated slack.
+set arcs [dict create]
+foreach clock $clocks {
+  set period [get_property [get_clocks $clock] period]
+  time_alone $clock
+  set_input_delay 0 -clock $clock $data_inputs
+  foreach port $data_inputs {
+    foreach edge {rise fall} {
+      set setup [get_property $port slack_max_$edge]
+      set hold [get_property $port slack_min_$edge]
+      if { [reached $setup] } {
+        dict set arcs [get_full_name $port] setup_rising $clock ${edge}_constraint [expr { $period - $setup }]
+      }
+      if { [reached $hold] } {
+        dict set arcs [get_full_name $port] hold_rising $clock ${edge}_constraint [expr { -$hold }]
+      }
+    }
+  }
+  unset_input_delay -clock $clock $data_inputs
+  time_together
+}
+
+# OUTPUTS
+# Each output is captured at the next clock edge with no delay, so its clock
+# to output delay is the period less the port slack.
+unset_timing_derate
+set outputs [all_outputs]
+foreach load $loads {
+  set_load -pin_load $load $outputs
+  read_parasitics
+  foreach clock $clocks {
+    set period [get_property [get_clocks $clock] period]
+    time_alone $clock
+    set_output_delay 0 -clock $clock $outputs
+    foreach port $outputs {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_max_$edge]
+        if { [reached $slack] } {
+          dict set arcs [get_full_name $port] rising_edge $clock cell_$edge $load [expr { $period - $slack }]
+        }
+      }
+    }
+    unset_output_delay -clock $clock $outputs
+    time_together
+  }
+  foreach {related pins} $combinational {
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -from [get_ports $related] -${edge}_to [get_ports $pins] -unconstrained \
+        -path_delay max -group_path_count [llength $pins]]
+      foreach end $ends {
+        set arrival [get_property [lindex [get_property $end points] end] arrival]
+        dict set arcs [get_full_name [get_property $end endpoint]] combinational $related cell_$edge $load $arrival
+      }
+    }
+  }
+  foreach port $outputs {
+    foreach edge {rise fall} {
+      dict set arcs [get_full_name $port] slew ${edge}_transition $load [get_property $port slew_max_$edge]
+    }
+  }
+}
+
+# VIEW
+proc table_values { arcs key index } {
+  set values {}
+  foreach load $index {
+    if { ![dict exists $arcs {*}$key $load] } {
+      error "no timing for view arc [join $key] at $load"
+    }
+    lappend values [format "%.5f" [dict get $arcs {*}$key $load]]
+  }
+  return [join $values ,]
+}
+
+set changed 0
+foreach table $tables {
+  lassign $table number pin type related kind index
+  if { $type in {min_clock_tree_path max_clock_tree_path} } {
+    continue
+  }
+  set clock [expr { [dict exists $clock_ports $related] ? [dict get $clock_ports $related] : $related }]
+  if { $type in {setup_rising hold_rising} } {
+    set key [list $pin $type $clock $kind]
+    if { ![dict exists $arcs {*}$key] } {
+      error "no timing for view arc [join $key]"
+    }
+    set values [format "%.5f" [dict get $arcs {*}$key]]
+  } elseif { $kind in {rise_transition fall_transition} } {
+    set values [table_values $arcs [list $pin slew $kind] $index]
+  } else {
+    set values [table_values $arcs [list $pin $type $clock $kind] $index]
+  }
+  set line [lindex $lines $number]
+  regsub {values\("[^"]*"\)} $line "values(\"$values\")" line
+  lset lines $number $line
+  incr changed
+}
+foreach number $capacitances {
+  regsub {:\s*[-+0-9.eE]+} [lindex $lines $number] ": 0.0000" line
+  lset lines $number $line
+}
+
+set channel [open $view w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+file delete $model
+puts "view arcs: $changed tables from the block's timing, at [llength $loads] loads, [llength $capacitances] output pins without capacitance, written to $view"

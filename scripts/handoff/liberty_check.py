@@ -97,9 +97,11 @@ def read_liberty(path, cell_name):
             pins.extend(group.find('pin'))
     arcs = {}
     directions = {}
+    capacitances = {}
     for pin in pins:
         name = pin.args[0]
         directions[name] = pin.attributes.get('direction', '')
+        capacitances[name] = float(pin.attributes.get('capacitance', 0.0))
         for timing in pin.find('timing'):
             kind = timing.attributes.get('timing_type', '')
             related = timing.attributes.get('related_pin', '')
@@ -109,7 +111,19 @@ def read_liberty(path, cell_name):
                 index = numbers(table.attributes.get('index_1', []))
                 tables[table.kind] = (index, values)
             arcs[(name, kind, related)] = tables
-    return directions, arcs
+    return directions, capacitances, arcs
+
+
+# The timer's lookup in a table of one index: linear between the two nearest
+# points, and along the end segment outside the index.
+def lookup(index, values, load):
+    if len(index) == 1:
+        return values[0]
+    segment = 0
+    while segment < len(index) - 2 and load > index[segment + 1]:
+        segment += 1
+    low, high = index[segment], index[segment + 1]
+    return values[segment] + (values[segment + 1] - values[segment]) * (load - low) / (high - low)
 
 
 # PORT TIMING
@@ -158,7 +172,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        directions, arcs = read_liberty(args.liberty, args.cell)
+        directions, capacitances, arcs = read_liberty(args.liberty, args.cell)
         inputs, outputs = read_timing(args.timing)
     except (OSError, ValueError) as error:
         print(f"liberty check: {error}", file=sys.stderr)
@@ -174,13 +188,15 @@ def main():
             faults.append(f"{what}: view {view:.2f} ps, layout {layout:.2f} ps, off by {difference:+.2f} ps")
 
     # Setup and hold
+    # The parent derates no timing check of the view, so the arcs must hold
+    # the margins with the derates.
     kinds = {'setup': 'setup_rising', 'hold': 'hold_rising'}
     sides = {'rise': 'rise_constraint', 'fall': 'fall_constraint'}
     timed_inputs = {name for name, _, _ in inputs}
     ocv = {'setup': 0.0, 'hold': 0.0}
     for (name, check, edge), (nominal, derated) in sorted(inputs.items()):
         tables = arcs.get((name, kinds[check], args.clock))
-        if not reached(nominal):
+        if not reached(derated):
             if tables:
                 faults.append(f"{name} {check}: arc in the view, but no path from the port in the layout")
             continue
@@ -188,9 +204,12 @@ def main():
         if tables is None or sides[edge] not in tables or len(tables[sides[edge]][1]) != 1:
             faults.append(f"{name} {check} {edge}: no scalar arc in the view")
             continue
-        compare(f"{name} {check} {edge}", tables[sides[edge]][1][0], nominal)
+        compare(f"{name} {check} {edge}", tables[sides[edge]][1][0], derated)
 
     # Clock to output
+    # The parent derates these arcs itself, so they are compared without
+    # derates. The parent adds the output pin's capacitance to its own load
+    # and reads the table there.
     timed_outputs = {name for name, _, _ in outputs}
     tables_by_edge = {'rise': 'cell_rise', 'fall': 'cell_fall'}
     for (name, edge, load), delay in sorted(outputs.items()):
@@ -204,11 +223,11 @@ def main():
             faults.append(f"{name} clock to output {edge}: no arc in the view")
             continue
         index, values = table
-        matches = [position for position, value in enumerate(index) if abs(value - load) < 1e-6]
-        if len(matches) != 1 or len(values) != len(index):
-            faults.append(f"{name} clock to output {edge}: load {load} fF is not an index of the view's table")
+        if not index or len(values) != len(index) or index != sorted(set(index)):
+            faults.append(f"{name} clock to output {edge}: table is not a load index with its values")
             continue
-        compare(f"{name} clock to output {edge} at {load:g} fF", values[matches[0]], delay)
+        compare(f"{name} clock to output {edge} at {load:g} fF",
+                lookup(index, values, load + capacitances.get(name, 0.0)), delay)
 
     # Ports on one side only
     for name, direction in sorted(directions.items()):
@@ -235,8 +254,10 @@ def main():
         worst = f"worst {selected[0][0]:.2f} ps at {selected[0][1]}" if selected else "nothing compared"
         print(f"liberty check: {os.path.basename(args.liberty)}: {label}: {len(selected)} values, {worst}, "
               f"{over} over {args.tolerance} ps")
-    print(f"liberty check: OCV derate left out of the arcs: up to {ocv['setup']:.1f} ps of setup "
+    print(f"liberty check: OCV derates in the layout margins: up to {ocv['setup']:.1f} ps of setup "
           f"and {ocv['hold']:.1f} ps of hold")
+    pin_load = max([capacitances.get(name, 0.0) for name in timed_outputs] or [0.0])
+    print(f"liberty check: output pin capacitance up to {pin_load:.2f} fF, added to each load")
     if not rows:
         faults.append("nothing compared")
     for fault in faults[:40]:
