@@ -127,7 +127,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
 # rules one net a round (run top-17). Without them it routed with none (run
 # top-18). Overflow that is left goes to the detailed router, whose
 # violations then show it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 30
 export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*
