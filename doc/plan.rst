@@ -422,6 +422,79 @@ Idle standard-cell power is held under 14% of full load by the root gates in
 each lane and on the top's datapath. Flops and clock buffers are RVT, logic
 LVT, and SLVT only where timing needs it, at most 28% of cells.
 
+Post-route ECO
+~~~~~~~~~~~~~~
+
+Both levels take a threshold swap between detailed routing and the finish
+(flow/eco_vt.tcl), so the final database of ``make lane-final`` and ``make
+top-final`` already holds it. The routed database is extracted with OpenRCX
+and the platform's rules, as in the finish, and the SPEF is read at the slow
+and the fast corner. Every cell on a path within 15 ps of setup then goes one
+threshold faster (RVT to LVT, LVT to SLVT), in rounds until no such path is
+left. Registers, clock gates, macros and every cell of the clock network
+keep their masters, so the flops and the tree stay as planned above. A swap
+keeps the cell's outline and pins, so no wire changes and the finish follows
+directly.
+
+Neither setup nor hold may read worse than before at either corner. When a
+round pushes a hold path below the worst hold slack before the swap, the
+swapped cells on that path go back, or the whole round does if none lies on
+it. A faster cell also has larger input pins, which slows the path that
+drives it, so swapped cells that load a net of a path below the earlier
+worst setup slack go back as well. The step does not watch the SLVT share,
+which the own checks judge.
+
+Its log holds the worst and total negative slack each way at both corners,
+before and after, and every cell swapped. The step stops on a crash, on a
+driver left without parasitics and on a slack that is not a number (``make
+lane-eco-vt-bad`` shows the last two), and it passes the routed database on
+unchanged when no path is within the margin. It has a stamp of its own that
+holds the script alone, so a change to the script reruns the step and the
+finish but not the router.
+
+We ran the step on copies of two routed databases, the lane's with the
+finish after it, the top's with the lane-route-4 views it was built on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database
+     - figure
+     - before
+     - after
+   * - lane-route-5
+     - setup WNS at SS (finish's report)
+     - -2.9 ps
+     - +16.4 ps
+   * -
+     - hold WNS at FF
+     - +2.5 ps
+     - +2.5 ps
+   * -
+     - cells swapped
+     -
+     - 24
+   * - top-24
+     - setup WNS at SS
+     - -142.6 ps
+     - -142.6 ps
+   * -
+     - setup TNS at SS
+     - -53.5 ns
+     - -50.0 ns
+   * -
+     - hold WNS at FF
+     - -11.1 ps
+     - -11.1 ps
+   * -
+     - cells swapped
+     -
+     - 170
+
+On top-24 the worst paths are SLVT already, so only the total gains. The
+signed-off layout of lane-route-5 came from an earlier form of the step, run
+by hand, which also swapped a tree buffer (43 cells, hold at FF +0.9 ps).
+
 Floorplan
 ---------
 

@@ -74,19 +74,45 @@ lane-eco-gate: $(LANE_ECO_RESULTS)/6_final.gds
 	grep -q "nets left unrouted" $(LANE_WORK)/logs/asap7/nairn_lane/$(LANE_ECO_GATE)/5_3_eco_gate.log
 
 # THRESHOLD SWAP
-# Cells on the paths within the setup margin go one threshold faster on the
-# routed database, which keeps every wire; the stock finish then writes the
-# variant's GDS, netlist and parasitics. Lane-route-5 missed setup by 2.9 ps
-# at one endpoint, and the rerouting ECO above left corner-spacing
-# violations beside the nets it routed again.
-ECO_VT_VARIANT ?= vt
-ECO_VT_MARGIN ?= 15
-LANE_ECO_VT_RESULTS = $(LANE_WORK)/results/asap7/nairn_lane/$(ECO_VT_VARIANT)
+# A step of lane-route and top-route (flow.mk, top.mk) rather than a variant:
+# cells on the paths near a setup miss go one threshold faster on the routed
+# database, which keeps every wire, before the finish writes GDS, netlist and
+# parasitics. Lane-route-5 missed setup by 2.9 ps at one endpoint, and the
+# rerouting ECO above left corner-spacing violations beside the nets it
+# routed again. Extraction and swap are two sessions, each ending with a
+# rename, so that a stopped run leaves no routed database behind.
+# Arguments: level, its flow arguments.
+define eco_vt_run
+	rm -f $@ $@.tmp* $(@D)/5_4_eco_vt.spef $(@D)/5_4_eco_vt.spef.tmp*
+	$(call orfs,$(1)) $(2) do-5_route.sdc
+	$(call orfs,$(1)) $(2) run RUN_SCRIPT=$(NAIRN_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_extract \
+	  NAIRN_ECO_VT_STEP=extract
+	$(call orfs,$(1)) $(2) run RUN_SCRIPT=$(NAIRN_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  NAIRN_ECO_VT_STEP=swap
+endef
 
-$(LANE_ECO_VT_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/flow/eco_vt.tcl
-	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) FLOW_VARIANT=$(ECO_VT_VARIANT) NAIRN_ECO_SOURCE=../$(ECO_SOURCE)/6_final \
-	  SETUP_SLACK_MARGIN=$(ECO_VT_MARGIN) run RUN_SCRIPT=$(NAIRN_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) FLOW_VARIANT=$(ECO_VT_VARIANT) do-6_report do-gds
+# The swap must stop on parasitics that leave nets bare (a SPEF without every
+# second net) and on slack that is no figure (constraints without a clock).
+# Each case runs in a variant of its own on links to the lane's routed files.
+LANE_VARIANTS = $(LANE_WORK)/results/asap7/nairn_lane
+LANE_VARIANT_LOGS = $(LANE_WORK)/logs/asap7/nairn_lane
 
-.PHONY: lane-eco-vt
-lane-eco-vt: $(LANE_ECO_VT_RESULTS)/6_final.gds
+# Arguments: variant, message the swap must stop with.
+define eco_vt_bad
+	if $(call orfs,nairn_lane) $(LANE_TREE_ARGS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(NAIRN_ROOT)/flow/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_vt NAIRN_ECO_VT_STEP=swap; then echo "$(1): the swap did not stop"; exit 1; fi
+	grep -q "$(2)" $(LANE_VARIANT_LOGS)/$(1)/5_4_eco_vt.log
+	@echo "$(1): the swap stopped with $(2), as it must"
+endef
+
+.PHONY: lane-eco-vt-bad
+lane-eco-vt-bad: $(LANE_RESULTS)/5_route.odb
+	rm -rf $(LANE_VARIANTS)/vt_bad_spef $(LANE_VARIANTS)/vt_bad_sdc
+	mkdir -p $(LANE_VARIANTS)/vt_bad_spef $(LANE_VARIANTS)/vt_bad_sdc
+	ln -s $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_route.sdc $(LANE_VARIANTS)/vt_bad_spef/
+	awk '/^\*D_NET/ { skip = ++count % 2 } !skip { print } /^\*END/ { skip = 0 }' $(LANE_RESULTS)/5_4_eco_vt.spef \
+	  > $(LANE_VARIANTS)/vt_bad_spef/5_4_eco_vt.spef
+	$(call eco_vt_bad,vt_bad_spef,FLW-0987)
+	ln -s $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_4_eco_vt.spef $(LANE_VARIANTS)/vt_bad_sdc/
+	echo "set_units -time ps" > $(LANE_VARIANTS)/vt_bad_sdc/5_route.sdc
+	$(call eco_vt_bad,vt_bad_sdc,FLW-0986)

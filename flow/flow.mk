@@ -86,8 +86,17 @@ $(LANE_STAMPS)/route.sha: $(LANE_RESULTS)/4_cts.odb flow-always
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_STAMPS)/route.sha
 	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-grt
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-5_2_route do-5_3_fillcell
+
+# The threshold swap of flow/eco.mk stands between the router and the finish.
+# Its stamp holds flow/eco_vt.tcl alone, so that a change to the swap reruns
+# neither the router nor an earlier stage.
+$(LANE_STAMPS)/eco_vt.sha: flow-always
+	$(call stamp,$(NAIRN_ROOT)/flow/eco_vt.tcl)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_STAMPS)/eco_vt.sha
+	$(call eco_vt_run,nairn_lane,$(LANE_TREE_ARGS))
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(NAIRN_ROOT)/flow/final_timing.tcl
 	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-finish do-gds

@@ -107,8 +107,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha
 	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) run RUN_SCRIPT=$(TOP_ROOT)/flow/global_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-5_2_route do-5_3_fillcell
+
+# As in the lane, the threshold swap runs on the routed database before the
+# finish, here with the lanes' slow and fast views.
+$(TOP_STAMPS)/eco_vt.sha: flow-always
+	$(call stamp,$(TOP_ROOT)/flow/eco_vt.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco_vt.sha
+	$(call eco_vt_run,nairn_lce,$(TOP_TREE_ARGS))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/flow/final_timing.tcl
 	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-finish do-gds
