@@ -15,11 +15,12 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
 The design is **not signed off**. The lane partition is: its run
 lane-route-5 (RTL of `2568447`, a new tree balanced to the 90th percentile
-of its register arrivals) with the threshold-swap ECO of `make lane-eco-vt`
+of its register arrivals) with a threshold-swap ECO of 43 cells
 gives `SIGNOFF PASS nairn_lane` with 28 checks passed, setup +16.4 ps at SS,
 hold +0.9 ps at FF and port-register skew 41.4 ps against 47.2 ps. That
-database comes from `make lane-final` followed by `make lane-eco-vt`; the ECO
-is not yet a step of `make lane-final`. The top's last routed run is still
+ECO ran by hand; the swap is now a step of `make lane-final` and `make
+top-final`, which keeps clock cells as they are and gave 24 cells and
++16.4 ps on a copy of the same routed lane, not yet signed off. The top's last routed run is still
 top-24 (RTL of `45740a7`, on the lane of lane-route-4), which passes 21
 checks and misses setup (-128.9 ps at SS from `host_rd_ready`), hold
 (-11.1 ps at FF, -58.6 ps in shift from `scan_en`), port-register skew,
@@ -111,7 +112,7 @@ from `signoff` counts as signed off.
 | `make lane-place`, `make top-place`, `make top-global-route` | the physical flow of each level; every stage reruns only when its inputs' content changes |
 | `make lane-final`, `make top-final` | each level from synthesis to GDS |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make lane-eco`, `make lane-eco-vt`, `make top-eco` | post-route ECO on a level's routed database in a variant of its own: repair and reroute of the changed nets, or threshold swaps alone |
+| `make lane-eco`, `make top-eco` | rerouting ECO on a level's routed database in a variant of its own (repair and reroute of the changed nets); the threshold swap is a step of `lane-final` and `top-final` |
 | `make chip-mbist`, `chip-mbist-stuck`, `chip-scan-shift`, `chip-capture-clk`, `chip-capture-aclk` | gate-level simulations of the whole chip (the top's netlist with four lanes) |
 | `make handoff-checks`, `make mbist-map`, `make reports` | the hand-off checks, the MBIST macro map and the report tables in `doc/` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the project's own scripts (scan chain list and shift, own checks, flat timing, idle power, four-state check, whole-chip simulations, hand-off checks, reports) |
