@@ -5,7 +5,15 @@
 # room for this shift.
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M7 0.20
+
+# M6 is the only horizontal layer over the merge banks, which block M1 to M4,
+# and carries the host nets that cross the bank row. It has no cell pins, so
+# it keeps less in reserve. At 0.20, 18 of the 33 overflows left after 30
+# extra rounds were on M6 at the east end of the row and at bank 6's pin edge
+# (run top-28).
+set_global_routing_layer_adjustment M6 0.10
 
 # CLOCK NET RULES
 # With overflow left in the tag FIFO, the global router drops the tree's
