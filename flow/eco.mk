@@ -115,4 +115,4 @@ lane-eco-vt-bad: $(LANE_RESULTS)/5_route.odb
 	$(call eco_vt_bad,vt_bad_spef,FLW-0987)
 	ln -s $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_4_eco_vt.spef $(LANE_VARIANTS)/vt_bad_sdc/
 	echo "set_units -time ps" > $(LANE_VARIANTS)/vt_bad_sdc/5_route.sdc
-	$(call eco_vt_bad,vt_bad_sdc,FLW-0986)
+	$(call eco_vt_bad,vt_bad_sdc,FLW-0974)

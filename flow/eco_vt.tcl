@@ -84,7 +84,7 @@ proc figures { title } {
       foreach value [list [sta::worst_slack_scene $scene $min_max] [sta::total_negative_slack_scene_cmd $scene $min_max]] {
         set value [sta::time_sta_ui $value]
         if { ![string is double -strict $value] || !($value > -1e6 && $value < 1e6) } {
-          utl::error FLW 986 "$title, $corner: slack '$value' is no figure"
+          utl::error FLW 974 "$title, $corner: slack '$value' is no figure"
         }
         lappend line $value
       }
@@ -237,6 +237,70 @@ for { set round 0 } { $round < 6 } { incr round } {
   }
 }
 
+# SLEW
+# The driver of each net with a pin over its slew limit at any corner goes
+# one threshold faster too, which keeps its wire as routed. On top-28's global
+# routes, 12 pins were over 320 ps at SS after timing repair, most of them
+# input pins on long nets of logic cells and wire buffers. Registers keep
+# their masters, as above.
+proc slew_violators {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+        dict set pins $name 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+set slow_pins [slew_violators]
+set slew_swaps {}
+foreach name $slow_pins {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if { $driver eq "" } {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set inst_name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $kept $inst_name] || [dict exists $slew_swaps $inst_name] \
+      || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $master] || [sta::is_clock $driver] } {
+    continue
+  }
+  set faster_master [faster $master]
+  if { $faster_master != "" && [[ord::get_db] findMaster $faster_master] != "NULL" } {
+    dict set slew_swaps $inst_name [list $inst $master]
+    swap $inst $faster_master
+  }
+}
+set slew_undone 0
+while { [dict size $slew_swaps] > 0 } {
+  lassign [below min $hold_floors data_cells] broken cells
+  if { $broken == 0 } {
+    break
+  }
+  set back [dict filter $cells script {name inst} { dict exists $slew_swaps $name }]
+  if { [dict size $back] == 0 } {
+    set back $slew_swaps
+  }
+  foreach name [dict keys $back] {
+    lassign [dict get $slew_swaps $name] inst master
+    swap $inst $master
+    dict unset slew_swaps $name
+    incr slew_undone
+  }
+}
+utl::info FLW 971 "[llength $slow_pins] pins over the slew limit, [dict size $slew_swaps] drivers one threshold faster, $slew_undone swaps undone for hold, [llength [slew_violators]] pins left over"
+
 # A faster cell has larger input pins, so a swap beside a path that could not
 # gain (all SLVT already on top-24's worst path) slows that path a little.
 # Swapped cells that load a net of a path below the setup floor go back.
@@ -250,7 +314,7 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
     expr { [[$inst getMaster] getName] != [dict get $masters $name] }
   }]
   if { [dict size $back] == 0 } {
-    utl::warn FLW 985 "$broken paths below the setup slack before the swap, none with a swapped cell beside it"
+    utl::warn FLW 973 "$broken paths below the setup slack before the swap, none with a swapped cell beside it"
     break
   }
   dict for {name inst} $back {
@@ -261,7 +325,7 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
 set after [figures after]
 dict for {corner floor} $hold_floors {
   if { [lindex [dict get $after $corner] 2] < $floor } {
-    utl::error FLW 984 "hold at $corner reads worse than before the swap"
+    utl::error FLW 972 "hold at $corner reads worse than before the swap"
   }
 }
 
