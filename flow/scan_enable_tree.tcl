@@ -69,11 +69,15 @@ proc ::scan_enable::buffer { name x y } {
   variable ladder
   variable buffers
   set block [ord::get_db_block]
-  if { [$block findInst $name] != "NULL" || [$block findNet $name] != "NULL" } {
-    utl::error FLW 982 "$name already exists"
+  # The net takes a name of its own. Named as its driver, its inner nodes
+  # (net:index) read as that instance's pins in a SPEF, and 597 nets of run
+  # top-28 were left without parasitics.
+  set net_name [string map {scan_en_buffer scan_en_net} $name]
+  if { [$block findInst $name] != "NULL" || [$block findNet $net_name] != "NULL" } {
+    utl::error FLW 982 "$name or $net_name already exists"
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $ladder 0]] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block $net_name]
   [$inst findITerm Y] connect $net
   $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
   $inst setPlacementStatus PLACED
