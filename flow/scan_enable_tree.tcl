@@ -72,7 +72,7 @@ proc ::scan_enable::buffer { name x y } {
   # The net takes a name of its own. Named as its driver, its inner nodes
   # (net:index) read as that instance's pins in a SPEF, and 597 nets of run
   # top-28 were left without parasitics.
-  set net_name [string map {scan_en_buffer scan_en_net} $name]
+  set net_name ${name}_net
   if { [$block findInst $name] != "NULL" || [$block findNet $net_name] != "NULL" } {
     utl::error FLW 982 "$name or $net_name already exists"
   }
