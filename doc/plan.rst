@@ -310,6 +310,50 @@ the period) of that mean at every corner. The lane's own budgets are derived
 from the top's timing in "Lane port budgets", the note beside the lane
 constraints.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its tree with the stock tree builder and then reshapes it
+with scripts of its own (flow/pre_cts.tcl, flow/post_cts.tcl,
+flow/balance_tree.tcl).
+
+In the lane, ``clk`` enters at the north centre and reaches the root gate,
+the banks and some 12,400 registers. Branches more than 15 ps early are
+delayed with buffer chains to the 90th percentile of the register arrivals,
+so port registers sit within the 47 ps window without pulling every branch
+to the latest one. Each bank hangs above the tree's long-wire buffers on a
+buffer of its own. Every tree net is held to 35 ps of slew at SS on
+placement estimates, by splitting leaves and upsizing the drivers of upper
+nets, because routed slews came out up to 30 ps above the estimate. In
+lane-route-5 the insertion is 431 ps at SS, with a register spread of
+63.2 ps after routing.
+
+At the top, ``clk`` enters at the north centre and the port drives two
+buffers only:
+
+* a lane branch, which reaches each lane's clock pin through a buffer beside
+  the pin, early by the lane's own insertion (408.1 ps at SS in the lane
+  views of lane-route-5), so that the lanes' registers are clocked with the
+  top's;
+* a trunk buffer over every tree of the top's registers, gates and banks, so
+  that the delay chain that balancing adds in front of it is common to every
+  register of the top and its 5% derate is removed by pessimism removal on
+  paths between them.
+
+The 13 inferred clock gates stay beside their registers, and their branches
+are balanced to the same target as the rest. Balancing aims at the 99.5th
+percentile of the register arrivals, never earlier than the latest lane.
+``scan_en`` is built as a separate buffered tree from its west pin (five
+levels, about 600 buffers, 140 ps of slew at worst on placement estimates).
+In run top-28 the registers arrive at 681.3 ps at SS on the mean after the
+tree, with a spread of 83.7 ps (a few early leaves) and 64.6 ps at FF.
+
+The lane branch shares only the port with the top's registers, so paths
+between a lane and the top keep the derate of both insertions. The DRAM
+inputs, wired from the top's pins straight to the lane pins, pay for it in
+hold at FF. The top's hold repair pads those wires with delay cells, and the
+top-28 sign-off still read -13.6 ps at ``dram3_wr_ready``.
+
 Resets
 ------
 

@@ -517,6 +517,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 63.3 after the tree (48.4 at FF)
      - 3,476 after the tree
      - 47 after 15 extra iterations
+   * - `top-28 <top-28.rst>`_
+     - RTL ``cf687f5``, flow ``22bb5c2`` (delay cells for hold, 35 ps tree nets, M6 at 10%, swap before the finish), lane-route-5's views, 8 and 12 threads
+     - final, GDS and a whole sign-off run
+     - -13.0 on global routes after repair; -39.2 extracted (sign-off, SS func, 5 endpoints)
+     - -183 extracted (-3,969 before the swap)
+     - +10.1 on global routes; -19.4 at FF extracted (14 endpoints, input ports)
+     - 83.7 after the tree (64.6 at FF)
+     - 2,468 delay cells in the final netlist
+     - 0 after 11 extra iterations (33 with M6 at 20%, 16,600 and 6,975 with the tag FIFO fenced); detailed route 0 violations in 61 min
 
 Sign-off runs
 -------------
@@ -565,6 +574,10 @@ Sign-off runs
      - FAIL, 26 passed (slack among them)
      - routing (98 corner-spacing and end-of-line violations on M2 to M4 beside rerouted nets), drc (37 corner-spacing markers on M2 and M3)
    * - nairn_lane (whole, ``--record``)
-     - lane-route-5 after the threshold-swap ECO (``make lane-eco-vt``)
+     - lane-route-5 after the threshold-swap ECO (by hand)
      - PASS, 28 passed
      - none (setup +16.4 ps at SS, hold +0.9 ps at FF, port-register skew 41.4 ps)
+   * - nairn_lce (whole, ``--record``)
+     - top-28, lane views of lane-route-5 written with the port arcs of ``37d2754``
+     - FAIL, 24 passed (size, levels, DRC, LVS, routing, IR, equiv, rtl, gatesim, bench, mutants, coverage, crossings, power among them, size and levels failing only on their stale open rows)
+     - slack (setup -39.2 ps at SS, output setup -22.3 ps, hold -19.4 ps at FF from input ports), clocks (port skew 81.3 ps on 16 registers; clock-pin slew passes), electrical (7 slew pins at SS)

@@ -11,26 +11,25 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after detailed routing, run top-24: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-24.png)
+![Top level after detailed routing, run top-28: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-28.png)
 
 The design is **not signed off**. The lane partition is: its run
-lane-route-5 (RTL of `2568447`, a new tree balanced to the 90th percentile
-of its register arrivals) with a threshold-swap ECO of 43 cells
-gives `SIGNOFF PASS nairn_lane` with 28 checks passed, setup +16.4 ps at SS,
-hold +0.9 ps at FF and port-register skew 41.4 ps against 47.2 ps. That
-ECO ran by hand; the swap is now a step of `make lane-final` and `make
-top-final`, which keeps clock cells as they are and gave 24 cells and
-+16.4 ps on a copy of the same routed lane, not yet signed off. The top's last routed run is still
-top-24 (RTL of `45740a7`, on the lane of lane-route-4), which passes 21
-checks and misses setup (-128.9 ps at SS from `host_rd_ready`), hold
-(-11.1 ps at FF, -58.6 ps in shift from `scan_en`), port-register skew,
-clock-pin slew, slew on 49 pins, the size check and the levels check. The
-RTL (`cf687f5`: a registered host read ready, registered merge-bank inputs)
-and flow (a common clock trunk, 13 inferred clock gates, a scan_en tree and
-the shift budgets in the flow's constraints) that answer those misses have
-reached global routing only (run top-27): setup +1.6 ps after the tree on
-placement estimates, 39,789 synthesized cells, but 47 global-route overflows
-beside the east merge banks.
+lane-route-5 (RTL of `2568447`, a tree balanced to the 90th percentile of
+its register arrivals) with a threshold-swap ECO of 43 cells gives
+`SIGNOFF PASS nairn_lane` with 28 checks passed, setup +16.4 ps at SS, hold
++0.9 ps at FF and port-register skew 41.4 ps against 47.2 ps. That ECO ran
+by hand. The swap is now a step of `make lane-final` and `make top-final`,
+which keeps clock cells as they are and gave 24 cells and +16.4 ps on a copy
+of the same routed lane, not yet signed off.
+
+The top's last run is top-28 (RTL of `cf687f5` with 13 inferred clock
+gates, a common clock trunk, a `scan_en` tree and delay cells for hold, on
+lane-route-5). It routes with no overflow and no violation, and its whole
+sign-off passes size, DRC, LVS, IR, routing, equivalence, gate-level
+simulation, mutants and clock-pin slew, but misses setup (-39.2 ps at SS at
+5 endpoints), hold (-19.4 ps at FF at 14 endpoints, all from input ports),
+port-register skew (81.3 ps on 16 registers) and slew on 7 pins. Flat timing
+across both levels misses by -75.0 ps in setup and -14.3 ps in hold.
 Each miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
@@ -67,15 +66,15 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% VDD and VSS | lane sign-off, lane-route-5 |
 | lane slew, capacitance, fanout | Liberty and SDC limits | pass (301.1 ps worst at FF) | lane sign-off electrical check, lane-route-5 |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-5 |
-| top setup at SS, extracted | WNS 0 | -128.9 ps from `host_rd_ready` into the output stage (751 endpoints), -13.2 ps at TT | top sign-off, top-24 |
-| top hold, extracted | 0 | -11.1 ps at FF (34 endpoints); -58.6 ps at SS in shift from `scan_en` | top sign-off, top-24 |
-| top clock tree | port registers within 47 ps of the mean | 49.4 ps at SS on 13 of 1,184; register skew 119.9 ps at SS after routing, insertion 808.9 ps | top sign-off clocks check and own skew script, top-24 |
-| top clock-pin slew at TT | at most 60 ps | 122.5 ps on 5 host input register pins; 153.8 ps at 11 of 18,496 tree pins (own check) | top sign-off clocks check and own clock-slew script, top-24 |
-| top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 62 min | top-24 |
-| top static IR drop | at most 1.7% | passes | top sign-off IR check, top-24 |
-| top DRC | clean | clean (stock classes only) | top sign-off, top-24 |
-| top LVS, equivalence | clean | pass | top sign-off, top-24 |
-| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-24 |
+| top setup at SS, extracted | WNS 0 | -39.2 ps from `u_lane3/rd_valid` into the read return (5 endpoints, TNS -0.18 ns); output setup -22.3 ps at `host_rd_data` (23 endpoints) | top sign-off, top-28 |
+| top hold, extracted | 0 | -19.4 ps at FF in every mode (14 endpoints, all from input ports: `scan_in[85]`, `dram3_wr_ready`, `dram0_wr_ready`, `host_rd_ready`, AXI inputs) | top sign-off, top-28 |
+| top clock tree | port registers within 47 ps of the mean | 81.3 ps at SS on 16 of 2,242 (`u_host_write.line_tag[15]`, an early leaf); mean 681.3 ps at SS after the tree, spread 83.7 ps | top sign-off clocks check, top-28 |
+| top clock-pin slew at TT | at most 60 ps | passes at every corner (top-28); 153.8 ps at 11 of 18,496 tree pins in the own check of top-24, not yet run on top-28 | top sign-off clocks check, top-28; own clock-slew script, top-24 |
+| top routing | no overflow, no violation | global route 0 overflow after 11 extra rounds, detailed route 0 violations in 61 min (27.3 GB on 12 threads) | top-28 |
+| top static IR drop | at most 1.7% | passes | top sign-off IR check, top-28 |
+| top DRC | clean | clean (stock classes only) | top sign-off, top-28 |
+| top LVS, equivalence | clean | pass | top sign-off, top-28 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-28 |
 | setup slack at SRAM pins | at least 60 ps | lane 268.1 ps (worst, out of a bank, lane-route-5); top -22.2 ps into merge banks 4 to 7 (bank 7 `wen_in`), +290.0 ps out (top-24); every pin group by macro in the reports | own, lane-route-5 and top-24 |
 | idle standard-cell power | at most 14% of full load | lane 4.73% (2.28 mW against 48.21 mW, lane-route-4), 4.72% in the own gate-level simulation; top 8.36% (5.73 mW against 68.56 mW, top-24); chip 5.68% | own, from two sign-off power windows of each level's workload, and the own idle simulation of the lane |
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 19.6% (top-24) | own, lane-route-5 and top-24 |
@@ -91,11 +90,11 @@ check on the RTL; "own" marks the project's own scripts.
 | decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
 | MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-24 with lane-route-4 |
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
-| top size in synthesis | at most 1.5 times the planned 32,000 cells | 53,496 cells, fails (no inferred clock gates, top-24); 39,789 with 13 inferred gates on `cf687f5` (own count, top-27, no sign-off yet) | top sign-off size check, top-24; own count, top-27 |
+| top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
-| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; merged top GDS holds the lanes; lane Liberty clock to output up to 67.5 ps early against the lane's own timing at SS, fails | own hand-off checks, lane-route-4 and top-24 |
-| flat timing across both levels | WNS 0 | setup -115.6 ps and hold -20.0 ps at SS, hold -15.9 ps at FF in func; hold -81.2 ps at SS in shift; port registers up to 55.1 ps from the mean | own, top-24 with lane-route-4 |
+| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; merged top GDS holds the lanes (top-24); lane Liberty within 2 ps of the lane's own timing at SS, TT and FF, port arcs rebuilt from it (lane-route-5) | own hand-off checks |
+| flat timing across both levels | WNS 0 | setup -75.0 ps into the lanes and -44.0 ps out of them at SS; hold -14.0 ps at SS and -14.3 ps at FF (from `scan_in[85]`), -5.9 ps at FF into the lanes; port registers up to 69.7 ps from the mean; 33 nets without parasitics | own, top-28 with lane-route-5 |
 
 ## Using it
 
