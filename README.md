@@ -22,14 +22,15 @@ by hand. The swap is now a step of `make lane-final` and `make top-final`,
 which keeps clock cells as they are and gave 24 cells and +16.4 ps on a copy
 of the same routed lane, not yet signed off.
 
-The top's last run is top-28 (RTL of `cf687f5` with 13 inferred clock
-gates, a common clock trunk, a `scan_en` tree and delay cells for hold, on
-lane-route-5). It routes with no overflow and no violation, and its whole
-sign-off passes size, DRC, LVS, IR, routing, equivalence, gate-level
-simulation, mutants and clock-pin slew, but misses setup (-39.2 ps at SS at
-5 endpoints), hold (-19.4 ps at FF at 14 endpoints, all from input ports),
-port-register skew (81.3 ps on 16 registers) and slew on 7 pins. Flat timing
-across both levels misses by -75.0 ps in setup and -14.3 ps in hold.
+The top's last run is top-28 (RTL of `cf687f5` with 13 inferred clock gates,
+a common clock trunk, a `scan_en` tree and delay cells for hold, on lane-
+route-5). It routes with no overflow and no violation, and its whole sign-
+off passes size, levels, DRC, LVS, IR, routing, equivalence, gate-level
+simulation, mutants and clock-pin slew at the register pins, but misses
+setup (-39.2 ps at SS at 5 endpoints), hold (-19.4 ps at FF at 14 endpoints,
+all from input ports), port-register skew (81.3 ps on 16 registers) and slew
+on 7 pins. Flat timing across both levels misses by -75.0 ps in setup and
+-14.3 ps in hold.
 Each miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
@@ -69,16 +70,16 @@ check on the RTL; "own" marks the project's own scripts.
 | top setup at SS, extracted | WNS 0 | -39.2 ps from `u_lane3/rd_valid` into the read return (5 endpoints, TNS -0.18 ns); output setup -22.3 ps at `host_rd_data` (23 endpoints) | top sign-off, top-28 |
 | top hold, extracted | 0 | -19.4 ps at FF in every mode (14 endpoints, all from input ports: `scan_in[85]`, `dram3_wr_ready`, `dram0_wr_ready`, `host_rd_ready`, AXI inputs) | top sign-off, top-28 |
 | top clock tree | port registers within 47 ps of the mean | 81.3 ps at SS on 16 of 2,242 (`u_host_write.line_tag[15]`, an early leaf); mean 681.3 ps at SS after the tree, spread 83.7 ps | top sign-off clocks check, top-28 |
-| top clock-pin slew at TT | at most 60 ps | passes at every corner (top-28); 153.8 ps at 11 of 18,496 tree pins in the own check of top-24, not yet run on top-28 | top sign-off clocks check, top-28; own clock-slew script, top-24 |
+| top clock-pin slew at TT | at most 60 ps | register clock pins pass at every corner (sign-off); 76.5 ps at 4 of 19,576 tree pins (own check, `clkbuf_3_6_0_clk_regs/A`) | top sign-off clocks check and own clock-slew script, top-28 |
 | top routing | no overflow, no violation | global route 0 overflow after 11 extra rounds, detailed route 0 violations in 61 min (27.3 GB on 12 threads) | top-28 |
 | top static IR drop | at most 1.7% | passes | top sign-off IR check, top-28 |
 | top DRC | clean | clean (stock classes only) | top sign-off, top-28 |
 | top LVS, equivalence | clean | pass | top sign-off, top-28 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-28 |
-| setup slack at SRAM pins | at least 60 ps | lane 268.1 ps (worst, out of a bank, lane-route-5); top -22.2 ps into merge banks 4 to 7 (bank 7 `wen_in`), +290.0 ps out (top-24); every pin group by macro in the reports | own, lane-route-5 and top-24 |
+| setup slack at SRAM pins | at least 60 ps | lane 268.1 ps (worst, out of a bank, lane-route-5); top 119.6 ps into the banks (bank 0 `ren_in`) and 191.4 ps out (bank 7), passes (top-28); every pin group by macro in the reports (top-24) | own, lane-route-5 and top-28 |
 | idle standard-cell power | at most 14% of full load | lane 4.73% (2.28 mW against 48.21 mW, lane-route-4), 4.72% in the own gate-level simulation; top 8.36% (5.73 mW against 68.56 mW, top-24); chip 5.68% | own, from two sign-off power windows of each level's workload, and the own idle simulation of the lane |
-| utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 19.6% (top-24) | own, lane-route-5 and top-24 |
-| SLVT share | at most 28% of cells | lane 7.9% (lane-route-5); top 42.4% (the enable muxes of the top, top-24), 834 of 39,789 synthesized cells with inferred gates (top-27, not laid out past global routing); chip 14.4% (top-24 with lane-route-4) | own |
+| utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 17.6% (top-28) | own, lane-route-5 and top-28 |
+| SLVT share | at most 28% of cells | lane 7.9% (lane-route-5); top 7.0% (4,179 of 59,507 cells); chip 7.8% (top-28 with lane-route-5) | own |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590; top 106 ports, its own 22 chains up to 636 | own chain list, lane-route-4 and top-24 |
 | scan shift | every chain | lane 21 chains, 0 wrong bits on the signed-off netlist (lane-route-5); top 106 of 106 chains, 0 wrong bits (top-24); whole chip through the top's ports, 0 wrong bits (top-24 with lane-route-4) | own |
 | scan capture, one clock each | every captured bit | only `clk`: 62,886 captured and 70 kept bits, 0 wrong; only `aclk`: 70 captured and 62,886 kept, 0 wrong | own whole-chip simulation, top-24 with lane-route-4 |
