@@ -23,9 +23,9 @@ which keeps clock cells as they are and gave 24 cells and +16.4 ps on a copy
 of the same routed lane, not yet signed off.
 
 The top's last run is top-28 (RTL of `cf687f5` with 13 inferred clock gates,
-a common clock trunk, a `scan_en` tree and delay cells for hold, on lane-
-route-5). It routes with no overflow and no violation, and its whole sign-
-off passes size, levels, DRC, LVS, IR, routing, equivalence, gate-level
+a common clock trunk, a `scan_en` tree and delay cells for hold, on
+lane-route-5). It routes with no overflow and no violation, and its whole
+sign-off passes size, levels, DRC, LVS, IR, routing, equivalence, gate-level
 simulation, mutants and clock-pin slew at the register pins, but misses
 setup (-39.2 ps at SS at 5 endpoints), hold (-19.4 ps at FF at 14 endpoints,
 all from input ports), port-register skew (81.3 ps on 16 registers) and slew
