@@ -126,9 +126,12 @@ fails on a miss and has a target that shows it failing on a bad input:
 `bench-lane-enable-bad` and `bench-drain-bad`.
 
 `make signoff` has not yet run end to end from a clean checkout; its steps have
-run one by one on the layouts of runs lane-route-4, lane-route-5 and top-24.
-The post-route ECO stages are not yet steps of `make lane-final` or
-`top-final`.
+run one by one on the layouts of runs lane-route-4, lane-route-5, top-24 and
+top-28. The threshold swap is a step of `make lane-final` and `make
+top-final`, and ran so in top-28. The committed lane flow (bank buffers
+halfway to their driver, the swap as a step) has not yet been routed in
+full, so the lane that a clean run builds is not the signed-off layout of
+lane-route-5.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
