@@ -89,7 +89,7 @@ check on the RTL; "own" marks the project's own scripts.
 | lane throughput each way | 495 lines a kcycle | 500 and 500 | bench, lane `test=workload` |
 | decode latency, top | at most 8 cycles | 7 | bench, s2_top_bench3 |
 | decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
-| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-24 with lane-route-4 |
+| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-28 with lane-route-5 |
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
 | top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
