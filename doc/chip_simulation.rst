@@ -70,8 +70,9 @@ The run takes 2,568 of the 10,000 cycles allowed, and the netlists count
 the same cycles as the RTL. Both MBIST runs were repeated on run top-28 with
 the lane of lane-route-5 and the RTL of ``cf687f5`` (``make chip-mbist
 chip-mbist-stuck``), with the same four results: 0x000000 and 0x200200 in
-2,568 cycles, on the RTL and on the final netlists. The scan runs below have
-not been repeated on those layouts. In every run the 257th poll read
+2,568 cycles, on the RTL and on the final netlists. The shift run below was
+repeated there too (``make chip-scan-shift``): 106 chains, 0 wrong bits. The
+capture runs have not been repeated on those layouts. In every run the 257th poll read
 ``MBIST_CTRL[1]`` set, 2,580 ``clk`` cycles after the start write began.
 
 Scan shift

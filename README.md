@@ -81,7 +81,7 @@ check on the RTL; "own" marks the project's own scripts.
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 17.6% (top-28) | own, lane-route-5 and top-28 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-5); top 7.0% (4,179 of 59,507 cells); chip 7.8% (top-28 with lane-route-5) | own |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 (lane-route-5); top 106 chains through its ports, the longest 664 flops (top-28) | own chain list |
-| scan shift | every chain | lane 21 chains, 0 wrong bits on the signed-off netlist (lane-route-5); top 106 of 106 chains, 0 wrong bits (top-28, 1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-24 with lane-route-4) | own |
+| scan shift | every chain | lane 21 chains, 0 wrong bits on the signed-off netlist (lane-route-5); top 106 of 106 chains, 0 wrong bits (top-28, 1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-28 with lane-route-5) | own |
 | scan capture, one clock each | every captured bit | only `clk`: 62,886 captured and 70 kept bits, 0 wrong; only `aclk`: 70 captured and 62,886 kept, 0 wrong | own whole-chip simulation, top-24 with lane-route-4 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
