@@ -431,3 +431,89 @@ proc ::balance_tree::run { root_net block_views percentile } {
       [lindex $times 0] [lindex $times [expr { $count / 2 }]] [lindex $times end]]
   }
 }
+
+# PORT REGISTERS
+# Port budgets count from the mean register arrival, so every register on a
+# path to or from a host or DRAM port must lie within 47 ps of that mean. The
+# placement estimate that the tree is balanced on grows by 10 to 95 ps once
+# routed, least where the clock wires are short, and the host tag registers
+# ended 51 to 81 ps early (run top-28). Measured on the global routes, the
+# offsets held to within about 10 ps of the extracted ones. Each early group
+# of port registers on one net is therefore moved below a chain of buffers
+# placed among them.
+proc ::balance_tree::delay_sinks { iterms count } {
+  variable chain_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set net [[lindex $iterms 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] left bottom
+    incr x $left
+    incr y $bottom
+  }
+  set x [expr { $x / [llength $iterms] }]
+  set y [expr { $y / [llength $iterms] }]
+  for { set i 0 } { $i < $count } { incr i } {
+    set buffer [odb::dbInst_create $block $master clkbuf_port${chain_count}_$i]
+    set output [odb::dbNet_create $block clknet_port${chain_count}_$i]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr chain_count
+}
+
+proc ::balance_tree::port_registers { patterns } {
+  set cells {}
+  foreach pin [concat \
+      [get_fanout -from [get_ports -filter "direction == input" $patterns] -endpoints_only -flat] \
+      [get_fanin -to [get_ports -filter "direction == output" $patterns] -startpoints_only -flat]] {
+    dict set cells [get_full_name [$pin instance]] 1
+  }
+  return $cells
+}
+
+# Offset of each port register's slow-corner arrival from the mean of every
+# register, in ps, keyed by clock pin.
+proc ::balance_tree::port_offsets { patterns } {
+  set ::clock_tree_built 1
+  set cells [port_registers $patterns]
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set offsets {}
+  dict for {pin corners} $pins {
+    if { [dict exists $cells [get_full_name [$pin instance]]] } {
+      dict set offsets $pin [expr { [sta::time_sta_ui [dict get $corners slow]] - $mean }]
+    }
+  }
+  set values [lsort -real [dict values $offsets]]
+  utl::info FLW 976 [format "%d port registers from %+.1f to %+.1f ps of the mean of %.1f ps" \
+    [llength $values] [lindex $values 0] [lindex $values end] $mean]
+  return $offsets
+}
+
+proc ::balance_tree::align_port_registers { patterns threshold stage_delay } {
+  set groups {}
+  dict for {pin offset} [port_offsets $patterns] {
+    if { $offset >= -$threshold } {
+      continue
+    }
+    set stages [expr { max(1, int(round((-$offset - $stage_delay / 6.0) / $stage_delay))) }]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [list [[$iterm getNet] getName] $stages] $iterm
+  }
+  dict for {key iterms} $groups {
+    lassign $key net stages
+    delay_sinks $iterms $stages
+    utl::info FLW 975 [format "%d port registers on %s behind %d buffers" [llength $iterms] $net $stages]
+  }
+}

@@ -29,6 +29,24 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 
+# PORT REGISTERS
+# Early port registers go below chains of their own, measured on the global
+# routes (flow/balance_tree.tcl). A second round catches a group that one
+# chain left short.
+if { [env_var_exists_and_non_empty NAIRN_PORT_REGISTERS] } {
+  source /opt/signoff/sdc.tcl
+  source $::env(NAIRN_ROOT)/flow/balance_tree.tcl
+  foreach round {1 2} {
+    log_cmd global_route -start_incremental
+    ::balance_tree::align_port_registers $::env(NAIRN_PORT_REGISTERS) 20 30
+    log_cmd detailed_placement
+    log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_port_registers_$round.rpt
+    log_cmd estimate_parasitics -global_routing
+  }
+  ::balance_tree::port_offsets $::env(NAIRN_PORT_REGISTERS)
+}
+
 # REPAIR ON THE GLOBAL ROUTES
 # Slew and capacitance first, then setup, then hold, at both corners. The
 # incremental route opens only around the legalization, as in the stock
@@ -47,6 +65,10 @@ if { [env_var_exists_and_non_empty NAIRN_HOLD_CELLS] } {
   unset_dont_use [get_lib_cells $::env(NAIRN_HOLD_CELLS)]
 }
 repair_timing_helper -hold
+
+# Setup repair rebuffers long nets after the first slew pass, and six of its
+# buffers drove wires over the limit (run top-28, 425 ps once extracted).
+repair_design_helper
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd check_placement -verbose

@@ -127,6 +127,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lce/route_layers.tcl
 # rules one net a round (run top-17). Without them it routed with none (run
 # top-18). Overflow that is left goes to the detailed router, whose
 # violations then show it.
+
+# Registers on host and DRAM port paths are aligned to the mean register
+# arrival on the global routes (flow/balance_tree.tcl).
+export NAIRN_PORT_REGISTERS = host_* dram*
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 30
 export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl

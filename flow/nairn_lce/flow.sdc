@@ -33,3 +33,14 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # 3.36 ns in shift (run top-20).
 set_max_delay 10000 -from [get_ports {scan_en scan_in[*]}]
 set_max_delay 10000 -to [get_ports {scan_out[*]}]
+
+# HOLD MARGIN AT THE INPUTS
+# The port reference is the register nearest the mean arrival, and its clock
+# path shares no pin that pessimism removal could credit with the capturing
+# register's. Once routed, hold from input ports read up to 30 ps worse at FF
+# than on the global routes (run top-28, 14 endpoints at -19.4 ps), so repair
+# sees every input 30 ps early. Sign-off keeps the minimum of 0.
+set_input_delay {*}$core -min -30 $host_in
+set_input_delay {*}$core -min -30 $dram_in
+set_input_delay {*}$axi -min -30 $axi_in
+set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]
