@@ -348,11 +348,25 @@ levels, about 600 buffers, 140 ps of slew at worst on placement estimates).
 In run top-28 the registers arrive at 681.3 ps at SS on the mean after the
 tree, with a spread of 83.7 ps (a few early leaves) and 64.6 ps at FF.
 
+Routing moves the register arrivals far from the placement estimate that the
+tree is balanced on. On top-28, the extracted arrivals at SS were 10 to 95 ps
+later than the estimate (51 ps at the median), least where the clock wires are
+short, so the host tag registers ended 51 to 81 ps before the mean. Against
+the estimate on the global routes the same arrivals moved by only -9 to +8 ps
+(5th to 95th percentile). The top's global route step therefore measures the
+2,242 registers on host and DRAM port paths once the routes exist, and moves
+every group more than 20 ps before the mean onto a chain of buffers of its own,
+placed among them, in two rounds. On top-28's global routes one round takes
+those registers from -76.6 to +21.1 ps around the mean to -26.6 to +19.9 ps.
+
 The lane branch shares only the port with the top's registers, so paths
 between a lane and the top keep the derate of both insertions. The DRAM
 inputs, wired from the top's pins straight to the lane pins, pay for it in
 hold at FF. The top's hold repair pads those wires with delay cells, and the
-top-28 sign-off still read -13.6 ps at ``dram3_wr_ready``.
+top-28 sign-off still read -13.6 ps at ``dram3_wr_ready``, with hold from input
+ports up to 30 ps worse once routed than on the global routes. The flow's own
+constraints therefore give every data input a minimum delay of -30 ps for
+repair, while the sign-off constraints keep the budget of 0.
 
 Resets
 ------
