@@ -45,6 +45,11 @@ if { [env_var_exists_and_non_empty NAIRN_PORT_REGISTERS] } {
     log_cmd estimate_parasitics -global_routing
   }
   ::balance_tree::port_offsets $::env(NAIRN_PORT_REGISTERS)
+
+  # After the chains, repair_design stops on an inconsistent parasitics
+  # state (EST-0104) until the estimate is made afresh from placement.
+  log_cmd estimate_parasitics -placement
+  log_cmd estimate_parasitics -global_routing
 }
 
 # REPAIR ON THE GLOBAL ROUTES
