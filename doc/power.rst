@@ -137,11 +137,11 @@ Figures
 Lane
 ~~~~
 
-These figures are from the final lane netlist of run lane-route-4 with its
-typical-corner SPEF. Both testbenches pass on it, and the workload run
-reports the same load and idle windows and the same stall counts as the
-sign-off's gate-level run of that netlist. The bank figures rest on the
-typical-only model of the macro and are estimates.
+These figures are from the final lane netlist of run lane-route-5 with its
+typical-corner SPEF (``make lane-idle-power``). Both testbenches pass on it,
+and the workload run moves 500 lines a kilocycle each way with a decode
+latency of 5 cycles. The bank figures rest on the typical-only model of the
+macro and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -152,51 +152,40 @@ typical-only model of the macro and are estimates.
      - banks, left out (mW)
      - share of load
    * - load, 299.874 to 3128.874 ns
-     - 48.25
-     - 12.11
+     - 48.83
+     - 12.82
      - 23.34
      - 100%
    * - idle run, 203.688 to 2089.688 ns
-     - 0.316
-     - 0.197
+     - 0.315
+     - 0.198
      - 0.516
-     - 0.66%
+     - 0.65%
    * - end of the workload run, 4596.182 to 6482.182 ns
-     - 2.279
-     - 0.197
+     - 2.156
+     - 0.198
      - 0.516
-     - 4.72%
+     - 4.42%
 
-Activity was annotated on 99.65% of the 290,628 cell pins in every window.
-With ``cfg_gate_force`` held high in the idle run, the ratio is 37.07%
-(standard cells 17.89 mW, Clock group 10.20 mW) and the script fails, as it
-must.
-
-The sign-off power check over the same two windows of the workload run
-gives 4.73% (2.28 mW idle against 48.21 mW), which agrees with the last row
-to within rounding.
+Activity was annotated on 99.65% of the 290,358 cell pins in every window.
+On lane-route-4 the same target read 4.72% at the end of the workload, and
+with ``cfg_gate_force`` held high in the idle run the ratio was 37.07% and the
+script failed, as it must.
 
 The root gate's output (``lane_clk``) has no edge in either idle window. The
 idle power is mostly leakage and the free-running part of the clock tree
 above the root gate. At the end of the workload run the data inputs keep
-changing while the valids are low. The Clock group is the same as in the
-idle run, and the extra 1.96 mW is in the Combinational (1.80 mW) and
-Sequential (0.16 mW) groups.
+changing while the valids are low, so the extra power over the idle run is in
+the Combinational and Sequential groups.
 
-Top
-~~~
+Whole chip
+~~~~~~~~~~
 
-Both testbenches pass on the top-24 netlist with the lanes of run
-lane-route-4, and the workload run reports the same windows and line counts
-as the sign-off's gate-level run. The two Verilator builds took 1,035 s and
-1,146 s on two threads, with a peak of 4.8 GB.
-
-``top-idle-power`` still stops at the power step. OpenROAD's ``link_design``
-flattens the lanes into the top, so ``read_spef -path u_lane0`` finds no
-instance (STA-0276) and the top SPEF's pins on the lane boundary are not
-found. With ``link_design -hier`` in ``flow/power/power.tcl``, run by hand on
-the same SAIF files, the figures are these. The tool warns that its
-hierarchical mode is still in development.
+``make top-idle-power`` runs both testbenches on the top's final netlist of
+run top-28 with four copies of the lane-route-5 netlist, each with its
+typical-corner SPEF, and links the design hierarchically so that each lane
+SPEF lands in its own instance. Both benches pass. The two Verilator builds
+took 1,149 s and 1,074 s on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -207,31 +196,29 @@ hierarchical mode is still in development.
      - banks, left out (mW)
      - share of load
    * - load, 620.259 to 3449.259 ns
-     - 187.27
-     - 53.99
+     - 175.79
+     - 51.15
      - 140.24
      - 100%
    * - idle run, 199.916 to 2085.916 ns
-     - 6.004
-     - 3.538
+     - 5.972
+     - 3.916
      - 3.094
-     - 3.21%
+     - 3.40%
    * - end of the workload run, 3489.808 to 5375.808 ns
-     - 7.358
-     - 3.538
+     - 7.460
+     - 3.916
      - 3.094
-     - 3.93%
+     - 4.24%
 
-Activity was annotated on 99.66% of the 1,423,353 cell pins. The 4,842 pins
-left match in number the outputs of the dummy loads (810 in the top, 1,008
-in each lane). The bank figures are estimates, as on the lane. These figures count the cells of the four lanes, while the sign-off
-power windows of the top (8.36%) count the lanes as macros and give the
-ratio of the top's own cells only.
+Activity was annotated on 99.63% of the 1,370,832 cell pins. The bank figures
+are estimates, as on the lane. These figures count the cells of the four lanes
+as well as the top's own. The sign-off power windows of the top count the
+lanes as macros and give the ratio of the top's own cells only (8.36% on
+top-24, ``top-idle-ratio``), which was not run again on top-28.
 
 Open items
 ----------
 
-* ``flow/power/power.tcl`` must link with ``-hier`` before
-  ``top-idle-power`` can pass.
 * The ratio that the specification limits is also taken from the sign-off
   power windows (``lane-idle-ratio``, ``top-idle-ratio``).

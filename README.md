@@ -77,7 +77,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass | top sign-off, top-28 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-28 |
 | setup slack at SRAM pins | at least 60 ps | lane 268.1 ps (worst, out of a bank, lane-route-5); top 119.6 ps into the banks (bank 0 `ren_in`) and 191.4 ps out (bank 7), passes (top-28); every pin group by macro in the reports (top-24) | own, lane-route-5 and top-28 |
-| idle standard-cell power | at most 14% of full load | lane 4.73% (2.28 mW against 48.21 mW, lane-route-4), 4.72% in the own gate-level simulation; top 8.36% (5.73 mW against 68.56 mW, top-24); chip 5.68% | own, from two sign-off power windows of each level's workload, and the own idle simulation of the lane |
+| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-5); whole chip 4.24% and 3.40% (top-28 with four lane-route-5 lanes); sign-off power windows: lane 4.73% (lane-route-4), top 8.36% of its own cells (top-24) | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 17.6% (top-28) | own, lane-route-5 and top-28 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-5); top 7.0% (4,179 of 59,507 cells); chip 7.8% (top-28 with lane-route-5) | own |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 (lane-route-5); top 106 chains through its ports, the longest 664 flops (top-28) | own chain list |
