@@ -501,13 +501,36 @@ proc ::balance_tree::port_offsets { patterns } {
   return $offsets
 }
 
-proc ::balance_tree::align_port_registers { patterns threshold stage_delay } {
+# Worst setup slack of the paths that a register launches, in ps.
+proc ::balance_tree::launch_slack { inst } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A chain also delays every path that its registers launch, so each register
+# keeps the given margin of launch slack, with fewer stages or none.
+proc ::balance_tree::align_port_registers { patterns threshold stage_delay margin } {
   set groups {}
+  set held 0
   dict for {pin offset} [port_offsets $patterns] {
     if { $offset >= -$threshold } {
       continue
     }
     set stages [expr { max(1, int(round((-$offset - $stage_delay / 6.0) / $stage_delay))) }]
+    set room [expr { int(floor(([launch_slack [$pin instance]] - $margin) / $stage_delay)) }]
+    if { $room < $stages } {
+      set stages $room
+      incr held
+    }
+    if { $stages < 1 } {
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend groups [list [[$iterm getNet] getName] $stages] $iterm
   }
@@ -516,4 +539,5 @@ proc ::balance_tree::align_port_registers { patterns threshold stage_delay } {
     delay_sinks $iterms $stages
     utl::info FLW 975 [format "%d port registers on %s behind %d buffers" [llength $iterms] $net $stages]
   }
+  utl::info FLW 977 "$held early port registers held back by their launch slack"
 }

@@ -38,7 +38,7 @@ if { [env_var_exists_and_non_empty NAIRN_PORT_REGISTERS] } {
   source $::env(NAIRN_ROOT)/flow/balance_tree.tcl
   foreach round {1 2} {
     log_cmd global_route -start_incremental
-    ::balance_tree::align_port_registers $::env(NAIRN_PORT_REGISTERS) 20 30
+    ::balance_tree::align_port_registers $::env(NAIRN_PORT_REGISTERS) 20 30 20
     log_cmd detailed_placement
     log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_port_registers_$round.rpt

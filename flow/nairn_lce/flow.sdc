@@ -37,10 +37,13 @@ set_max_delay 10000 -to [get_ports {scan_out[*]}]
 # HOLD MARGIN AT THE INPUTS
 # The port reference is the register nearest the mean arrival, and its clock
 # path shares no pin that pessimism removal could credit with the capturing
-# register's. Once routed, hold from input ports read up to 30 ps worse at FF
-# than on the global routes (run top-28, 14 endpoints at -19.4 ps), so repair
-# sees every input 30 ps early. Sign-off keeps the minimum of 0.
-set_input_delay {*}$core -min -30 $host_in
+# register's. Once routed, hold from these inputs read up to 30 ps worse at FF
+# than on the global routes (run top-28: the DRAM inputs wired to the lane
+# pins, host_rd_ready, AXI and scan_in), so repair sees them 30 ps early.
+# Given to the host write inputs as well, the margin stopped hold repair at
+# -85.9 ps on the line address registers (run top-29). Sign-off keeps the
+# minimum of 0.
+set_input_delay {*}$core -min -30 [get_ports {host_cmp_ready host_rd_ready}]
 set_input_delay {*}$core -min -30 $dram_in
 set_input_delay {*}$axi -min -30 $axi_in
 set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]

@@ -38,3 +38,9 @@ utl::info FLW 960 "non-default rules taken off $cleared nets"
 set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(SLEW_MARGIN) 35
 set ::env(CAP_MARGIN) 20
+
+# Setup repair removed 1,007 buffers on run top-29 (5 on top-28). After it,
+# lane 3's cmp_ready was one wire from a BUFx24 to the lane pin, with 749 ps
+# of slew there and -37.9 ps of setup. The lane views give their pins no slew
+# limit, so no later slew pass sees such a wire.
+set ::env(SKIP_BUFFER_REMOVAL) 1
