@@ -526,6 +526,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 83.7 after the tree (64.6 at FF)
      - 2,468 delay cells in the final netlist
      - 0 after 11 extra iterations (33 with M6 at 20%, 16,600 and 6,975 with the tag FIFO fenced); detailed route 0 violations in 61 min
+   * - `top-29 <top-29.rst>`_
+     - RTL ``cf687f5``, flow ``56d6b97`` (port registers aligned on the global routes, 30 ps input hold margin in repair, slew pass after hold), lane-route-5's views, 8 and 12 threads
+     - final, GDS; not signed off
+     - -37.9 on global routes after repair; -15.8 extracted after the swap (own session, sign-off constraints)
+     - -72.6 extracted (-3,374 before the swap)
+     - -99.6 at SS on global routes with the margin; -82.8 at SS and -22.2 at FF extracted, on the host write inputs
+     - port registers -33.6 to +21.7 ps of the mean, extracted
+     - 14 hold buffers on global routes (repair stopped, RSZ-0064)
+     - 0; detailed route 0 violations in 68 min
 
 Sign-off runs
 -------------
