@@ -314,6 +314,16 @@ over the core.
      - 0
      - not counted
      - 52.4% of the free core (own check)
+   * - `lane-route-6 <lane-route-6.rst>`_
+     - ``2568447`` on lane-route-4's placement, flow of ``1165958`` (bank buffers halfway to their driver, the swap as a step), 4 and 8 threads
+     - GDS by make (detailed route 0 violations in 2 h 14 min), whole sign-off (SIGNOFF PASS)
+     - +16.7 extracted (sign-off)
+     - 0
+     - 0.7 (sign-off, FF)
+     - 0
+     - 0
+     - not counted
+     - 52.4% of the free core (own check)
 
 Top tree and route runs
 -----------------------
@@ -590,3 +600,7 @@ Sign-off runs
      - top-28, lane views of lane-route-5 written with the port arcs of ``37d2754``
      - FAIL, 24 passed (size, levels, DRC, LVS, routing, IR, equiv, rtl, gatesim, bench, mutants, coverage, crossings, power among them, size and levels failing only on their stale open rows)
      - slack (setup -39.2 ps at SS, output setup -22.3 ps, hold -19.4 ps at FF from input ports), clocks (port skew 81.3 ps on 16 registers; clock-pin slew passes), electrical (7 slew pins at SS)
+   * - nairn_lane (whole, ``--record``, outside the project checkout, so lock N/A)
+     - lane-route-6 (the committed lane flow, ``1165958``, no hand ECO)
+     - PASS, 27 passed
+     - none (setup +16.7 ps at SS, hold +0.7 ps at FF, port-register skew 40.5 ps, clock-pin slew 42.8 ps at TT)

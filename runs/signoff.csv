@@ -6,18 +6,18 @@ nairn_lane,bench_load_end_ns,3128.87
 nairn_lane,bench_load_start_ns,299.874
 nairn_lane,bench_rd_lines_per_kcycle,500
 nairn_lane,bench_wr_lines_per_kcycle,500
-nairn_lane,cell_area_um2,11451.3
+nairn_lane,cell_area_um2,11464.6
 nairn_lane,core_area_um2,23467
 nairn_lane,die_area_um2,24825.7
 nairn_lane,excepted_endpoints,0
 nairn_lane,exceptions,8
-nairn_lane,hold_slack_ns,0.000939
+nairn_lane,hold_slack_ns,0.000691
 nairn_lane,period_ns,0.943
-nairn_lane,power_mw,57.43
-nairn_lane,setup_slack_ns,0.016389
+nairn_lane,power_mw,57.4443
+nairn_lane,setup_slack_ns,0.01665
 nairn_lane,synth_cells,69495
 nairn_lane,timed_endpoints,90022
-nairn_lane,wire_length_um,677199
+nairn_lane,wire_length_um,676395
 nairn_lce,bench_decode_latency_cycles,7
 nairn_lce,bench_drain_lines_per_kcycle,1000
 nairn_lce,bench_idle_end_ns,5375.81

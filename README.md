@@ -14,13 +14,11 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 ![Top level after detailed routing, run top-28: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-28.png)
 
 The design is **not signed off**. The lane partition is: its run
-lane-route-5 (RTL of `2568447`, a tree balanced to the 90th percentile of
-its register arrivals) with a threshold-swap ECO of 43 cells gives
-`SIGNOFF PASS nairn_lane` with 28 checks passed, setup +16.4 ps at SS, hold
-+0.9 ps at FF and port-register skew 41.4 ps against 47.2 ps. That ECO ran
-by hand. The swap is now a step of `make lane-final` and `make top-final`,
-which keeps clock cells as they are and gave 24 cells and +16.4 ps on a copy
-of the same routed lane, not yet signed off.
+lane-route-6, built by `make` with the committed lane flow from the RTL of
+`2568447` and with no hand ECO, gives `SIGNOFF PASS nairn_lane` with 27
+checks passed, setup +16.7 ps at SS, hold +0.7 ps at FF and port-register
+skew 40.5 ps against 47.2 ps. It replaces lane-route-5, which passed only
+after a threshold swap by hand.
 
 The top's last run is top-28 (RTL of `cf687f5` with 13 inferred clock gates,
 a common clock trunk, a `scan_en` tree and delay cells for hold, on
@@ -60,13 +58,13 @@ check on the RTL; "own" marks the project's own scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane setup at SS, extracted | WNS 0 | -2.9 ps at one endpoint before the ECO; +16.4 ps after the threshold-swap ECO, hold +0.9 ps at FF | lane sign-off, lane-route-5 and its ECO |
-| lane detailed route | no violation | 0 after 2 h 05 min on 10 threads (30.4 GB) | lane-route-5 |
-| lane clock-pin slew at TT | at most 60 ps | 43.7 ps at register pins, passes; 68.7 ps at 4 tree buffer inputs (own check) | lane sign-off clocks check and own clock-slew script, lane-route-5 |
-| lane port-register skew | within 5% of the period of the mean | 40.0 ps at SS, none of 1,364 over 47.2 | lane sign-off clocks check, lane-route-5 |
-| lane static IR drop | at most 0.8% | 0.47% VDD and VSS | lane sign-off, lane-route-5 |
-| lane slew, capacitance, fanout | Liberty and SDC limits | pass (301.1 ps worst at FF) | lane sign-off electrical check, lane-route-5 |
-| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-5 |
+| lane setup at SS, extracted | WNS 0 | +16.7 ps, hold +0.7 ps at FF, with no cell swapped by the threshold-swap step | lane sign-off, lane-route-6 |
+| lane detailed route | no violation | 0 after 2 h 14 min on 8 threads (29.0 GB) | lane-route-6 |
+| lane clock-pin slew at TT | at most 60 ps | 42.8 ps at register pins, passes; 64.2 ps at 1 tree buffer input of 18,633 (own check) | lane sign-off clocks check and own clock-slew script, lane-route-6 |
+| lane port-register skew | within 5% of the period of the mean | 40.5 ps at SS, none of 1,364 over 47.2 | lane sign-off clocks check, lane-route-6 |
+| lane static IR drop | at most 0.8% | 0.47% | lane sign-off, lane-route-6 |
+| lane slew, capacitance, fanout | Liberty and SDC limits | pass (270.1 ps worst at SS) | lane sign-off electrical check, lane-route-6 |
+| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-6 |
 | top setup at SS, extracted | WNS 0 | -39.2 ps from `u_lane3/rd_valid` into the read return (5 endpoints, TNS -0.18 ns); output setup -22.3 ps at `host_rd_data` (23 endpoints) | top sign-off, top-28 |
 | top hold, extracted | 0 | -19.4 ps at FF in every mode (14 endpoints, all from input ports: `scan_in[85]`, `dram3_wr_ready`, `dram0_wr_ready`, `host_rd_ready`, AXI inputs) | top sign-off, top-28 |
 | top clock tree | port registers within 47 ps of the mean | 81.3 ps at SS on 16 of 2,242 (`u_host_write.line_tag[15]`, an early leaf); mean 681.3 ps at SS after the tree, spread 83.7 ps | top sign-off clocks check, top-28 |
@@ -76,10 +74,10 @@ check on the RTL; "own" marks the project's own scripts.
 | top DRC | clean | clean (stock classes only) | top sign-off, top-28 |
 | top LVS, equivalence | clean | pass | top sign-off, top-28 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items) | top sign-off, top-28 |
-| setup slack at SRAM pins | at least 60 ps | lane 268.1 ps (worst, out of a bank, lane-route-5); top 119.6 ps into the banks (bank 0 `ren_in`) and 191.4 ps out (bank 7), passes (top-28); every pin group by macro in the reports (top-24) | own, lane-route-5 and top-28 |
+| setup slack at SRAM pins | at least 60 ps | lane 255.2 ps (worst, out of bank 3, lane-route-6); top 119.6 ps into the banks (bank 0 `ren_in`) and 191.4 ps out (bank 7), passes (top-28); every pin group by macro in the reports (top-24) | own, lane-route-6 and top-28 |
 | idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-5); whole chip 4.24% and 3.40% (top-28 with four lane-route-5 lanes); sign-off power windows: lane 4.73% (lane-route-4), top 8.36% of its own cells (top-24) | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
-| utilization per partition | 54% | lane 52.4% after routing (lane-route-5); top 17.6% (top-28) | own, lane-route-5 and top-28 |
-| SLVT share | at most 28% of cells | lane 7.9% (lane-route-5); top 7.0% (4,179 of 59,507 cells); chip 7.8% (top-28 with lane-route-5) | own |
+| utilization per partition | 54% | lane 52.4% after routing (lane-route-6); top 17.6% (top-28) | own, lane-route-6 and top-28 |
+| SLVT share | at most 28% of cells | lane 7.9% (lane-route-6); top 7.0% (4,179 of 59,507 cells); chip 7.8% (top-28 with lane-route-5) | own |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 (lane-route-5); top 106 chains through its ports, the longest 664 flops (top-28) | own chain list |
 | scan shift | every chain | lane 21 chains, 0 wrong bits on the signed-off netlist (lane-route-5); top 106 of 106 chains, 0 wrong bits (top-28, 1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-28 with lane-route-5) | own |
 | scan capture, one clock each | every captured bit | only `clk`: 62,886 captured and 70 kept bits, 0 wrong; only `aclk`: 70 captured and 62,886 kept, 0 wrong | own whole-chip simulation, top-24 with lane-route-4 |
