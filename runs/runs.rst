@@ -545,6 +545,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - port registers -33.6 to +21.7 ps of the mean, extracted
      - 14 hold buffers on global routes (repair stopped, RSZ-0064)
      - 0; detailed route 0 violations in 68 min
+   * - `top-30 <top-30.rst>`_
+     - RTL ``cf687f5``, flow ``b8cfc75`` (chains keep 20 ps of launch slack, buffers kept in setup repair, hold margin off the host write inputs), lane-route-5's views to detailed routing and lane-route-6's after, 6 and 12 threads
+     - final, GDS; sign-off of slack, clocks and electrical only
+     - +4.5 on global routes after repair; -14.4 extracted after the swap (own session, sign-off constraints)
+     - -58.9 extracted (-1,906 before the swap)
+     - -21.6 at FF on global routes with the margin; -22.0 at FF and -9.6 at SS extracted
+     - port registers -39.7 to +22.6 ps of the mean, extracted
+     - 2 hold buffers on global routes (repair stopped at a DRAM input, RSZ-0064)
+     - 0; detailed route 0 violations in 64 min
 
 Sign-off runs
 -------------

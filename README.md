@@ -11,7 +11,7 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after detailed routing, run top-28: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-28.png)
+![Top level after detailed routing, run top-30: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-30.png)
 
 The design is **not signed off**. The lane partition is: its run
 lane-route-6, built by `make` with the committed lane flow from the RTL of
@@ -20,15 +20,17 @@ checks passed, setup +16.7 ps at SS, hold +0.7 ps at FF and port-register
 skew 40.5 ps against 47.2 ps. It replaces lane-route-5, which passed only
 after a threshold swap by hand.
 
-The top's last run is top-28 (RTL of `cf687f5` with 13 inferred clock gates,
-a common clock trunk, a `scan_en` tree and delay cells for hold, on
-lane-route-5). It routes with no overflow and no violation, and its whole
-sign-off passes size, levels, DRC, LVS, IR, routing, equivalence, gate-level
-simulation, mutants and clock-pin slew at the register pins, but misses
-setup (-39.2 ps at SS at 5 endpoints), hold (-19.4 ps at FF at 14 endpoints,
-all from input ports), port-register skew (81.3 ps on 16 registers) and slew
-on 7 pins. Flat timing across both levels misses by -75.0 ps in setup and
--14.3 ps in hold.
+The top's last run is top-30 (RTL of `cf687f5` with 13 inferred clock
+gates, a common clock trunk, a `scan_en` tree, delay cells for hold, and
+port registers aligned to the register mean on the global routes). It
+routes with no overflow and no violation. Its sign-off of slack, clocks and
+electrical, on lane-route-6's views, passes electrical and misses setup by
+14.4 ps at SS (5 endpoints), output setup by 4.8 ps, hold by 21.9 ps at FF
+(5 DRAM inputs wired to the lane pins) and by 12.2 ps at SS (17 host write
+inputs). The last whole sign-off of the top is top-28's, which also passed
+size, levels, DRC, LVS, IR, routing, equivalence, gate-level simulation and
+mutants. Flat timing across both levels was last run on top-28 with
+lane-route-5 and missed by -75.0 ps in setup and -14.3 ps in hold.
 Each miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
@@ -65,11 +67,12 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% | lane sign-off, lane-route-6 |
 | lane slew, capacitance, fanout | Liberty and SDC limits | pass (270.1 ps worst at SS) | lane sign-off electrical check, lane-route-6 |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-6 |
-| top setup at SS, extracted | WNS 0 | -39.2 ps from `u_lane3/rd_valid` into the read return (5 endpoints, TNS -0.18 ns); output setup -22.3 ps at `host_rd_data` (23 endpoints) | top sign-off, top-28 |
-| top hold, extracted | 0 | -19.4 ps at FF in every mode (14 endpoints, all from input ports: `scan_in[85]`, `dram3_wr_ready`, `dram0_wr_ready`, `host_rd_ready`, AXI inputs) | top sign-off, top-28 |
+| top setup at SS, extracted | WNS 0 | -14.4 ps from `u_lane3/rd_valid` into the read return (5 endpoints); output setup -4.8 ps at `host_rd_data[395]` (4 endpoints); top-28 read -39.2 and -22.3 ps | top sign-off of slack, clocks and electrical, top-30 |
+| top hold, extracted | 0 | -21.9 ps at FF (5 endpoints, DRAM inputs wired to the lane pins, `dram0_rd_last` the worst), -12.2 ps at SS (17 endpoints, `host_wr_data` into the host input register); top-28 read -19.4 ps at FF | top sign-off of slack, clocks and electrical, top-30 |
+| top slew, capacitance, fanout | Liberty and SDC limits | pass (top-28 had 7 pins over the slew limit, worst 425.0 ps) | top sign-off electrical check, top-30 |
 | top clock tree | port registers within 47 ps of the mean | 81.3 ps at SS on 16 of 2,242 (`u_host_write.line_tag[15]`, an early leaf); mean 681.3 ps at SS after the tree, spread 83.7 ps | top sign-off clocks check, top-28 |
 | top clock-pin slew at TT | at most 60 ps | register clock pins pass at every corner (sign-off); 76.5 ps at 4 of 19,576 tree pins (own check, `clkbuf_3_6_0_clk_regs/A`) | top sign-off clocks check and own clock-slew script, top-28 |
-| top routing | no overflow, no violation | global route 0 overflow after 11 extra rounds, detailed route 0 violations in 61 min (27.3 GB on 12 threads) | top-28 |
+| top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 64 min (27.3 GB on 12 threads) | top-30 |
 | top static IR drop | at most 1.7% | passes | top sign-off IR check, top-28 |
 | top DRC | clean | clean (stock classes only) | top sign-off, top-28 |
 | top LVS, equivalence | clean | pass | top sign-off, top-28 |
