@@ -356,8 +356,11 @@ the estimate on the global routes the same arrivals moved by only -9 to +8 ps
 (5th to 95th percentile). The top's global route step therefore measures the
 2,242 registers on host and DRAM port paths once the routes exist, and moves
 every group more than 20 ps before the mean onto a chain of buffers of its own,
-placed among them, in two rounds. On top-28's global routes one round takes
+placed among them, in two rounds, as long as the paths that a register
+launches keep 20 ps of setup slack. On top-28's global routes one round takes
 those registers from -76.6 to +21.1 ps around the mean to -26.6 to +19.9 ps.
+Once routed and extracted, they lay within -33.6 to +21.7 ps of the mean in
+run top-29 and -39.7 to +22.6 ps in run top-30.
 
 The lane branch shares only the port with the top's registers, so paths
 between a lane and the top keep the derate of both insertions. The DRAM
@@ -365,8 +368,13 @@ inputs, wired from the top's pins straight to the lane pins, pay for it in
 hold at FF. The top's hold repair pads those wires with delay cells, and the
 top-28 sign-off still read -13.6 ps at ``dram3_wr_ready``, with hold from input
 ports up to 30 ps worse once routed than on the global routes. The flow's own
-constraints therefore give every data input a minimum delay of -30 ps for
-repair, while the sign-off constraints keep the budget of 0.
+constraints therefore give the DRAM, AXI, host ready and scan inputs a
+minimum delay of -30 ps for repair, while the sign-off constraints keep the
+budget of 0. On the host write inputs the same margin stopped hold repair
+(run top-29), so they keep 0 in the flow too. At the DRAM inputs the margin
+cannot be used either: the wire from the die pin to the lane pin has only
+about 5 ps of setup slack, and top-30 still missed hold there by 21.9 ps at
+FF.
 
 Resets
 ------
