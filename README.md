@@ -127,12 +127,11 @@ fails on a miss and has a target that shows it failing on a bad input:
 `bench-lane-enable-bad` and `bench-drain-bad`.
 
 `make signoff` has not yet run end to end from a clean checkout; its steps have
-run one by one on the layouts of runs lane-route-4, lane-route-5, top-24 and
-top-28. The threshold swap is a step of `make lane-final` and `make
-top-final`, and ran so in top-28. The committed lane flow (bank buffers
-halfway to their driver, the swap as a step) has not yet been routed in
-full, so the lane that a clean run builds is not the signed-off layout of
-lane-route-5.
+run one by one on the layouts of runs lane-route-4 to lane-route-6 and top-24
+to top-30. The threshold swap is a step of `make lane-final` and `make
+top-final`. The lane that a clean run builds is that of the committed lane
+flow, which gave the signed-off lane-route-6 by `make` alone. The top's
+committed flow gave top-30, whose placement was that of top-28.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
