@@ -24,7 +24,8 @@ The top's last run is top-30 (RTL of `cf687f5` with 13 inferred clock
 gates, a common clock trunk, a `scan_en` tree, delay cells for hold, and
 port registers aligned to the register mean on the global routes). It
 routes with no overflow and no violation. Its sign-off of slack, clocks and
-electrical, on lane-route-6's views, passes electrical and misses setup by
+electrical, on lane-route-6's views, passes clocks (port registers within
+39.7 ps of the mean) and electrical, and misses setup by
 14.4 ps at SS (5 endpoints), output setup by 4.8 ps, hold by 21.9 ps at FF
 (5 DRAM inputs wired to the lane pins) and by 12.2 ps at SS (17 host write
 inputs). The last whole sign-off of the top is top-28's, which also passed
@@ -70,8 +71,8 @@ check on the RTL; "own" marks the project's own scripts.
 | top setup at SS, extracted | WNS 0 | -14.4 ps from `u_lane3/rd_valid` into the read return (5 endpoints); output setup -4.8 ps at `host_rd_data[395]` (4 endpoints); top-28 read -39.2 and -22.3 ps | top sign-off of slack, clocks and electrical, top-30 |
 | top hold, extracted | 0 | -21.9 ps at FF (5 endpoints, DRAM inputs wired to the lane pins, `dram0_rd_last` the worst), -12.2 ps at SS (17 endpoints, `host_wr_data` into the host input register); top-28 read -19.4 ps at FF | top sign-off of slack, clocks and electrical, top-30 |
 | top slew, capacitance, fanout | Liberty and SDC limits | pass (top-28 had 7 pins over the slew limit, worst 425.0 ps) | top sign-off electrical check, top-30 |
-| top clock tree | port registers within 47 ps of the mean | 81.3 ps at SS on 16 of 2,242 (`u_host_write.line_tag[15]`, an early leaf); mean 681.3 ps at SS after the tree, spread 83.7 ps | top sign-off clocks check, top-28 |
-| top clock-pin slew at TT | at most 60 ps | register clock pins pass at every corner (sign-off); 76.5 ps at 4 of 19,576 tree pins (own check, `clkbuf_3_6_0_clk_regs/A`) | top sign-off clocks check and own clock-slew script, top-28 |
+| top clock tree | port registers within 47 ps of the mean | 39.7 ps at SS, 24.8 ps at TT, 28.1 ps at FF, none of 2,242 over (`u_host_write.line_lane[3]` the earliest); mean 730.4 ps at SS; top-28 read 81.3 ps on 16 | top sign-off clocks check, top-30 |
+| top clock-pin slew at TT | at most 60 ps | register clock pins 55.5 ps at worst, pass (sign-off, top-30); 76.5 ps at 4 of 19,576 tree pins on top-28 (own check, not run on top-30) | top sign-off clocks check, top-30; own clock-slew script, top-28 |
 | top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations in 64 min (27.3 GB on 12 threads) | top-30 |
 | top static IR drop | at most 1.7% | passes | top sign-off IR check, top-28 |
 | top DRC | clean | clean (stock classes only) | top sign-off, top-28 |
