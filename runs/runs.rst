@@ -613,3 +613,7 @@ Sign-off runs
      - lane-route-6 (the committed lane flow, ``1165958``, no hand ECO)
      - PASS, 27 passed
      - none (setup +16.7 ps at SS, hold +0.7 ps at FF, port-register skew 40.5 ps, clock-pin slew 42.8 ps at TT)
+   * - nairn_lce (slack, clocks and electrical only)
+     - top-30, lane views of lane-route-6
+     - FAIL (clocks and electrical only on their open rows)
+     - slack (setup -14.4 ps at SS, output setup -4.8 ps, hold -21.9 ps at FF at DRAM inputs and -12.2 ps at SS on host write inputs); clocks pass (port skew 39.7 ps, clock-pin slew 55.5 ps at TT); electrical passes

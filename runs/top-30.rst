@@ -97,3 +97,26 @@ a session of ours:
 
 Static IR drop in the flow's finish report is 0.82% and 1.25% on the two
 rails.
+
+Sign-off of slack, clocks and electrical
+----------------------------------------
+
+``signoff run signoff/nairn_lce.toml --only slack,clocks,electrical`` ran in
+a separate worktree on this run's files, with lane-route-6's views and its
+sign-off. Clocks and electrical fail only on their open rows, which are
+removed:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+   OPEN  slack        41 of 54 items passed
+   FAIL  clocks       24 of 25 items passed
+   fail setup/func/SS: -0.014413 ns, u_lane3/rd_valid to u_read_return.g_slice[2].empty_copy$_DFF_P_/D; 5 of 31128 endpoints miss
+   fail output_setup/func/SS: -0.004784 ns, u_read_return.g_slice[6].read_select[1]$_SDFFE_PP0P_/QN to host_rd_data[395]; 4 of 1827 endpoints miss
+   fail hold/func/SS: -0.012173 ns, host_wr_data[309] to u_host_write.line_data[309]$_DFFE_PP_/D; 17 of 31232 endpoints miss
+   fail hold/func/FF: -0.021917 ns, dram0_rd_last to u_lane0/dram_rd_last; 5 of 31232 endpoints miss
+   port_skew/func/SS/clk: 0.039662 ns (at most 0.04715), u_host_write.line_lane[3]$_SDFFE_PP0P_/CLK at 0.6908, mean 0.7304; 0 of 2242 port registers over
+   slew/func/TT: 55.473 ps (at most 60); 0 of 14012 pins over
+
+Not run on this layout: the other sign-off checks, flat timing, the own
+checks, and the scan, MBIST and capture simulations.
