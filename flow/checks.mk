@@ -4,7 +4,7 @@
 # measured once per corner and mode, and the checks judge the measurements.
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_WORK := $(CHECKS_ROOT)/build/checks
-CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
+CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift mbist
 CHECK_RUNS := $(foreach corner,$(CHECK_CORNERS),$(addprefix $(corner)_,$(CHECK_MODES)))

@@ -6,7 +6,7 @@ CHIP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHIP_WORK := $(CHIP_ROOT)/build/chip_sim
 CHIP_PYTHON ?= python3
 CHIP_SIM := $(CHIP_PYTHON) $(CHIP_ROOT)/scripts/chip_sim.py
-CHIP_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+CHIP_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 CHIP_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 CHIP_NETLISTS := --top-netlist $(CHIP_TOP_NETLIST) --lane-netlist $(CHIP_LANE_NETLIST)
 CHIP_BENCH_FILES := $(CHIP_ROOT)/scripts/chip_sim.py $(CHIP_ROOT)/tb/models/fakeregfile_128x64.sv \
@@ -17,9 +17,9 @@ CHIP_BENCH_FILES := $(CHIP_ROOT)/scripts/chip_sim.py $(CHIP_ROOT)/tb/models/fake
 # that the hand-off lists stay as they are.
 CHIP_CHAINS := $(CHIP_WORK)/chains/nairn_lce_scan_chains.txt
 
-$(CHIP_CHAINS): $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+$(CHIP_CHAINS): $(LANE_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory top-scan-chains SCAN_WORK=$(CHIP_WORK)/chains SCAN_HANDOFF=$(CHIP_WORK)/chains \
-	  LANE_SCAN_DATABASE=$(LANE_RESULTS)/6_final.odb TOP_SCAN_DATABASE=$(TOP_RESULTS)/6_final.odb
+	  LANE_SCAN_DATABASE=$(LANE_RESULTS)/6_final.odb TOP_SCAN_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb
 
 # MBIST
 # Bit 9 is u_lane2's bank 1 and bit 21 merge bank 5, where the stuck runs plant

@@ -1,48 +1,39 @@
 # POST-ROUTE ECO
 # A level's routed database is repaired on its extracted parasitics in a
-# variant of its own, so that the base run's results stay as they are. Only
-# the changed nets are routed again, and the stock finish then writes the
-# database, netlist, SPEF and GDS of the variant. Recipes use the orfs macro
-# and the level variables of flow.mk and top.mk.
+# variant of its own, so that the base run's results stay as they are. The
+# changed nets lose their wires and get new guides, and the variant then runs
+# the stock detailed route and fill, the threshold swap and the finish, which
+# writes its database, netlist, SPEF and GDS.
 ECO_VARIANT ?= eco
 # The variant repaired, so that a second pass can start from the first.
 ECO_SOURCE ?= base
-# A setup margin of 10 ps on run lane-route-3 left the worst path at
-# -29.6 ps at SS once extracted.
 ECO_SETUP_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
-# Each hold buffer adds two nets to route. The lane's sign-off met hold
-# without margin in run lane-route-3, so none is added here.
-ECO_HOLD_MARGIN ?= 0
-# Route rounds, each a strip of the core. The router's memory follows the
-# area that holds nets to route.
-ECO_ROUNDS ?= 8
+ECO_HOLD_MARGIN ?= 5
 
 # Arguments: the level's flow arguments, the results folder repaired, the
 # variant.
 eco_args = $(1) FLOW_VARIANT=$(3) RUN_SCRIPT=$(NAIRN_ROOT)/flow/eco.tcl \
-  NAIRN_ECO_SOURCE=../$(ECO_SOURCE)/6_final NAIRN_ECO_SPEF=$(2)/6_final.spef NAIRN_ECO_ROUNDS=$(ECO_ROUNDS) \
+  NAIRN_ECO_SOURCE=../$(ECO_SOURCE)/6_final NAIRN_ECO_SPEF=$(2)/6_final.spef \
   SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
   SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN)
 
-# Arguments: level, its flow arguments, the results folder repaired. The route
-# rounds run in sessions of their own, without the libraries and parasitics
-# of the repair.
+# Arguments: level, its flow arguments, the results folder repaired.
 define eco_run
-	$(call orfs,$(1)) $(call eco_args,$(2),$(3),$(ECO_VARIANT)) run RUN_LOG_NAME_STEM=5_2_eco_repair \
+	rm -f $(@D)/5_1_grt.odb $(@D)/5_2_route.odb $(@D)/5_3_fillcell.odb $(@D)/5_route.odb $(@D)/6_final.*
+	$(call orfs,$(1)) $(call eco_args,$(2),$(3),$(ECO_VARIANT)) run RUN_LOG_NAME_STEM=5_1_eco_repair \
 	  NAIRN_ECO_STAGE=repair
-	for round in $$(seq $(ECO_ROUNDS)); do \
-	  $(call orfs,$(1)) $(call eco_args,$(2),$(3),$(ECO_VARIANT)) run RUN_LOG_NAME_STEM=5_3_eco_route_$$round \
-	    NAIRN_ECO_STAGE=route NAIRN_ECO_ROUND=$$round || exit 1; \
-	done
-	$(call orfs,$(1)) $(call eco_args,$(2),$(3),$(ECO_VARIANT)) do-finish do-gds
+	$(call orfs,$(1)) $(2) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell
+	$(call eco_vt_run,$(1),$(2) FLOW_VARIANT=$(ECO_VARIANT))
+	$(call orfs,$(1)) $(2) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 	$(call orfs,$(1)) $(call eco_args,$(2),$(3),$(ECO_VARIANT)) run RUN_LOG_NAME_STEM=6_eco_report \
 	  NAIRN_ECO_STAGE=report
 endef
 
-# The base database has no rule here, so that an ECO never rebuilds the run
-# that it repairs.
+# The lane's ECO is run by hand and its base database has no rule here, so
+# that it never rebuilds the run that it repairs. The top's is the last stage
+# of top-final, and its stamp holds the ECO's own scripts and constraints.
 LANE_ECO_SOURCE = $(LANE_WORK)/results/asap7/nairn_lane/$(ECO_SOURCE)
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/nairn_lane/$(ECO_VARIANT)
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/nairn_lce/$(ECO_SOURCE)
@@ -51,27 +42,18 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/nairn_lce/$(ECO_VARIANT)
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/flow/eco.tcl
 	$(call eco_run,nairn_lane,$(LANE_TREE_ARGS),$(LANE_ECO_SOURCE))
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/flow/eco.tcl
-	$(call eco_run,nairn_lce,$(TOP_TREE_ARGS),$(TOP_ECO_SOURCE))
+TOP_ECO_SDC = $(NAIRN_ROOT)/flow/nairn_lce/eco.sdc
+TOP_ECO_ARGS = NAIRN_ECO_SDC=$(TOP_ECO_SDC)
+
+$(TOP_STAMPS)/eco.sha: flow-always
+	$(call stamp,$(NAIRN_ROOT)/flow/eco.tcl $(NAIRN_ROOT)/flow/eco_vt.tcl $(TOP_ECO_SDC) $(TOP_SDC))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE)/6_final.gds $(TOP_STAMPS)/eco.sha
+	$(call eco_run,nairn_lce,$(TOP_TREE_ARGS) $(TOP_ECO_ARGS),$(TOP_ECO_SOURCE))
 
 .PHONY: lane-eco top-eco
 lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-
-# ROUTE GATE
-# The last round must stop on nets left without wires. Given the repaired
-# lane database alone, it finds the nets of the earlier rounds unrouted.
-LANE_ECO_GATE = $(ECO_VARIANT)_gate
-LANE_ECO_GATE_RESULTS = $(LANE_WORK)/results/asap7/nairn_lane/$(LANE_ECO_GATE)
-
-.PHONY: lane-eco-gate
-lane-eco-gate: $(LANE_ECO_RESULTS)/6_final.gds
-	mkdir -p $(LANE_ECO_GATE_RESULTS)
-	cp $(LANE_ECO_RESULTS)/5_2_eco.odb $(LANE_ECO_GATE_RESULTS)/5_3_eco_route.odb
-	cp $(LANE_ECO_RESULTS)/5_2_eco_nets.txt $(LANE_ECO_GATE_RESULTS)/
-	if $(call orfs,nairn_lane) $(call eco_args,$(LANE_TREE_ARGS),$(LANE_ECO_SOURCE),$(LANE_ECO_GATE)) run \
-	  RUN_LOG_NAME_STEM=5_3_eco_gate NAIRN_ECO_STAGE=route NAIRN_ECO_ROUND=$(ECO_ROUNDS); then exit 1; fi
-	grep -q "nets left unrouted" $(LANE_WORK)/logs/asap7/nairn_lane/$(LANE_ECO_GATE)/5_3_eco_gate.log
 
 # THRESHOLD SWAP
 # A step of lane-route and top-route (flow.mk, top.mk) rather than a variant:

@@ -2,7 +2,6 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set stage $::env(NAIRN_ECO_STAGE)
-set repaired $::env(RESULTS_DIR)/5_2_eco.odb
 set rerouted $::env(RESULTS_DIR)/5_2_eco_nets.txt
 
 # Worst setup and hold, and slew and capacitance violators, at each corner.
@@ -74,11 +73,110 @@ proc pin_shapes { master } {
   return [lsort $shapes]
 }
 
-if { $stage == "repair" } {
-  load_design $::env(NAIRN_ECO_SOURCE).odb $::env(NAIRN_ECO_SOURCE).sdc
+# A level can give the ECO constraints of its own, such as the flow's without
+# the hold margins that it sets for the global routes. The parasitics are
+# read first, as sign-off does, since the port budgets refer to the register
+# nearest the mean clock arrival.
+proc eco_load { name spef } {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $::env(RESULTS_DIR)/$name.odb
+  define_process_corner -ext_model_index 0 X
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  if { [env_var_exists_and_non_empty NAIRN_ECO_SDC] } {
+    log_cmd read_sdc $::env(NAIRN_ECO_SDC)
+  } else {
+    log_cmd read_sdc $::env(RESULTS_DIR)/$name.sdc
+  }
+  if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
   set_propagated_clock [all_clocks]
+}
+
+# Worst hold and setup slack at a pin over every corner, in ps.
+proc pin_slacks { pin } {
+  return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# Delay cells at each endpoint under the hold margin, worst first. A cell
+# starts as the fastest buffer and steps through slower ones until hold meets
+# the margin, or setup would fall under its own, and a second cell follows
+# while hold is still short. A cell that takes setup under its margin at the
+# first step comes out again. The SLVT and LVT buffers come first, because a
+# hold buffer adds about 2.5 times as much at SS as at FF, and the lane DRAM
+# pins have little setup slack to give.
+proc fix_hold_endpoints { hold_margin setup_margin } {
+  set sizes {}
+  foreach name {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
+                HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+    lappend sizes [get_full_name [lindex [get_lib_cells */$name] 0]]
+  }
+  set endpoints {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -corner $corner -path_delay min -slack_max $hold_margin \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_full_name [$path_end pin]]
+      if { $pin ni $endpoints } {
+        lappend endpoints $pin
+      }
+    }
+  }
+  set count 0
+  set left {}
+  foreach pin $endpoints {
+    lassign [pin_slacks [get_pins $pin]] hold setup
+    set start $hold
+    for { set cells 0 } { $hold < $hold_margin && $cells < 4 } { incr cells } {
+      # insert_buffer appends a number to the names given
+      incr count
+      set name [get_full_name [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin \
+        -buffer_name eco_hold -net_name eco_hold_net]]
+      set kept ""
+      foreach size $sizes {
+        replace_cell $name $size
+        lassign [pin_slacks [get_pins $pin]] hold setup
+        if { $setup < $setup_margin } {
+          break
+        }
+        set kept $size
+        if { $hold >= $hold_margin } {
+          break
+        }
+      }
+      if { $kept eq "" } {
+        remove_buffers $name
+        incr count -1
+        lassign [pin_slacks [get_pins $pin]] hold setup
+        break
+      }
+      replace_cell $name $kept
+      lassign [pin_slacks [get_pins $pin]] hold setup
+    }
+    puts [format "ECO: hold at %s from %.1f to %.1f ps with %d delay cells, setup %.1f ps" \
+      $pin $start $hold $cells $setup]
+    if { $hold < 0 } {
+      lappend left $pin
+    }
+  }
+  puts "ECO: [llength $endpoints] hold endpoints under the margin, $count delay cells, [llength $left] endpoints left under 0"
+}
+
+if { $stage == "repair" } {
+  eco_load $::env(NAIRN_ECO_SOURCE) $::env(NAIRN_ECO_SPEF)
   if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
     set_dont_use $::env(DONT_USE_CELLS)
+  }
+  if { [env_var_exists_and_non_empty NAIRN_HOLD_CELLS] } {
+    unset_dont_use [get_lib_cells $::env(NAIRN_HOLD_CELLS)]
   }
   set block [ord::get_db_block]
 
@@ -89,20 +187,15 @@ if { $stage == "repair" } {
   array unset ::env *_MARGIN
   array set ::env $margins
 
-  # PARASITICS
-  define_process_corner -ext_model_index 0 X
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(NAIRN_ECO_SPEF)
-  }
   timing_figures before
 
   # REPAIR
   # Nets that the repair changes lose their extracted parasitics and take
   # placement estimates, while the other nets keep their extracted values.
-  # Left without a source they were timed without wire (EST-0027). Either
-  # way a setup repair to +10.5 ps on run lane-route-3 read -28 to -30 ps
-  # once extracted, so the setup margin must cover about 40 ps. The
-  # incremental global route follows each change.
+  # Left without a source they were timed without wire (EST-0027). A setup
+  # repair to +10.6 ps on run top-30 read +1.3 ps once routed and extracted
+  # (-28 to -30 ps on run lane-route-3, whose nets were routed in strips).
+  # The incremental global route follows each change.
   log_cmd est::set_parasitics_src placement
   set before [layout_state $block]
   log_cmd remove_fillers
@@ -111,14 +204,10 @@ if { $stage == "repair" } {
   repair_timing_helper -setup
   repair_timing_helper -hold
 
-  # repair_timing can leave a few hold endpoints (RSZ-0064). Each gets a
-  # delay buffer at its pin.
-  set count 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set name eco_hold_[incr count]
-    log_cmd insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_full_name [$path_end pin]] \
-      -buffer_name $name -net_name ${name}_net
-  }
+  # repair_timing can leave hold endpoints (RSZ-0064). On run top-30 it put
+  # nothing in front of the lane DRAM pins, 22 ps short at FF with 154 ps of
+  # setup slack there. Each endpoint left gets delay cells at its pin.
+  fix_hold_endpoints $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
 
   # PLACEMENT
   # Cells that kept their master are locked, so that only new and resized
@@ -276,212 +365,31 @@ if { $stage == "repair" } {
   }
   puts "ECO: $lost more nets lost their wires in the repair, [dict size $changed] nets to reroute"
 
-  # ROUTE ROUNDS
-  # The router holds memory for every worker that has a net to route until
-  # its pass ends, so the changed nets are routed in rounds, each a strip of
-  # the core, by the centre of their guides.
-  set places {}
-  foreach name [dict keys $changed] {
-    set sum 0
-    set guides [[$block findNet $name] getGuides]
-    foreach guide $guides {
-      set box [$guide getBox]
-      incr sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  # Every other wire is kept unless the level asks for a whole new detailed
+  # route on the guides.
+  if { [env_var_equals NAIRN_ECO_REROUTE_ALL 1] } {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if { ![$net isSpecial] && $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        dict set changed [$net getName] 1
+      }
     }
-    lappend places [list $name [expr { $sum / max(1, [llength $guides]) }]]
   }
-  set size [expr { ([llength $places] + $::env(NAIRN_ECO_ROUNDS) - 1) / $::env(NAIRN_ECO_ROUNDS) }]
   set stream [open $rerouted w]
-  set index 0
-  foreach place [lsort -integer -index 1 $places] {
-    puts $stream "[expr { $index / $size + 1 }] [lindex $place 0]"
-    incr index
-  }
+  puts $stream [join [lsort [dict keys $changed]] \n]
   close $stream
 
-  orfs_write_db $repaired
-  file copy -force $::env(RESULTS_DIR)/$::env(NAIRN_ECO_SOURCE).sdc $::env(RESULTS_DIR)/5_route.sdc
-}
-
-# Each round of the route is a session of its own, since the router keeps
-# its view of the design from one detailed_route to the next.
-if { $stage == "route" } {
-  set round $::env(NAIRN_ECO_ROUND)
-  set routed $::env(RESULTS_DIR)/5_3_eco_route.odb
-  log_cmd read_db [expr { $round == 1 ? $repaired : $routed }]
-  set block [ord::get_db_block]
-  set changed {}
-  set stream [open $rerouted]
-  foreach line [split [string trim [read $stream]] \n] {
-    if { ![regexp {^([0-9]+) (.+)$} $line -> number name] } {
-      error "ECO: unreadable line in $rerouted: $line"
-    }
-    if { $number == $round } {
-      dict set changed $name 1
-    }
-  }
-  close $stream
-
-  # ROUTE AREA
-  # Bins of 2 um within 5 um of a guide of a net of the round. A router
-  # worker spans 7 global route cells (4 um here), and a new wire stays
-  # inside the worker.
-  set bin 2000
-  set reach 5000
-  set area {}
-  foreach name [dict keys $changed] {
-    foreach guide [[$block findNet $name] getGuides] {
-      set box [$guide getBox]
-      for { set x [expr { ([$box xMin] - $reach) / $bin }] } { $x <= ([$box xMax] + $reach) / $bin } { incr x } {
-        for { set y [expr { ([$box yMin] - $reach) / $bin }] } { $y <= ([$box yMax] + $reach) / $bin } { incr y } {
-          dict set area $x,$y 1
-        }
-      }
-    }
-  }
-  set die [$block getDieArea]
-  puts [format "ECO: route area %.0f%% of the die" [expr { 100.0 * [dict size $area] * $bin * $bin \
-    / ([$die dx] * double([$die dy])) }]]
-
-  # HELD NETS
-  # The router takes each regular net with guides as a net to route, and
-  # reroutes regular nets that have wires. Every other net with wires or
-  # guides is therefore made special for the round, and its shapes in the
-  # route area become special wires, which the router reads as fixed. The
-  # router's memory grows with the fixed shapes that its workers read, and
-  # all of the lane's took it past 12 GB in a fifth of its first pass. The
-  # net's own wire and guides are set aside and put back afterwards, since
-  # the router drops the wires of special nets when it writes its result.
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set segment [odb::dbWirePathShape]
-  set held {}
-  set fixed 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
-      continue
-    }
-    set wire [$net getWire]
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    if { $wire == "NULL" && $guides == {} } {
-      continue
-    }
-    $net clearGuides
-    set special NULL
-    if { $wire != "NULL" } {
-      $paths begin $wire
-      while { [$paths getNextPath $path] } {
-        while { [$paths getNextShape $segment] } {
-          set shape [$segment cget -shape]
-          set box [$shape getBox]
-          set inside 0
-          for { set x [expr { [$box xMin] / $bin }] } { !$inside && $x <= [$box xMax] / $bin } { incr x } {
-            for { set y [expr { [$box yMin] / $bin }] } { !$inside && $y <= [$box yMax] / $bin } { incr y } {
-              set inside [dict exists $area $x,$y]
-            }
-          }
-          if { !$inside } {
-            continue
-          }
-          if { $special == "NULL" } {
-            set special [odb::dbSWire_create $net ROUTED]
-          }
-          incr fixed
-          if { [$shape isVia] } {
-            set via [$shape getTechVia]
-            if { $via == "NULL" } {
-              set via [$shape getVia]
-            }
-            set point [$segment cget -point]
-            odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-          } else {
-            odb::dbSBox_create $special [$shape getTechLayer] \
-              [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-          }
-        }
-      }
-      odb::dbWire_detach $wire
-    }
-    $net setSpecial
-    dict set held $net [list $wire $special $guides]
-  }
-  puts "ECO: [dict size $held] nets held with $fixed shapes in the route area, [dict size $changed] nets to route"
-
-  # The router crashed writing access points back while pins of held nets
-  # still had their old ones, so those in the database are dropped. The
-  # router makes new ones for the pins that it routes.
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-
-  # DETAILED ROUTE
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_$round.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  log_cmd detailed_route {*}$arguments
-  set violations [drt::detailed_route_num_drvs]
-
-  # HELD NETS BACK
-  dict for {net entry} $held {
-    lassign $entry wire special guides
-    if { $special != "NULL" } {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    if { $wire != "NULL" } {
-      odb::dbWire_attach $wire $net
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper connected
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $connected
-    }
-  }
-  set unrouted 0
-  foreach name [dict keys $changed] {
-    if { [[$block findNet $name] getWire] == "NULL" } {
-      incr unrouted
-    }
-  }
-  puts "ECO: round $round left $violations violations and $unrouted of [dict size $changed] nets unrouted"
-  if { $unrouted > 0 || $violations > 0 } {
-    error "ECO: round $round of the route is not clean"
-  }
-  if { $round < $::env(NAIRN_ECO_ROUNDS) } {
-    orfs_write_db $routed
-  } else {
-    # The kit's LEF has no antenna rules, so repair_antennas has nothing to
-    # act on here. A kit that has them needs repair and another round.
-    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-    if { $antennas > 0 || ![design_is_routed] } {
-      error "ECO: $antennas antenna violations, or nets left unrouted"
-    }
-
-    # FILL AND SUPPLIES
-    log_cmd filler_placement $::env(FILL_CELLS)
-    log_cmd check_placement
-    log_cmd global_connect
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  }
+  # The stock detailed route and fill steps of the variant follow.
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(NAIRN_ECO_SOURCE).sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }
 
 # ROUTED TIMING
 # Read on the finish step's database and parasitics, beside the figures
 # before the repair.
 if { $stage == "report" } {
-  load_design 6_final.odb 6_final.sdc
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
+  eco_load 6_final $::env(RESULTS_DIR)/6_final.spef
   timing_figures after
 
   set table {}

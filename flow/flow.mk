@@ -8,6 +8,11 @@ FLOW_THREADS ?= 6
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The variant that holds each level's final layout. The lane's is the base
+# run's. The top's is the post-route ECO's (flow/eco.mk).
+FINAL_VARIANT_nairn_lane := base
+FINAL_VARIANT_nairn_lce := eco
+
 # ORFS runs from the root so that the SDCs can source their shared parts.
 orfs = cd $(NAIRN_ROOT) && $(MAKE) --no-print-directory -f $(ORFS_FLOW)/Makefile \
   DESIGN_CONFIG=$(NAIRN_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \

@@ -7,18 +7,18 @@ TOP_VIEWS := $(TOP_WORK)/views
 top_view = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(ORFS_FLOW)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ROOT)/build/topflow/top_views \
   NUM_CORES=1 CORNER=$(1) run RUN_SCRIPT=$(TOP_ROOT)/flow/block_views.tcl RUN_LOG_NAME_STEM=views_$(2) \
-  NAIRN_VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb NAIRN_VIEW_SDC=$(TOP_ROOT)/flow/nairn_lce/views.sdc \
+  NAIRN_VIEW_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb NAIRN_VIEW_SDC=$(TOP_ROOT)/flow/nairn_lce/views.sdc \
   NAIRN_VIEW_LIB=$(TOP_VIEWS)/nairn_lce_$(2).lib $(3)
 
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,nairn_lce.lef nairn_lce_slow.lib nairn_lce_fast.lib nairn_lce_typical.lib)
-TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/block_views.tcl $(TOP_ROOT)/flow/nairn_lce/views.sdc
+TOP_VIEW_INPUTS = $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_ROOT)/flow/block_views.tcl $(TOP_ROOT)/flow/nairn_lce/views.sdc
 
 # The views are rebuilt when one is missing or older than an input, judged by
 # date in the recipe. A prerequisite on the final GDS would let make rerun the
 # whole top flow after any change to its inputs, even to gather a hand-off.
 .PHONY: top-views
 top-views:
-	@test -e $(TOP_RESULTS)/6_final.gds || { echo "no final top GDS; run make top-final"; exit 1; }
+	@test -e $(TOP_FINAL_RESULTS)/6_final.gds || { echo "no final top GDS; run make top-final"; exit 1; }
 	stale=0; for view in $(TOP_VIEW_FILES); do \
 	  test -e $$view || stale=1; \
 	  for input in $(TOP_VIEW_INPUTS); do test $$input -nt $$view && stale=1; done; \
@@ -44,7 +44,7 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_OPENROAD := TMPDIR=/tmp openroad -no_init -exit -threads 1
 LANE_FINAL := $(LANE_RESULTS_DIR)/6_final
-TOP_FINAL := $(TOP_RESULTS)/6_final
+TOP_FINAL := $(TOP_FINAL_RESULTS)/6_final
 
 handoff_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 handoff_orfs_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))

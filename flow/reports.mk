@@ -15,7 +15,7 @@ REPORTS_CORNERS := SS FF
 REPORTS_LEVEL_SCRIPTS := $(addprefix $(REPORTS_ROOT)/scripts/reports/,measure.py level_timing.tcl)
 REPORTS_FLAT_SCRIPTS := $(addprefix $(REPORTS_ROOT)/scripts/reports/,measure.py flat_pins.tcl) \
   $(REPORTS_ROOT)/flow/flat_timing.tcl
-reports_final = $(REPORTS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/6_final.odb
+reports_final = $(REPORTS_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))/6_final.odb
 reports_spef = $(REPORTS_ROOT)/build/signoff/$(1)/parasitics/$(2).spef
 reports_measure = cd $(REPORTS_ROOT) && $(REPORTS_WRAP) $(PYTHON) scripts/reports/measure.py
 

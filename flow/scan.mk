@@ -12,7 +12,8 @@ SCAN_PYTHON ?= python3
 scan_newest_stage = $(firstword $(wildcard $(addprefix $(1)/,$(SCAN_STAGES))))
 
 LANE_SCAN_DATABASE ?= $(call scan_newest_stage,$(SCAN_ROOT)/build/flow/nairn_lane/results/asap7/nairn_lane/base)
-TOP_SCAN_DATABASE ?= $(call scan_newest_stage,$(SCAN_ROOT)/build/flow/nairn_lce/results/asap7/nairn_lce/base)
+TOP_SCAN_DATABASE ?= $(firstword $(call scan_newest_stage,$(SCAN_ROOT)/build/flow/nairn_lce/results/asap7/nairn_lce/eco) \
+  $(call scan_newest_stage,$(SCAN_ROOT)/build/flow/nairn_lce/results/asap7/nairn_lce/base))
 LANE_SCAN_CHAINS := $(SCAN_HANDOFF)/nairn_lane_scan_chains.txt
 TOP_SCAN_CHAINS := $(SCAN_HANDOFF)/nairn_lce_scan_chains.txt
 

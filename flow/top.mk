@@ -5,6 +5,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK := $(FLOW_BUILD)/nairn_lce
 TOP_RESULTS := $(TOP_WORK)/results/asap7/nairn_lce/base
 TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/nairn_lce/$(FINAL_VARIANT_nairn_lce)
 TOP_CONFIG = $(TOP_ROOT)/flow/nairn_lce/config.mk
 TOP_RTL = $(TOP_ROOT)/rtl/nairn_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) \
   $(sort $(wildcard $(TOP_ROOT)/rtl/lane/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
@@ -125,4 +126,4 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/flow/final_ti
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route-global: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_FINAL_RESULTS)/6_final.gds

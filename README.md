@@ -114,7 +114,7 @@ from `signoff` counts as signed off.
 | `make lane-place`, `make top-place`, `make top-global-route` | the physical flow of each level; every stage reruns only when its inputs' content changes |
 | `make lane-final`, `make top-final` | each level from synthesis to GDS |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make lane-eco`, `make top-eco` | rerouting ECO on a level's routed database in a variant of its own (repair and reroute of the changed nets); the threshold swap is a step of `lane-final` and `top-final` |
+| `make top-eco`, `make lane-eco` | post-route ECO on a level's routed database in a variant of its own: repair on extracted parasitics, delay cells at the hold endpoints left, the stock detailed route with every unchanged wire kept, the threshold swap and the finish; the top's is the last stage of `top-final`, the lane's runs by hand |
 | `make chip-mbist`, `chip-mbist-stuck`, `chip-scan-shift`, `chip-capture-clk`, `chip-capture-aclk` | gate-level simulations of the whole chip (the top's netlist with four lanes) |
 | `make handoff-checks`, `make mbist-map`, `make reports` | the hand-off checks, the MBIST macro map and the report tables in `doc/` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the project's own scripts (scan chain list and shift, own checks, flat timing, idle power, four-state check, whole-chip simulations, hand-off checks, reports) |
@@ -124,7 +124,7 @@ fails on a miss and has a target that shows it failing on a bad input:
 `lane-scan-chains-bad`, `lane-scan-shift-bad`, `own-checks-bad`,
 `flat-timing-bad`, `idle-ratio-bad`, `idle-power-bad`, `xcheck-bad`,
 `lane-floorplan-check-bad`, `chip-mbist-bad`, `chip-scan-shift-bad`,
-`chip-capture-bad`, `handoff-checks-bad`, `reports-bad`, `lane-eco-gate`,
+`chip-capture-bad`, `handoff-checks-bad`, `reports-bad`,
 `bench-lane-enable-bad` and `bench-drain-bad`.
 
 `make signoff` has not yet run end to end from a clean checkout; its steps have
