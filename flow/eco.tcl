@@ -102,6 +102,49 @@ proc eco_load { name spef } {
   set_propagated_clock [all_clocks]
 }
 
+# BLOCK ABSTRACTS
+# A hardened block keeps the abstract that the floorplan read, while its LEF
+# is written again from each routed database of the block. Outline and pins
+# stay, but the obstructions follow the block's cells: top-30 was built on
+# lane-route-5's abstract, whose obstructions start 72 nm further east than
+# lane-route-6's, and sign-off compares the layout with the LEF that it
+# lists. Each block's instances take the master of its LEF now, which must
+# have the same outline and pins.
+proc refresh_block_masters { lefs } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach lef $lefs {
+    set lib [odb::read_lef $db $lef]
+    foreach master [$lib getMasters] {
+      set old ""
+      foreach other [$db getLibs] {
+        if { $other ne $lib && [$other findMaster [$master getName]] != "NULL" } {
+          set old [$other findMaster [$master getName]]
+        }
+      }
+      if { $old eq "" } {
+        utl::error FLW 904 "[$master getName] of $lef is not in the database"
+      }
+      if { [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]
+           || [pin_shapes $old] ne [pin_shapes $master] } {
+        utl::error FLW 905 "[$master getName]: $lef has another outline or other pins than the database"
+      }
+      set count 0
+      foreach inst [$block getInsts] {
+        if { [$inst getMaster] eq $old } {
+          $inst swapMaster $master
+          incr count
+        }
+      }
+      set old_lib [$old getLib]
+      if { [llength [$old_lib getMasters]] == 1 } {
+        odb::dbLib_destroy $old_lib
+      }
+      utl::info FLW 906 "[$master getName]: $count instances take the abstract of $lef"
+    }
+  }
+}
+
 # Worst hold and setup slack at a pin over every corner, in ps.
 proc pin_slacks { pin } {
   return [list [get_property $pin slack_min] [get_property $pin slack_max]]
@@ -179,6 +222,9 @@ if { $stage == "repair" } {
     unset_dont_use [get_lib_cells $::env(NAIRN_HOLD_CELLS)]
   }
   set block [ord::get_db_block]
+  if { [env_var_exists_and_non_empty NAIRN_ECO_BLOCK_LEFS] } {
+    refresh_block_masters $::env(NAIRN_ECO_BLOCK_LEFS)
+  }
 
   # The level's global route hook gives the incremental route its layer
   # adjustments. Margins that the hook sets for its own repair are put back.

@@ -37,6 +37,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $parasitics
 }
 
+# The port reference is picked again on the extracted parasitics, as
+# sign-off picks it (flow/global_route.tcl).
+set ::clock_tree_built 1
+source $::env(NAIRN_TREE_SDC)
+set_propagated_clock [all_clocks]
+
 # Drivers left without parasitics would time on pin loads alone. Outputs
 # that drive nothing, such as those of the tree's dummy loads, are listed too
 # and are let through. Each corner's parasitics go by the corner's name.

@@ -52,6 +52,18 @@ if { [env_var_exists_and_non_empty NAIRN_PORT_REGISTERS] } {
   log_cmd estimate_parasitics -global_routing
 }
 
+# PORT REFERENCE
+# The written constraints name as port reference the register nearest the
+# mean clock arrival after the tree. Once routed, top-30's (u_wq3's
+# entry_data[0][22]) lay 74 ps after the mean at SS, so the flow judged the
+# ports against another clock than sign-off did, and hold misses at the
+# inputs showed only at sign-off. The constraints are read again on the
+# global routes, which picks the reference afresh.
+set ::clock_tree_built 1
+source $::env(NAIRN_TREE_SDC)
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -global_routing
+
 # REPAIR ON THE GLOBAL ROUTES
 # Slew and capacitance first, then setup, then hold, at both corners. The
 # incremental route opens only around the legalization, as in the stock
