@@ -10,8 +10,9 @@ FLAT_JOBS ?= 2
 flat-timing:
 	cd $(FLAT_ROOT) && python3 scripts/flat_timing.py --out $(FLAT_OUT) --jobs $(FLAT_JOBS)
 
-# The check must fail on a missing lane SPEF, and on a clock whose setup
-# uncertainty is raised by 600 ps, each for its own reason.
+# The check must fail on a missing lane SPEF, on a clock whose setup
+# uncertainty is raised by 600 ps, and on a top SPEF without every second
+# net, each for its own reason.
 FLAT_BAD := $(FLAT_OUT)/bad
 
 flat-timing-bad:
@@ -28,4 +29,11 @@ flat-timing-bad:
 	if [ $$? -eq 0 ] || ! grep -q '^flat: FAIL .*setup' $(FLAT_BAD)/tight_clock/SS/func.log; then \
 	  echo "flat timing did not fail on a tightened clock"; exit 1; \
 	fi
-	@echo "flat timing failed on both bad inputs, as it must"
+	awk '/^\*D_NET/ { skip = ++count % 2 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(FLAT_ROOT)/build/signoff/nairn_lce/parasitics/SS.spef > $(FLAT_ROOT)/$(FLAT_BAD)/half.spef
+	cd $(FLAT_ROOT) && python3 scripts/flat_timing.py --out $(FLAT_BAD)/half_spef --corners SS --modes func \
+	  --set FLAT_TOP_SPEF=$(FLAT_BAD)/half.spef; \
+	if [ $$? -eq 0 ] || ! grep -q '^flat: FAIL unannotated' $(FLAT_BAD)/half_spef/SS/func.log; then \
+	  echo "flat timing did not fail on a SPEF without half its nets"; exit 1; \
+	fi
+	@echo "flat timing failed on all three bad inputs, as it must"

@@ -160,9 +160,16 @@ proc session {} {
     if {![llength $driver]} {
       set driver [get_ports -quiet $name]
     }
+    # get_fanout lists its own start point too, and a filter on direction
+    # takes an input port for a load, so an unconnected input port counted
+    # as a driver with a load (33 unread AXI inputs on top-31).
     set loads {}
     if {[llength $driver]} {
-      set loads [get_pins -quiet -filter "direction == input" [get_fanout -from $driver -flat -pin_levels 1]]
+      foreach load [get_pins -quiet -filter "direction == input" [get_fanout -from $driver -flat -pin_levels 1]] {
+        if {[get_full_name $load] ne [get_full_name $driver]} {
+          lappend loads $load
+        }
+      }
     }
     if {![llength $driver] || [llength $loads]} {
       lappend unannotated $name
