@@ -82,7 +82,8 @@ A session exits with 1 on any failed item and with 2 on anything it cannot
 read: a missing Liberty file, netlist, SPEF or SDC, a lane without its
 netlist, or a cell without a timing view other than taps and fillers. Dummy
 clock loads and unused input bits drive nothing and are not counted as
-unannotated.
+unannotated. A driver's own pin is not one of its loads, so an input port
+that connects to nothing is not counted either.
 
 Running
 -------
@@ -104,6 +105,8 @@ for its own reason:
      - ``error cannot read SPEF``, exit 2
    * - ``func`` with the ``clk`` setup uncertainty raised from 28 to 628 ps
      - ``FAIL`` on setup, exit 1
+   * - top SPEF of SS without every second net
+     - ``FAIL`` on unannotated, exit 1
 
 The script takes its settings from the environment:
 

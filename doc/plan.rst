@@ -371,10 +371,18 @@ ports up to 30 ps worse once routed than on the global routes. The flow's own
 constraints therefore give the DRAM, AXI, host ready and scan inputs a
 minimum delay of -30 ps for repair, while the sign-off constraints keep the
 budget of 0. On the host write inputs the same margin stopped hold repair
-(run top-29), so they keep 0 in the flow too. At the DRAM inputs the margin
-cannot be used either: the wire from the die pin to the lane pin has only
-about 5 ps of setup slack, and top-30 still missed hold there by 21.9 ps at
-FF.
+(run top-29), so they keep 0 in the flow too. Top-30 still missed hold at the
+DRAM inputs by 21.9 ps at FF, because ``repair_timing`` puts nothing in front
+of a lane pin, and the post-route ECO below places delay cells there.
+
+The port budgets refer to the register nearest the mean clock arrival, and
+the constraints that each flow stage writes name that register. It was picked
+once, after the tree on placement estimates. On top-30 its clock arrives at
+804.2 ps at SS once routed, 74 ps after the register mean, so the flow judged
+every port path against another clock than sign-off, and part of the hold
+misses at the inputs showed only at sign-off. The global route, the threshold
+swap and the final report now read the constraints again on their own
+parasitics, which picks the reference afresh, as sign-off does.
 
 Resets
 ------
@@ -560,6 +568,36 @@ finish after it, the top's with the lane-route-4 views it was built on:
 On top-24 the worst paths are SLVT already, so only the total gains. The
 signed-off layout of lane-route-5 came from an earlier form of the step, run
 by hand, which also swapped a tree buffer (43 cells, hold at FF +0.9 ps).
+
+The top then takes a repair on its routed database, in a variant of its own
+(flow/eco.tcl, ``make top-eco``), as the last stage of ``make top-final``.
+It reads the finish's database and SPEF with the sign-off budgets
+(flow/nairn_lce/eco.sdc, the flow's constraints without the input hold
+margin) and gives each lane instance the master of the lane's current LEF,
+whose outline and pins must be those of the database. It then runs
+``repair_design`` and ``repair_timing`` for setup with a 10 ps margin and for
+hold with 5 ps. Each hold endpoint still under the margin gets delay cells at
+its pin, from an SLVT buffer up to ``HB4xp67``, until hold meets the margin or
+setup would fall under its own. A hold buffer adds about 2.5 times as much at
+SS as at FF, so the fast cells come first.
+
+Cells that kept their master stay locked through legalization. Each net whose
+pins or cells changed, and each net with M1 or M2 wires over a changed cell,
+loses its wires and gets new guides from the incremental global route. The
+stock detailed route then runs on the whole database. It passes every worker
+(18 minutes for the first pass at the top), but keeps the wires of the other
+nets, and the threshold swap and the finish follow as in the base run. On
+top-30 (run top-31) the stage changed 46 cells, routed 188 nets again and left
+64,484 of the other 64,485 nets with the same wires. Setup went from -14.4 to
++1.3 ps at SS and hold from -22.0 to +3.9 ps at FF, read with the sign-off
+budgets on the finish's parasitics.
+
+Three earlier forms of a rerouting ECO failed. On top-19 the router reworked
+every net of a database that the repair had changed throughout. On
+lane-route-3 it either reworked every net or lost the wires of nets it was to
+keep. On lane-route-5 the unchanged nets were held as fixed special wires and
+the changed ones routed in strips, which sign-off's checker read as 98
+corner-spacing and end-of-line violations beside the rerouted nets.
 
 Floorplan
 ---------
