@@ -554,6 +554,24 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - port registers -39.7 to +22.6 ps of the mean, extracted
      - 2 hold buffers on global routes (repair stopped at a DRAM input, RSZ-0064)
      - 0; detailed route 0 violations in 64 min
+   * - `top-31 <top-31.rst>`_
+     - top-30's final database, post-route ECO of ``f59251d`` (repair on extracted parasitics, delay cells at the hold endpoints left, stock detailed route), lane-route-6's views, 12 threads
+     - final, GDS and a whole sign-off run
+     - +10.6 on the ECO's estimates; +1.3 extracted (own session, sign-off budgets)
+     - 0 extracted
+     - +3.9 at FF and +5.0 at SS extracted
+     - port registers as top-30
+     - 9 delay cells and 16 hold buffers in the ECO; 2,615 delay cells in the final netlist
+     - 188 nets routed again, 64,484 of the other 64,485 unchanged; 0 violations in 31 min (27.9 GB)
+   * - `top-32 <top-32.rst>`_
+     - top-30's final database, ``make top-eco`` at ``5d84311`` (lane abstract refreshed before the repair, port reference picked on routed parasitics), lane-route-6's views, 12 threads
+     - final, GDS and a whole sign-off run
+     - +10.6 on the ECO's estimates; +1.3 after the detailed route and +9.6 after the swap's 54 cells, extracted (sign-off budgets)
+     - 0 extracted
+     - +3.9 at FF and +5.0 at SS extracted
+     - port registers as top-30
+     - as top-31
+     - 188 nets routed again and 4 more that crossed the new lane obstructions; 0 violations in 31 min (28.4 GB)
 
 Sign-off runs
 -------------
@@ -617,3 +635,15 @@ Sign-off runs
      - top-30, lane views of lane-route-6
      - FAIL (clocks and electrical only on their open rows)
      - slack (setup -14.4 ps at SS, output setup -4.8 ps, hold -21.9 ps at FF at DRAM inputs and -12.2 ps at SS on host write inputs); clocks pass (port skew 39.7 ps, clock-pin slew 55.5 ps at TT); electrical passes
+   * - nairn_lce (whole, ``--record``, stopped before DRC and mutants ended)
+     - top-31, lane views of lane-route-6
+     - FAIL on macros; 23 passed (slack, clocks, electrical, LVS, IR, routing, equiv, rtl, gatesim, bench among them)
+     - macros (the layout's lane master was lane-route-5's abstract, whose obstructions differ from lane-route-6's LEF on all 12 layers)
+   * - nairn_lce (whole, ``--record``, stopped before DRC ended)
+     - top-31 with lane-route-6's master swapped in by hand and the finish run again
+     - FAIL on routing; 24 passed (macros, slack, clocks, electrical, LVS, IR, mutants among them)
+     - routing (6 spacing and end-of-line markers where top nets pass the north-west corners of lanes 2 and 3, inside the new obstruction)
+   * - nairn_lce (whole, ``--record``)
+     - top-32, lane views of lane-route-6
+     - PASS, 29 passed
+     - none (setup +9.2 ps at SS, hold +3.9 ps at SS and +3.4 ps at FF, port-register skew 39.2 ps, clock-pin slew 55.5 ps at TT, DRC and routing clean)
