@@ -19,13 +19,13 @@ Sources
      - RTL
      - flow
    * - ``nairn_lane``
-     - lane-route-4
+     - lane-route-6
      - ``2568447``
-     - ``85b0d5c``
+     - ``1165958``
    * - ``nairn_lce``
-     - top-24, on the views of lane-route-4
-     - ``45740a7``
-     - ``2d5d1b7``
+     - top-32, on the views of lane-route-6 (top-30 with the post-route ECO)
+     - ``cf687f5``
+     - ``b8cfc75``, ECO of ``5d84311``
 
 The parasitics and the flattened mode constraints come from each level's
 sign-off run on the same final database. The manifest step fails unless each
@@ -110,10 +110,10 @@ vias were traced to the cells' pins, with no shorts and no opens) and DRC (on
 54 of the lane's 266 windows and 337 of the top's 1,682). The netlist is
 equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, every loaded net
 has parasitics at each corner, and the constraints pass sign-off's SDC checks.
-Neither run passes sign-off as a whole, on timing among other items.
+Both runs pass sign-off as a whole (``SIGNOFF PASS`` at each level).
 
 The hand-off adds the checks below. The results are those of the final
-databases of lane-route-4 and top-24, and each check has a target that must
+databases of lane-route-6 and top-32, and each check has a target that must
 fail on a bad input.
 
 .. list-table::
@@ -130,11 +130,11 @@ fail on a bad input.
      - ``wr_data[0]`` moved 48 nm (``handoff-lef-check-bad``)
    * - the top's GDS holds the lane's layout, cell for cell and shape for shape
      - ``handoff-gds-check``
-     - pass, 198 cells with 925,838 distinct shapes, 4 placements
+     - pass, 190 cells with 922,443 distinct shapes, 4 placements
      - one shape dropped (``handoff-gds-check-bad``)
    * - lane Liberty against the lane's timing on its final layout
      - ``handoff-liberty-check``
-     - pass at every corner on the views of lane-route-5, see below
+     - pass at every corner on the views of lane-route-6, see below
      - one setup arc 20 ps larger (``handoff-liberty-check-bad``)
    * - MBIST map: one macro a bit, bit as documented
      - ``make mbist-map``, and ``make handoff`` compares the committed map
@@ -292,5 +292,5 @@ Open
 * Each output has one clock to output table, from its latest path, and the
   top times hold at the lane outputs with it too. Hold there is optimistic
   where an output's earliest path is shorter.
-* top-24 was timed on the lane-route-4 views, whose setup and hold arcs held
-  no derates. The top's timing has to be run again on these views.
+* top-32 was repaired, routed and signed off on lane-route-6's views, the
+  views handed off.

@@ -28,7 +28,7 @@ Chains of the final layouts
 ---------------------------
 
 The chain lists of the hand-off are traced from the final databases of runs
-lane-route-4 and top-24. Every chain runs from ``scan_in[p]`` to
+lane-route-6 and top-32. Every chain runs from ``scan_in[p]`` to
 ``scan_out[p]`` of the same bit ``p``.
 
 .. list-table::
@@ -50,8 +50,8 @@ lane-route-4 and top-24. Every chain runs from ``scan_in[p]`` to
      - ``nairn_lce``
      - ``clk``
      - 21
-     - 635 or 636
-     - 13,354
+     - 663 or 664
+     - 13,942
    * - 105
      - ``nairn_lce``
      - ``aclk``

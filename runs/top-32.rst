@@ -114,5 +114,11 @@ Checks of our own on this layout and lane-route-6:
   setup -72.3 ps into the lanes' write-data registers and hold -12.1 ps at
   ``host_wr_data[421]``.
 
-Not run on this layout: the hand-off checks, the reports and the idle-power
-simulations.
+* Hand-off (``make handoff``, ``make handoff-checks``, ``make mbist-map``):
+  53 files gathered with their manifest; the lane LEF matches its GDS, the
+  top's GDS holds the lane's layout (190 cells, 922,443 shapes, 0
+  differences), the lane Liberty is within 2 ps of the lane's own timing at
+  SS, TT and FF, and the MBIST map is unchanged apart from its run names.
+
+Not run on this layout: the report tables (``make reports``), the port
+budget table and the idle-power simulations.
