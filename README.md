@@ -100,7 +100,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
-| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; merged top GDS holds the lanes (top-24); lane Liberty within 2 ps of the lane's own timing at SS, TT and FF, port arcs rebuilt from it (lane-route-5) | own hand-off checks |
+| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; merged top GDS holds the lanes (190 cells, 0 differences); lane Liberty within 2 ps of the lane's own timing at SS, TT and FF; 53 files with a manifest | own hand-off checks, lane-route-6 and top-32 |
 | flat timing across both levels | WNS 0 | passes at FF in every mode; at SS setup -72.3 ps into the lanes' write-data registers (func, mbist) and hold -12.1 ps at `host_wr_data[421]` (every mode); port registers within 38.0 ps of the mean; no net without parasitics | own, top-32 with lane-route-6 |
 
 ## Using it
