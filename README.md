@@ -27,13 +27,17 @@ The top's run top-32 is the post-route ECO stage, run by `make top-eco` at
 `5d84311`, on top-30 (RTL of `cf687f5` with 13 inferred clock gates, a
 common clock trunk, a `scan_en` tree, delay cells for hold, and port
 registers aligned to the register mean on the global routes), with the lane
-views of lane-route-6. It gives `SIGNOFF PASS nairn_lce` with 29 checks passed, DRC, LVS, IR, routing, slack, clocks and electrical among them: setup +9.2 ps at SS, hold +3.9 ps at SS and +3.4 ps at FF in every mode, port registers within 39.2 ps of the mean at SS. Top-30 itself missed setup by
-14.4 ps and hold by 21.9 ps.
+views of lane-route-6. It gives `SIGNOFF PASS nairn_lce` with 29 checks
+passed, DRC, LVS, IR, routing, slack, clocks and electrical among them:
+setup +9.2 ps at SS, hold +3.9 ps at SS and +3.4 ps at FF in every mode, and
+port registers within 39.2 ps of the mean at SS. Top-30 itself missed setup
+by 14.4 ps and hold by 21.9 ps.
 
-Flat timing across both levels (top-31 with lane-route-6) passes at FF in
+Flat timing across both levels (top-32 with lane-route-6) passes at FF in
 every mode and misses at SS: setup -72.3 ps into the lanes' write-data
 registers and hold -12.1 ps at a host write input. The own clock-path slew
-check fails at one lane tree pin (64.2 ps at TT). `make signoff` from a clean
+check fails at one lane tree pin (64.2 ps at TT) and at four of the top's
+(70.9 ps at TT). `make signoff` from a clean
 clone reached the lane's detailed route, where the kernel ended it for
 memory while a top sign-off ran beside it. Each miss stands with its figure
 in [signoff/pending](signoff/pending).
