@@ -68,10 +68,13 @@ set channel [open $model]
 set lines [split [read $channel] \n]
 close $channel
 
-# Each values line of the model with its pin, arc and table, and the
-# capacitance line of each output pin
+# Each values line of the model with its pin, arc, table and the line that
+# opens the table, the capacitance line of each output pin, the direction
+# line of each input pin and the first table template
 set tables {}
 set capacitances {}
+set input_pins {}
+set templates ""
 set pin ""
 set direction ""
 set number 0
@@ -80,9 +83,16 @@ foreach line $lines {
     set pin [expr { $group eq "pin" ? $name : "" }]
     set direction ""
   } elseif { [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] } {
+    if { $pin ne "" && $direction eq "input" } {
+      dict set input_pins $pin $number
+    }
   } elseif { [regexp {^\s*capacitance\s*:} $line] } {
     if { $pin ne "" && $direction eq "output" } {
       lappend capacitances $number
+    }
+  } elseif { [regexp {^\s*lu_table_template\(} $line] } {
+    if { $templates eq "" } {
+      set templates $number
     }
   } elseif { [regexp {^\s*timing\(\)\s*\{} $line] } {
     set related ""
@@ -91,12 +101,16 @@ foreach line $lines {
   } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
   } elseif { [regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table] } {
     set index {}
+    set opened $number
   } elseif { [regexp {^\s*index_1\("([^"]*)"\)} $line -> values] } {
     set index [regexp -all -inline {[-+0-9.eE]+} $values]
   } elseif { [regexp {^\s*values\(} $line] } {
-    lappend tables [list $number $pin $type $related $table $index]
+    lappend tables [list $number $pin $type $related $table $index $opened]
   }
   incr number
+}
+if { $templates eq "" } {
+  error "no table template in $model"
 }
 
 set clock_ports {}
@@ -172,23 +186,35 @@ proc reached { slack } {
 # SETUP AND HOLD
 # Each input is launched at the clock edge with no delay, so its setup margin
 # is the period less the port slack and its hold margin the negated slack.
+# write_timing_model takes them with ideal edges at the inputs, where the top
+# drove some lane inputs with 500 ps edges (top-32): the first buffer in the
+# lane then took 110 ps at SS instead of 30, which flat timing saw and the
+# top's own did not. The arcs are therefore tables over the input transition
+# (ps), and each data input carries the last one as its max_transition, the
+# kit's limit, so that the parent never reads past the table.
+set input_transitions {5 20 50 100 200 320}
 set arcs [dict create]
 foreach clock $clocks {
   set period [get_property [get_clocks $clock] period]
   time_alone $clock
   set_input_delay 0 -clock $clock $data_inputs
-  foreach port $data_inputs {
-    foreach edge {rise fall} {
-      set setup [get_property $port slack_max_$edge]
-      set hold [get_property $port slack_min_$edge]
-      if { [reached $setup] } {
-        dict set arcs [get_full_name $port] setup_rising $clock ${edge}_constraint [expr { $period - $setup }]
-      }
-      if { [reached $hold] } {
-        dict set arcs [get_full_name $port] hold_rising $clock ${edge}_constraint [expr { -$hold }]
+  foreach transition $input_transitions {
+    set_input_transition $transition $data_inputs
+    foreach port $data_inputs {
+      foreach edge {rise fall} {
+        set setup [get_property $port slack_max_$edge]
+        set hold [get_property $port slack_min_$edge]
+        if { [reached $setup] } {
+          dict set arcs [get_full_name $port] setup_rising $clock ${edge}_constraint $transition \
+            [expr { $period - $setup }]
+        }
+        if { [reached $hold] } {
+          dict set arcs [get_full_name $port] hold_rising $clock ${edge}_constraint $transition [expr { -$hold }]
+        }
       }
     }
   }
+  set_input_transition 0 $data_inputs
   unset_input_delay -clock $clock $data_inputs
   time_together
 }
@@ -247,17 +273,25 @@ proc table_values { arcs key index } {
 
 set changed 0
 foreach table $tables {
-  lassign $table number pin type related kind index
+  lassign $table number pin type related kind index opened
   if { $type in {min_clock_tree_path max_clock_tree_path} } {
     continue
   }
   set clock [expr { [dict exists $clock_ports $related] ? [dict get $clock_ports $related] : $related }]
   if { $type in {setup_rising hold_rising} } {
-    set key [list $pin $type $clock $kind]
-    if { ![dict exists $arcs {*}$key] } {
-      error "no timing for view arc [join $key]"
+    if { $index ne {} || ![regexp {\(scalar\)} [lindex $lines $opened]] } {
+      error "view arc $pin $type $kind is not a scalar in the model"
     }
-    set values [format "%.5f" [dict get $arcs {*}$key]]
+    set values [table_values $arcs [list $pin $type $clock $kind] $input_transitions]
+    set line [lindex $lines $opened]
+    regsub {\(scalar\)} $line "(view_input_transition)" line
+    lset lines $opened $line
+    set line [lindex $lines $number]
+    regexp {^\s*} $line indent
+    regsub {values\("[^"]*"\)} $line "values(\"$values\")" line
+    lset lines $number "${indent}index_1(\"[join $input_transitions ,]\");\n$line"
+    incr changed
+    continue
   } elseif { $kind in {rise_transition fall_transition} } {
     set values [table_values $arcs [list $pin slew $kind] $index]
   } else {
@@ -273,8 +307,28 @@ foreach number $capacitances {
   lset lines $number $line
 }
 
+# INPUT TRANSITION LIMIT
+set limit [lindex $input_transitions end]
+set limited 0
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  if { ![dict exists $input_pins $name] } {
+    error "input $name has no pin in $model"
+  }
+  set number [dict get $input_pins $name]
+  set line [lindex $lines $number]
+  regexp {^\s*} $line indent
+  lset lines $number "$line\n${indent}max_transition : [format %.1f $limit];"
+  incr limited
+}
+set line [lindex $lines $templates]
+regexp {^\s*} $line indent
+lset lines $templates [join [list "${indent}lu_table_template(view_input_transition) \{" \
+  "$indent  variable_1 : constrained_pin_transition;" \
+  "$indent  index_1(\"[join $input_transitions ,]\");" "$indent\}" $line] \n]
+
 set channel [open $view w]
 puts -nonewline $channel [join $lines \n]
 close $channel
 file delete $model
-puts "view arcs: $changed tables from the block's timing, at [llength $loads] loads, [llength $capacitances] output pins without capacitance, written to $view"
+puts "view arcs: $changed tables from the block's timing, at [llength $loads] loads and [llength $input_transitions] input transitions, [llength $capacitances] output pins without capacitance, $limited inputs limited to $limit ps, written to $view"

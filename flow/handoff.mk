@@ -216,16 +216,25 @@ handoff-liberty-check: $(HANDOFF_TIMING)
 	  $(LANE_VIEWS)/nairn_lane_$(call handoff_view,$(corner)).lib, \
 	  $(HANDOFF_CHECKS)/lane_liberty_$(corner).txt) || status=1;) exit $$status
 
-# The check must fail on a Liberty copy whose wr_valid setup arc (rising data)
-# is 20 ps larger, and must name that arc.
+# The check must fail on a Liberty copy whose wr_valid setup arc (rising data,
+# sharpest edge) is 20 ps larger, and on one whose wr_last allows a slower
+# edge than its tables reach, and must name each.
 HANDOFF_BAD_LIB = $(HANDOFF_CHECKS)/bad_arc.lib
+HANDOFF_BAD_LIMIT_LIB = $(HANDOFF_CHECKS)/bad_limit.lib
 
 handoff-liberty-check-bad: $(filter $(HANDOFF_CHECKS)/lane_timing/SS_%,$(HANDOFF_TIMING))
-	perl -0777 -pe 's/(pin\("wr_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)/$$1 . sprintf("%.5f", $$2 + 20)/se' \
+	perl -0777 -pe 's/(pin\("wr_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(view_input_transition\) \{\s*index_1\("[^"]*"\);\s*values\(")([-\d.]+)/$$1 . sprintf("%.5f", $$2 + 20)/se' \
 	  $(LANE_VIEWS)/nairn_lane_slow.lib > $(HANDOFF_BAD_LIB)
 	! cmp -s $(HANDOFF_BAD_LIB) $(LANE_VIEWS)/nairn_lane_slow.lib
 	if $(call liberty_check,SS,$(HANDOFF_BAD_LIB),$(HANDOFF_CHECKS)/bad_arc.txt) 2> /dev/null; then \
 	  echo "liberty_check.py passed a changed arc"; exit 1; \
 	fi
-	grep '^mismatch: wr_valid setup rise:' $(HANDOFF_CHECKS)/bad_arc.txt
-	echo "liberty_check.py failed on the bad Liberty and named the changed arc, as it must"
+	grep '^mismatch: wr_valid setup rise at 5 ps:' $(HANDOFF_CHECKS)/bad_arc.txt
+	perl -0777 -pe 's/(pin\("wr_last"\)\s*\{\s*direction : input;\s*max_transition : )[\d.]+/$${1}500.0/s' \
+	  $(LANE_VIEWS)/nairn_lane_slow.lib > $(HANDOFF_BAD_LIMIT_LIB)
+	! cmp -s $(HANDOFF_BAD_LIMIT_LIB) $(LANE_VIEWS)/nairn_lane_slow.lib
+	if $(call liberty_check,SS,$(HANDOFF_BAD_LIMIT_LIB),$(HANDOFF_CHECKS)/bad_limit.txt) 2> /dev/null; then \
+	  echo "liberty_check.py passed an input limit beyond its tables"; exit 1; \
+	fi
+	grep '^mismatch: wr_last: max_transition 500.0 beyond' $(HANDOFF_CHECKS)/bad_limit.txt
+	echo "liberty_check.py failed on both bad Liberty files and named the arc and the limit, as it must"

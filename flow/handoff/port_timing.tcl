@@ -40,16 +40,23 @@ set table [open $::env(NAIRN_HANDOFF_TIMING) w]
 puts $table "# [[ord::get_db_block] getName] port timing, [file tail $spef], clock period $period, output load $load"
 
 # Each input is launched at the clock edge with no delay, so its setup margin
-# is the period less the port slack and its hold margin the negated port slack.
+# is the period less the port slack and its hold margin the negated port slack,
+# at each input transition of the view's tables (ps).
+set input_transitions {5 20 50 100 200 320}
 proc input_margins {} {
   set margins [dict create]
-  foreach port $::data_inputs {
-    foreach edge {rise fall} {
-      dict set margins [get_full_name $port] setup $edge \
-        [expr { $::period - [get_property $port slack_max_$edge] }]
-      dict set margins [get_full_name $port] hold $edge [expr { -[get_property $port slack_min_$edge] }]
+  foreach transition $::input_transitions {
+    set_input_transition $transition $::data_inputs
+    foreach port $::data_inputs {
+      foreach edge {rise fall} {
+        dict set margins [get_full_name $port] setup $edge $transition \
+          [expr { $::period - [get_property $port slack_max_$edge] }]
+        dict set margins [get_full_name $port] hold $edge $transition \
+          [expr { -[get_property $port slack_min_$edge] }]
+      }
     }
   }
+  set_input_transition 0 $::data_inputs
   return $margins
 }
 
@@ -69,8 +76,10 @@ set nominal [input_margins]
 dict for {name checks} $nominal {
   foreach check {setup hold} {
     foreach edge {rise fall} {
-      puts $table [format "input %s %s %s %.4f %.4f" $name $check $edge \
-        [dict get $checks $check $edge] [dict get $derated $name $check $edge]]
+      foreach transition $input_transitions {
+        puts $table [format "input %s %s %s %s %.4f %.4f" $name $check $edge $transition \
+          [dict get $checks $check $edge $transition] [dict get $derated $name $check $edge $transition]]
+      }
     }
   }
 }

@@ -98,10 +98,13 @@ def read_liberty(path, cell_name):
     arcs = {}
     directions = {}
     capacitances = {}
+    transitions = {}
     for pin in pins:
         name = pin.args[0]
         directions[name] = pin.attributes.get('direction', '')
         capacitances[name] = float(pin.attributes.get('capacitance', 0.0))
+        if 'max_transition' in pin.attributes:
+            transitions[name] = float(pin.attributes['max_transition'])
         for timing in pin.find('timing'):
             kind = timing.attributes.get('timing_type', '')
             related = timing.attributes.get('related_pin', '')
@@ -111,7 +114,7 @@ def read_liberty(path, cell_name):
                 index = numbers(table.attributes.get('index_1', []))
                 tables[table.kind] = (index, values)
             arcs[(name, kind, related)] = tables
-    return directions, capacitances, arcs
+    return directions, capacitances, transitions, arcs
 
 
 # The timer's lookup in a table of one index: linear between the two nearest
@@ -144,10 +147,10 @@ def read_timing_file(path, inputs, outputs):
             fields = line.split()
             if not fields or fields[0].startswith('#'):
                 continue
-            if fields[0] == 'input' and len(fields) == 6 and fields[2] in ('setup', 'hold') \
+            if fields[0] == 'input' and len(fields) == 7 and fields[2] in ('setup', 'hold') \
                     and fields[3] in ('rise', 'fall'):
-                key = (fields[1], fields[2], fields[3])
-                value = (float(fields[4]), float(fields[5]))
+                key = (fields[1], fields[2], fields[3], float(fields[4]))
+                value = (float(fields[5]), float(fields[6]))
                 if inputs.setdefault(key, value) != value:
                     raise ValueError(f"{path}:{number}: {' '.join(key)} differs from another session")
             elif fields[0] == 'output' and len(fields) == 6 and fields[2] == 'clock_to_output' \
@@ -172,7 +175,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        directions, capacitances, arcs = read_liberty(args.liberty, args.cell)
+        directions, capacitances, transitions, arcs = read_liberty(args.liberty, args.cell)
         inputs, outputs = read_timing(args.timing)
     except (OSError, ValueError) as error:
         print(f"liberty check: {error}", file=sys.stderr)
@@ -189,22 +192,28 @@ def main():
 
     # Setup and hold
     # The parent derates no timing check of the view, so the arcs must hold
-    # the margins with the derates.
+    # the margins with the derates, at each input transition of the tables.
+    # No input may take a slower edge than its table reaches.
     kinds = {'setup': 'setup_rising', 'hold': 'hold_rising'}
     sides = {'rise': 'rise_constraint', 'fall': 'fall_constraint'}
-    timed_inputs = {name for name, _, _ in inputs}
+    timed_inputs = {name for name, _, _, _ in inputs}
     ocv = {'setup': 0.0, 'hold': 0.0}
-    for (name, check, edge), (nominal, derated) in sorted(inputs.items()):
+    for (name, check, edge, transition), (nominal, derated) in sorted(inputs.items()):
         tables = arcs.get((name, kinds[check], args.clock))
         if not reached(derated):
             if tables:
                 faults.append(f"{name} {check}: arc in the view, but no path from the port in the layout")
             continue
         ocv[check] = max(ocv[check], abs(derated - nominal))
-        if tables is None or sides[edge] not in tables or len(tables[sides[edge]][1]) != 1:
-            faults.append(f"{name} {check} {edge}: no scalar arc in the view")
+        table = (tables or {}).get(sides[edge])
+        if table is None or not table[0] or len(table[1]) != len(table[0]) or transition not in table[0]:
+            faults.append(f"{name} {check} {edge}: no table over input transition at {transition:g} ps in the view")
             continue
-        compare(f"{name} {check} {edge}", tables[sides[edge]][1][0], derated)
+        limit = transitions.get(name)
+        if limit is None or limit > table[0][-1]:
+            faults.append(f"{name}: max_transition {limit} beyond the table's last transition {table[0][-1]:g} ps")
+            continue
+        compare(f"{name} {check} {edge} at {transition:g} ps", lookup(*table, transition), derated)
 
     # Clock to output
     # The parent derates these arcs itself, so they are compared without
