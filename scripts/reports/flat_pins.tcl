@@ -42,7 +42,8 @@ foreach lane $lanes {
 # LANE PINS
 # Each pin is timed at the loads of its net on the far side: inside the lane
 # for an input, in the top for an output. The arrival is the latest at those
-# loads, the required time the earliest, both for setup.
+# loads, the required time the earliest, both for setup. The early arrival is
+# the earliest at those loads, which a minimum delay budget stands for.
 proc worst {values pick} {
   set found ""
   foreach value $values {
@@ -67,6 +68,7 @@ foreach lane $lanes {
     set hold {}
     set arrival {}
     set required {}
+    set early {}
     set count 0
     foreach load [get_pins -quiet -filter "direction == input" [get_fanout -from $pin -flat -pin_levels 1]] {
       set inside [string match $lane/* [get_full_name $load]]
@@ -80,12 +82,13 @@ foreach lane $lanes {
         set late [get_property $load arrival_max_$edge]
         set slack [get_property $load slack_max_$edge]
         lappend arrival $late
+        lappend early [get_property $load arrival_min_$edge]
         if { $late ni {INF -INF inf -inf} && $slack ni {INF -INF inf -inf} } {
           lappend required [expr { $late + $slack }]
         }
       }
     }
-    puts $out "lane_pin $lane $port $direction $count [worst $setup min] [worst $hold min] [worst $arrival max] [worst $required min]"
+    puts $out "lane_pin $lane $port $direction $count [worst $setup min] [worst $hold min] [worst $arrival max] [worst $required min] [worst $early min]"
   }
 }
 

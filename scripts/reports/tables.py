@@ -290,7 +290,7 @@ def same(first, second):
 
 
 def signoff_facts(args, level, corner, mode="func"):
-    """Endpoint slacks (ps) and port budgets (ps) of a sign-off timing session."""
+    """Endpoint slacks (ps) and port budgets (minimum and maximum, ps) of a sign-off timing session."""
     path = os.path.join(args.signoff, level, "timing", mode, corner, "sta.tsv")
     endpoints = {}
     budgets = {}
@@ -303,8 +303,10 @@ def signoff_facts(args, level, corner, mode="func"):
             side = "setup" if fields[1] == "max" else "hold"
             endpoints[(fields[5], side)] = 1000.0 * number(fields[4], path)
         elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
-            if "-max" in fields:
-                budgets[fields[-1].split(":", 1)[1]] = 1000.0 * number(fields[2], path)
+            side = 1 if "-max" in fields else 0 if "-min" in fields else None
+            if side is None:
+                raise InputError(f"{path}: a port delay without -min or -max")
+            budgets.setdefault(fields[-1].split(":", 1)[1], [None, None])[side] = 1000.0 * number(fields[2], path)
         elif fields[0] == "sdc" and fields[1] == "set_case_analysis":
             held.update(name.split(":", 1)[1] for name in fields[3:] if name.startswith("ports:"))
         elif fields[0] == "sdc" and fields[1] == "create_clock":
@@ -561,7 +563,7 @@ def flat_lane_table(args):
 
 # PORT BUDGETS
 
-FLAT_KINDS = {"level": 2, "corner": 2, "mode": 2, "session_exit": 2, "lane_mean": 4, "lane_pin": 9}
+FLAT_KINDS = {"level": 2, "corner": 2, "mode": 2, "session_exit": 2, "lane_mean": 4, "lane_pin": 10}
 
 
 def port_group(name, direction):
@@ -582,13 +584,13 @@ def flat_pins(args, corner):
         if record[0] == "lane_mean":
             means[record[1]] = number(record[2], path)
         elif record[0] == "lane_pin":
-            _, lane, name, direction, count, setup, hold, arrival, required = record[:9]
+            _, lane, name, direction, count, setup, hold, arrival, required, early = record[:10]
             count = int(number(count, path))
 
             # A pin with loads but no figure has only untimed paths.
             missing = math.inf if count else math.nan
             values = [missing if value == "none" else number(value, path)
-                      for value in (setup, hold, arrival, required)]
+                      for value in (setup, hold, arrival, required, early)]
             pins.append((lane, name, direction, count, *values))
     if len(means) != LANES or not pins:
         raise InputError(f"{path} lacks the lane means or the lane pins")
@@ -630,28 +632,29 @@ def budget_table(args):
             raise InputError(f"{path} shares no port with the measurement")
 
     means, ss_pins = flat_pins(args, "SS")
-    _, ff_pins = flat_pins(args, "FF")
-    ff_hold = {(lane, name): hold for lane, name, _, _, _, hold, _, _ in ff_pins}
+    ff_means, ff_pins = flat_pins(args, "FF")
+    ff_hold = {(lane, name): hold for lane, name, _, _, _, hold, _, _, _ in ff_pins}
+    ff_early = {(lane, name): early for lane, name, _, _, _, _, _, _, early in ff_pins}
     # Ports that case analysis holds carry no path, and the timer's slack on
     # them means nothing, so only their budget is taken.
     groups = [{"budget": set(), "lane_setup": [], "lane_hold": [], "flat_setup": [], "flat_hold": [],
-               "outside": [], "held": 0, "ports": 0} for _ in PORT_GROUPS]
+               "outside": [], "early": [], "held": 0, "ports": 0} for _ in PORT_GROUPS]
     for name, (direction, setup, _) in setup_ports.items():
         if name == "clk" or direction in ("power", "ground"):
             continue
         index = port_group(name, direction)
         if index is None:
             raise InputError(f"lane port {name} ({direction}) belongs to no port group")
-        if name not in budgets:
-            raise InputError(f"{ss_path} sets no budget on {name}")
-        groups[index]["budget"].add(round(budgets[name], 1))
+        if name not in budgets or None in budgets[name]:
+            raise InputError(f"{ss_path} sets no minimum and maximum budget on {name}")
+        groups[index]["budget"].add(tuple(round(value, 1) for value in budgets[name]))
         groups[index]["ports"] += 1
         if name in held:
             groups[index]["held"] += 1
             continue
         groups[index]["lane_setup"].append(setup)
         groups[index]["lane_hold"].append(hold_ports[name][2])
-    for lane, name, direction, count, setup, _, arrival, required in ss_pins:
+    for lane, name, direction, count, setup, _, arrival, required, _ in ss_pins:
         index = port_group(name, direction)
         if index is None:
             raise InputError(f"flat pin {lane}/{name} belongs to no port group")
@@ -664,14 +667,18 @@ def budget_table(args):
         if direction == "output" and not math.isnan(required) and not math.isinf(required):
             outside = clock["period"] - clock["setup_uncertainty"] + means[lane] - required
             groups[index]["outside"].append((outside, lane))
+        early = ff_early.get((lane, name), math.nan)
+        if direction == "input" and not math.isnan(early) and not math.isinf(early):
+            groups[index]["early"].append((early - ff_means[lane], lane))
 
     rows = []
     for (ports, direction, _, top_side), group in zip(PORT_GROUPS, groups):
         if len(group["budget"]) != 1:
             raise InputError(f"the ports {ports} carry budgets {sorted(group['budget'])}, not one")
-        budget = group["budget"].pop()
+        low, budget = group["budget"].pop()
+        budget_text = f"{low:.0f} / {budget:.0f}"
         if group["held"] == group["ports"]:
-            rows.append([ports, direction, top_side, f"{budget:.0f}", "constant in func", "", "", "", "", ""])
+            rows.append([ports, direction, top_side, budget_text, "constant in func", "", "", "", "", "", ""])
             continue
         if group["held"]:
             raise InputError(f"the ports {ports} are held by case analysis only in part")
@@ -682,13 +689,19 @@ def budget_table(args):
         else:
             outside_text = "no timed path"
             margin = ""
-        rows.append([ports, direction, top_side, f"{budget:.0f}", outside_text, margin,
+        early_text = ""
+        if group["early"]:
+            early, lane = min(group["early"])
+            early_text = f"{early:.0f} (``{lane}``)"
+        rows.append([ports, direction, top_side, budget_text, outside_text, margin, early_text,
                      shown(worst(group["lane_setup"])), shown(worst(group["lane_hold"])),
                      shown(worst(group["flat_setup"])), shown(worst(group["flat_hold"]))])
     return list_table(f"Lane port budgets in func and mbist, in ps, runs {args.lane_run} and {args.top_run} "
                       "(generated)",
-                      ["ports", "dir", "top side of the path", "budget (max delay)", "outside time in flat timing at SS (worst lane)",
-                       "budget less outside time", "lane sign-off setup at SS", "lane sign-off hold at FF",
+                      ["ports", "dir", "top side of the path", "budget (min / max delay)",
+                       "outside time in flat timing at SS (worst lane)", "max budget less outside time",
+                       "earliest outside time in flat timing at FF (inputs, worst lane)",
+                       "lane sign-off setup at SS", "lane sign-off hold at FF",
                        "flat setup at SS", "flat hold at FF"], rows)
 
 
