@@ -145,9 +145,39 @@ proc refresh_block_masters { lefs } {
   }
 }
 
+# Nets with two pins or more and no global route guides.
+proc bare_nets { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [llength [$net getGuides]] == 0
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Worst hold and setup slack at a pin over every corner, in ps.
 proc pin_slacks { pin } {
   return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# A delay cell that comes out again is taken off in the database: its loads
+# go back to its input net, which the incremental route then sees changed.
+# Taken off by remove_buffers, it left the net of the cell before it without
+# guides (two nets in run top-33).
+proc remove_delay_cell { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Delay cells at each endpoint under the hold margin, worst first. A cell
@@ -179,6 +209,12 @@ proc fix_hold_endpoints { hold_margin setup_margin } {
     lassign [pin_slacks [get_pins $pin]] hold setup
     set start $hold
     for { set cells 0 } { $hold < $hold_margin && $cells < 4 } { incr cells } {
+      # The fastest cell takes about 15 ps at SS, so none is tried without
+      # that much setup room.
+      if { $setup - $setup_margin < 15.0 } {
+        break
+      }
+
       # insert_buffer appends a number to the names given
       incr count
       set name [get_full_name [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin \
@@ -196,7 +232,7 @@ proc fix_hold_endpoints { hold_margin setup_margin } {
         }
       }
       if { $kept eq "" } {
-        remove_buffers $name
+        remove_delay_cell $name
         incr count -1
         lassign [pin_slacks [get_pins $pin]] hold setup
         break
@@ -410,6 +446,13 @@ if { $stage == "repair" } {
     }
   }
   puts "ECO: $lost more nets lost their wires in the repair, [dict size $changed] nets to reroute"
+
+  # The detailed route stops on a net without guides, so the stage stops
+  # here instead.
+  set bare [bare_nets $block]
+  if { [llength $bare] } {
+    utl::error FLW 907 "[llength $bare] nets without guides after the incremental route, first [[lindex $bare 0] getName]"
+  }
 
   # Every other wire is kept unless the level asks for a whole new detailed
   # route on the guides.
