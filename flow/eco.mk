@@ -43,7 +43,8 @@ $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/fl
 	$(call eco_run,nairn_lane,$(LANE_TREE_ARGS),$(LANE_ECO_SOURCE))
 
 TOP_ECO_SDC = $(NAIRN_ROOT)/flow/nairn_lce/eco.sdc
-TOP_ECO_ARGS = NAIRN_ECO_SDC=$(TOP_ECO_SDC) NAIRN_ECO_BLOCK_LEFS=$(LANE_LEF)
+TOP_ECO_ARGS = NAIRN_ECO_SDC=$(TOP_ECO_SDC) NAIRN_ECO_BLOCK_LEFS=$(LANE_LEF) \
+  NAIRN_ECO_REPEATER_SPACING=80 NAIRN_ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L
 
 $(TOP_STAMPS)/eco.sha: flow-always
 	$(call stamp,$(NAIRN_ROOT)/flow/eco.tcl $(NAIRN_ROOT)/flow/eco_vt.tcl $(TOP_ECO_SDC) $(TOP_SDC))

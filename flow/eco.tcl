@@ -157,6 +157,61 @@ proc bare_nets { block } {
   return $nets
 }
 
+# LANE INPUT REPEATERS
+# A lane input's setup and hold arcs follow its input transition up to the
+# kit's 320 ps. The repair times new wires on placement estimates, which
+# were short on the nets across the strip: with one new buffer, the 283 um
+# net to u_lane3/cmp_ready took 128 ps of routed wire and reached the pin
+# with a 385 ps edge, 200.6 ps short of setup (first form of run top-33).
+# Each lane input that lies farther than the spacing (um) from its driver
+# therefore gets repeaters at even steps on the line between them, from the
+# pin back, before the repair sizes them.
+proc lane_input_repeaters { block spacing cell } {
+  set nets 0
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver != "NULL" } {
+        lassign [$driver getAvgXY] found from_x from_y
+      } elseif { [llength [$net getBTerms]] } {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        set from_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set from_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      } else {
+        continue
+      }
+      lassign [$iterm getAvgXY] found to_x to_y
+      set distance [ord::dbu_to_microns [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]]
+      set count [expr { int(ceil($distance / $spacing)) - 1 }]
+      if { $count < 1 } {
+        continue
+      }
+      set load "[$inst getName]/[[$iterm getMTerm] getName]"
+      for { set step $count } { $step >= 1 } { incr step -1 } {
+        set name [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
+          -buffer_name eco_lane_repeater -net_name eco_lane_repeater_net]]
+        set repeater [$block findInst $name]
+        set fraction [expr { double($step) / ($count + 1) }]
+        $repeater setLocation [expr { int($from_x + $fraction * ($to_x - $from_x)) }] \
+          [expr { int($from_y + $fraction * ($to_y - $from_y)) }]
+        $repeater setPlacementStatus PLACED
+        set load $name/A
+        incr inserted
+      }
+      incr nets
+    }
+  }
+  puts "ECO: $inserted repeaters on $nets lane inputs farther than $spacing um from their drivers"
+}
+
 # Worst hold and setup slack at a pin over every corner, in ps.
 proc pin_slacks { pin } {
   return [list [get_property $pin slack_min] [get_property $pin slack_max]]
@@ -282,6 +337,9 @@ if { $stage == "repair" } {
   set before [layout_state $block]
   log_cmd remove_fillers
   log_cmd global_route -start_incremental
+  if { [env_var_exists_and_non_empty NAIRN_ECO_REPEATER_SPACING] } {
+    lane_input_repeaters $block $::env(NAIRN_ECO_REPEATER_SPACING) $::env(NAIRN_ECO_REPEATER_CELL)
+  }
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
