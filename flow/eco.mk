@@ -42,9 +42,13 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/nairn_lce/$(ECO_VARIANT)
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/flow/eco.tcl
 	$(call eco_run,nairn_lane,$(LANE_TREE_ARGS),$(LANE_ECO_SOURCE))
 
+# The top's detailed route takes every net on its guides. With some 2,500
+# nets rerouted and the other wires kept, it stopped after 20 minutes in
+# its second pass on a flop's D pin that it found no access point for, on a
+# net that the ECO had not touched (second form of run top-33).
 TOP_ECO_SDC = $(NAIRN_ROOT)/flow/nairn_lce/eco.sdc
 TOP_ECO_ARGS = NAIRN_ECO_SDC=$(TOP_ECO_SDC) NAIRN_ECO_BLOCK_LEFS=$(LANE_LEF) \
-  NAIRN_ECO_REPEATER_SPACING=80 NAIRN_ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L
+  NAIRN_ECO_REPEATER_SPACING=80 NAIRN_ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L NAIRN_ECO_REROUTE_ALL=1
 
 $(TOP_STAMPS)/eco.sha: flow-always
 	$(call stamp,$(NAIRN_ROOT)/flow/eco.tcl $(NAIRN_ROOT)/flow/eco_vt.tcl $(TOP_ECO_SDC) $(TOP_SDC))
