@@ -135,7 +135,8 @@ fail on a bad input.
    * - lane Liberty against the lane's timing on its final layout
      - ``handoff-liberty-check``
      - pass at every corner on the views of lane-route-6, see below
-     - one setup arc 20 ps larger (``handoff-liberty-check-bad``)
+     - one setup arc 20 ps larger, one input limit beyond its table
+       (``handoff-liberty-check-bad``)
    * - MBIST map: one macro a bit, bit as documented
      - ``make mbist-map``, and ``make handoff`` compares the committed map
      - pass, 24 bits
@@ -282,6 +283,28 @@ to output, read as the top reads it, grew by at most 1.4 ps at 1.44 fF,
    * - ``dram_wr_valid`` clock to output, rising, 11.52 fF
      - 851.1
      - 853.7
+
+Input transition
+~~~~~~~~~~~~~~~~
+
+write_timing_model takes the setup and hold arcs with ideal edges at the
+inputs, and its view sets no limit on them. The top's timer therefore read the
+same arc however slow the edge that it drove into a lane pin. In top-32, 216
+lane inputs had edges over the kit's 320 ps limit at SS and 1,297 over 100 ps,
+nearly all of them ``wr_data`` bits that the ``OR3x1`` of each write queue's
+beat select drives across the strip. Flat timing put the lane's first buffer
+behind ``u_lane2/wr_data[152]`` (535 ps edge) at 110 ps instead of about 30,
+and the top's own timing did not.
+
+flow/block_views.tcl therefore takes each data input's setup and hold arcs at
+input transitions of 5, 20, 50, 100, 200 and 320 ps and writes them as tables
+over the input transition. Each data input pin carries a ``max_transition`` of
+320 ps, the last point of its tables and the kit's limit, so that the top's
+repair and sign-off hold every such net within the table. On lane-route-6 at
+SS, the setup arc of ``wr_data[152]`` (rising data) goes from -196.5 ps at
+5 ps to -134.6 ps at 320 ps and its hold arc from 292.9 ps to 236.8 ps. The
+Liberty check compares every point of every table and fails on an input whose
+limit lies beyond its table.
 
 Open
 ----

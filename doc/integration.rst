@@ -197,6 +197,10 @@ Physical
   ``scan_in`` and ``scan_out`` pairs down to the top of the lanes.
 * The block routes signals on M1 to M7. M8 and M9 carry power, fed from bumps
   above the block.
+* The block's timing views give each data input setup and hold arcs as
+  tables over the input transition, from 5 to 320 ps, and a
+  ``max_transition`` of 320 ps, the kit's limit. The chip must drive every
+  input within it.
 
 Power
 -----

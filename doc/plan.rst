@@ -592,6 +592,18 @@ top-30 (run top-31) the stage changed 46 cells, routed 188 nets again and left
 +1.3 ps at SS and hold from -22.0 to +3.9 ps at FF, read with the sign-off
 budgets on the finish's parasitics.
 
+The stage also repairs the host inputs for hold 20 ps early, since flat
+timing counts them from the chip's port reference, which lies about 15 ps
+before the top's own at SS while the lanes are clocked early there. Before
+the repair, each lane input farther than 80 um from its driver gets
+repeaters at even steps on the line between them. The lane views' setup and
+hold arcs follow the input transition up to 320 ps, and on the nets across
+the strip the repair's placement estimates fell short of the routed wire: in
+the first form of run top-33 one new buffer on the 283 um net to
+``u_lane3/cmp_ready`` left a 385 ps edge at the pin and a setup miss of
+200.6 ps. A delay cell that breaks setup is taken off in the database, and
+the stage stops if a net is left without guides.
+
 Three earlier forms of a rerouting ECO failed. On top-19 the router reworked
 every net of a database that the repair had changed throughout. On
 lane-route-3 it either reworked every net or lost the wires of nets it was to
