@@ -315,5 +315,9 @@ Open
 * Each output has one clock to output table, from its latest path, and the
   top times hold at the lane outputs with it too. Hold there is optimistic
   where an output's earliest path is shorter.
-* top-32 was repaired, routed and signed off on lane-route-6's views, the
-  views handed off.
+* The files gathered are those of top-32, which was repaired, routed and
+  signed off on lane-route-6's views with ideal input edges. The top's final
+  layout is now top-33, built on the views with input-transition tables, and
+  its hand-off has not been gathered or checked. The lane's views in
+  ``build/flow/nairn_lane/views`` are the new ones, and the Liberty check
+  above ran on them.

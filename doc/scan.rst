@@ -28,7 +28,7 @@ Chains of the final layouts
 ---------------------------
 
 The chain lists of the hand-off are traced from the final databases of runs
-lane-route-6 and top-32. Every chain runs from ``scan_in[p]`` to
+lane-route-6 and top-33. Every chain runs from ``scan_in[p]`` to
 ``scan_out[p]`` of the same bit ``p``.
 
 .. list-table::
@@ -60,7 +60,7 @@ lane-route-6 and top-32. Every chain runs from ``scan_in[p]`` to
      - 70
 
 The lane on its own has the same 21 chains on bits 0 to 20, 12,383 flops in
-all. The longest chain holds 636 flops, so one load or unload takes 6.36 us
+all. The longest chain holds 664 flops, so one load or unload takes 6.64 us
 at the 10 ns shift period. The hand-off gives, for each chain, its ports,
 clock, length, level and first and last flop in a table beside the full list.
 

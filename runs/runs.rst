@@ -572,6 +572,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - port registers as top-30
      - as top-31
      - 188 nets routed again and 4 more that crossed the new lane obstructions; 0 violations in 31 min (28.4 GB)
+   * - `top-33 <top-33.rst>`_
+     - top-30's final database, ``make top-eco`` at ``e902a60`` (lane views with input-transition arcs and a 320 ps limit, repeaters on far lane inputs, host inputs repaired 20 ps early, every net routed on its guides), lane-route-6's views, 12 threads; three earlier tries stopped or missed
+     - final, GDS and a whole sign-off run
+     - -74.0 extracted before the ECO with the new views; -139.1 after the detailed route and -68.9 after the swap's 282 cells (2 endpoints, lane 3 inputs)
+     - -106.0 extracted
+     - +5.7 at SS and -6.5 at FF against the ECO's 20 ps host margin, extracted
+     - as top-30
+     - 109 delay cells in the ECO, 507 repeaters and buffers on lane inputs
+     - every net routed again on its guides; 0 violations in 66 min (27.6 GB)
 
 Sign-off runs
 -------------
@@ -647,3 +656,7 @@ Sign-off runs
      - top-32, lane views of lane-route-6
      - PASS, 29 passed
      - none (setup +9.2 ps at SS, hold +3.9 ps at SS and +3.4 ps at FF, port-register skew 39.2 ps, clock-pin slew 55.5 ps at TT, DRC and routing clean)
+   * - nairn_lce (whole, ``--record``, 10 jobs)
+     - top-33, lane views of lane-route-6 with input-transition arcs
+     - FAIL on slack and electrical; 27 passed (clocks, routing, DRC, LVS, IR, levels, mutants among them)
+     - slack (setup -68.9 ps at SS on 2 endpoints, inputs of lane 3); electrical (8 pins over 320 ps at SS on those nets); hold +11.9 ps at SS and +3.9 ps at FF, port-register skew 43.7 ps, clock-pin slew 54.9 ps at TT

@@ -11,11 +11,13 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after the post-route ECO, run top-32: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-32.png)
+![Top level after the post-route ECO, run top-33: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-33.png)
 
-Both levels pass the sign-off command on their own layouts, but the design
-is **not signed off**: flat timing across the two levels, the own clock-path
-slew check and a clean `make signoff` run are still open (below and in
+The lane passes the sign-off command on its own layout, but the top does not,
+and the design is **not signed off**: two inputs of lane 3 miss setup at the
+top and in flat timing, eight buffer inputs on those nets are over the slew
+limit, the own clock-path slew check fails at a few tree pins of each level,
+and a clean `make signoff` run is still open (below and in
 [signoff/pending](signoff/pending)).
 
 The lane's run lane-route-6, built by `make` with the committed lane flow
@@ -23,24 +25,27 @@ from the RTL of `2568447` and with no hand ECO, gives `SIGNOFF PASS
 nairn_lane` with 27 checks passed, setup +16.7 ps at SS, hold +0.7 ps at FF
 and port-register skew 40.5 ps against 47.2 ps.
 
-The top's run top-32 is the post-route ECO stage, run by `make top-eco` at
-`5d84311`, on top-30 (RTL of `cf687f5` with 13 inferred clock gates, a
+The top's run top-33 is the post-route ECO stage, run by `make top-eco` at
+`e902a60`, on top-30 (RTL of `cf687f5` with 13 inferred clock gates, a
 common clock trunk, a `scan_en` tree, delay cells for hold, and port
-registers aligned to the register mean on the global routes), with the lane
-views of lane-route-6. It gives `SIGNOFF PASS nairn_lce` with 29 checks
-passed, DRC, LVS, IR, routing, slack, clocks and electrical among them:
-setup +9.2 ps at SS, hold +3.9 ps at SS and +3.4 ps at FF in every mode, and
-port registers within 39.2 ps of the mean at SS. Top-30 itself missed setup
-by 14.4 ps and hold by 21.9 ps.
+registers aligned to the register mean on the global routes). Its lane views
+now give every lane input setup and hold arcs over its input transition and
+a 320 ps limit. `signoff` gives `SIGNOFF FAIL nairn_lce`: setup -68.9 ps at SS
+in func and mbist on two endpoints (`u_lane3/cmp_ready` and
+`u_lane3/cfg_gate_force`) and slew over 320 ps on eight pins of those nets.
+Hold passes in every mode (+11.9 ps at SS, +3.9 ps at FF). The earlier run
+top-32 passed the command, but its lane views took every input with an ideal
+edge: the top drove 1,297 lane inputs with edges over 100 ps, and flat timing
+missed setup into the lanes by 72.3 ps at SS.
 
-Flat timing across both levels (top-32 with lane-route-6) passes at FF in
-every mode and misses at SS: setup -72.3 ps into the lanes' write-data
-registers and hold -12.1 ps at a host write input. The own clock-path slew
+Flat timing across both levels (top-33 with lane-route-6) passes at FF in
+every mode and in shift at SS, and misses at SS in func and mbist on the same
+lane 3 path, by 67.8 ps; hold passes (+8.8 ps at SS). The own clock-path slew
 check fails at one lane tree pin (64.2 ps at TT) and at four of the top's
-(70.9 ps at TT). `make signoff` from a clean
-clone reached the lane's detailed route, where the kernel ended it for
-memory while a top sign-off ran beside it. Each miss stands with its figure
-in [signoff/pending](signoff/pending).
+(72.7 ps at TT). `make signoff` from a clean clone reached the lane's
+detailed route, where the kernel ended it for memory while a top sign-off ran
+beside it. Each miss stands with its figure in
+[signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit. These
@@ -76,36 +81,36 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% | lane sign-off, lane-route-6 |
 | lane slew, capacitance, fanout | Liberty and SDC limits | pass (270.1 ps worst at SS) | lane sign-off electrical check, lane-route-6 |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-6 |
-| top setup at SS, extracted | WNS 0 | +9.2 ps in func and mbist (+120.7 ps at TT, +181.1 ps at FF); top-30 read -14.4 ps before the ECO | top sign-off, top-32 |
-| top hold, extracted | 0 | +3.9 ps at SS, +8.6 ps at TT, +3.4 ps at FF, in every mode; top-30 read -21.9 ps at FF and -12.2 ps at SS | top sign-off, top-32 |
-| top slew, capacitance, fanout | Liberty and SDC limits | pass | top sign-off electrical check, top-32 |
-| top clock tree | port registers within 47 ps of the mean | 39.2 ps at SS, 24.9 ps at TT, 28.2 ps at FF, none of 2,242 over (`u_host_write.line_lane[3]` the earliest); mean 730.5 ps at SS | top sign-off clocks check, top-32 |
-| top clock-pin slew at TT | at most 60 ps | register clock pins 55.5 ps at worst, pass (sign-off); 70.9 ps at 4 of 19,758 tree pins, the inputs of the buffers below one clock gate (own check) | top sign-off clocks check and own clock-slew script, top-32 |
-| top routing | no overflow, no violation | top-30: global route 0 overflow, detailed route 0 violations in 64 min (27.3 GB on 12 threads); ECO of top-32: 192 nets routed again, 0 violations in 31 min (28.4 GB); sign-off routing check passes | top-30, top-32 |
-| top static IR drop | at most 1.7% | passes | top sign-off IR check, top-32 |
-| top DRC | clean | clean on the 337 windows that the deck ran on (stock classes only) | top sign-off, top-32 |
-| top LVS, equivalence | clean | pass | top sign-off, top-32 |
-| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-32 |
-| setup slack at SRAM pins | at least 60 ps | lane 255.2 ps (worst, out of bank 3); top 120.5 ps into the banks and 200.8 ps out, 16 pin groups pass | own, lane-route-6 and top-32 |
-| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-5); whole chip 4.24% and 3.40% (top-28 with four lane-route-5 lanes); sign-off power windows: lane 4.73% (lane-route-4), top 8.36% of its own cells (top-24) | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
-| utilization per partition | 54% | lane 52.4% after routing (lane-route-6); top 17.8% (top-32) | own, lane-route-6 and top-32 |
-| SLVT share | at most 28% of cells | lane 7.9% (lane-route-6); top 8.5% (5,158 of 60,704 cells, top-32); chip share passes | own, lane-route-6 and top-32 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-6); top 106 chains through its ports, the longest 664 flops (top-32) | own chain list |
-| scan shift | every chain | lane 21 chains, 0 wrong bits (lane-route-6); top 106 of 106 chains, 0 wrong bits (1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-32 with lane-route-6) | own |
-| scan capture, one clock each | every captured bit | only `clk`: 63,544 bits checked, 0 wrong; only `aclk`: 70,420 bits checked, 0 wrong | own whole-chip simulation, top-32 with lane-route-6 |
+| top setup at SS, extracted | WNS 0 | -68.9 ps in func and mbist on 2 endpoints, inputs of lane 3 (+118.3 ps at TT, +179.1 ps at FF); top-30 read -74.0 ps with the new lane views before the ECO | top sign-off, top-33 |
+| top hold, extracted | 0 | +11.9 ps at SS, +20.0 ps at TT, +3.9 ps at FF, in every mode; top-30 read -21.9 ps at FF | top sign-off, top-33 |
+| top slew, capacitance, fanout | Liberty and SDC limits | fails: 8 pins over 320 ps at SS (worst 346.0 ps at `wire14291/A`), 1 at TT, all on the repeated nets into lane 3 | top sign-off electrical check, top-33 |
+| top clock tree | port registers within 47 ps of the mean | 43.7 ps at SS, 25.9 ps at TT, 29.1 ps at FF, none of 2,242 over (`u_host_write.line_lane[3]` the earliest); mean 733.3 ps at SS | top sign-off clocks check, top-33 |
+| top clock-pin slew at TT | at most 60 ps | register clock pins 54.9 ps at worst, pass (sign-off); 72.7 ps at 4 of 19,758 tree pins, the inputs of the buffers below one clock gate (own check) | top sign-off clocks check and own clock-slew script, top-33 |
+| top routing | no overflow, no violation | top-30: global route 0 overflow, detailed route 0 violations in 64 min (27.3 GB on 12 threads); ECO of top-33: every net routed again on its guides, 0 violations in 66 min (27.6 GB); sign-off routing check passes | top-30, top-33 |
+| top static IR drop | at most 1.7% | passes | top sign-off IR check, top-33 |
+| top DRC | clean | clean on the windows that the deck ran on (stock classes only) | top sign-off, top-33 |
+| top LVS, equivalence | clean | pass | top sign-off, top-33 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-33 |
+| setup slack at SRAM pins | at least 60 ps | lane 255.2 ps (worst, out of bank 3, lane-route-6); top 116.5 ps into the banks and 201.5 ps out, 16 pin groups pass (top-33) | own, lane-route-6 and top-33 |
+| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.24% and 3.40% (top-28 with four lane-route-5 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 8.36% of its own cells (top-24) | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
+| utilization per partition | 54% | lane 52.4% after routing (lane-route-6); top 17.9% (top-33) | own, lane-route-6 and top-33 |
+| SLVT share | at most 28% of cells | lane 7.9% (lane-route-6); top 8.6% (5,253 of 61,417 cells, top-33); chip 8.0% | own, lane-route-6 and top-33 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-6); top 106 chains through its ports, the longest 664 flops (top-33) | own chain list |
+| scan shift | every chain | lane 21 chains, 0 wrong bits (lane-route-6); top 106 of 106 chains, 0 wrong bits (1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-33 with lane-route-6) | own |
+| scan capture, one clock each | every captured bit | only `clk`: 63,544 bits checked, 0 wrong (top-33 with lane-route-6); only `aclk`: 70,420 bits checked, 0 wrong (top-32 with lane-route-6) | own whole-chip simulation |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
 | lane throughput each way | 495 lines a kcycle | 500 and 500 | bench, lane `test=workload` |
 | decode latency, top | at most 8 cycles | 7 | bench, s2_top_bench3 |
 | decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
-| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-32 with lane-route-6 |
+| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-33 with lane-route-6 |
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
 | top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
-| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; merged top GDS holds the lanes (190 cells, 0 differences); lane Liberty within 2 ps of the lane's own timing at SS, TT and FF; 53 files with a manifest | own hand-off checks, lane-route-6 and top-32 |
-| flat timing across both levels | WNS 0 | passes at FF in every mode; at SS setup -72.3 ps into the lanes' write-data registers (func, mbist) and hold -12.1 ps at `host_wr_data[421]` (every mode); port registers within 38.0 ps of the mean; no net without parasitics | own, top-32 with lane-route-6 |
+| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; lane Liberty, now with input-transition tables, within 2 ps of the lane's own timing at every table point at SS, TT and FF (15,408 setup and hold values a corner); merged top GDS holds the lanes (190 cells, 0 differences) and 53 files with a manifest on top-32, not gathered again for top-33 | own hand-off checks, lane-route-6 and top-32 |
+| flat timing across both levels | WNS 0 | passes at FF in every mode and at SS in shift; at SS in func and mbist setup -67.8 ps into `u_lane3`'s completion counter from `cmp_ready`; hold +8.8 ps at SS and +4.5 ps at FF; port registers within 37.2 ps of the mean; no net without parasitics (top-32 read -72.3 ps setup and -12.1 ps hold at SS) | own, top-33 with lane-route-6 |
 
 ## Using it
 
@@ -122,7 +127,7 @@ from `signoff` counts as signed off.
 | `make lane-place`, `make top-place`, `make top-global-route` | the physical flow of each level; every stage reruns only when its inputs' content changes |
 | `make lane-final`, `make top-final` | each level from synthesis to GDS |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make top-eco`, `make lane-eco` | post-route ECO on a level's routed database in a variant of its own: repair on extracted parasitics, delay cells at the hold endpoints left, the stock detailed route with every unchanged wire kept, the threshold swap and the finish; the top's is the last stage of `top-final`, the lane's runs by hand |
+| `make top-eco`, `make lane-eco` | post-route ECO on a level's routed database in a variant of its own: repeaters on far lane inputs, repair on extracted parasitics, delay cells at the hold endpoints left, the stock detailed route (the top's on every net, on its guides), the threshold swap and the finish; the top's is the last stage of `top-final`, the lane's runs by hand |
 | `make chip-mbist`, `chip-mbist-stuck`, `chip-scan-shift`, `chip-capture-clk`, `chip-capture-aclk` | gate-level simulations of the whole chip (the top's netlist with four lanes) |
 | `make handoff-checks`, `make mbist-map`, `make reports` | the hand-off checks, the MBIST macro map and the report tables in `doc/` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the project's own scripts (scan chain list and shift, own checks, flat timing, idle power, four-state check, whole-chip simulations, hand-off checks, reports) |
@@ -139,12 +144,12 @@ fails on a miss and has a target that shows it failing on a bad input:
 fresh clone built the lane through its global route, and the kernel ended its
 detailed route for memory while a top sign-off ran beside it; `make` resumes
 it at that stage. The steps have run one by one on the layouts of runs
-lane-route-4 to lane-route-6 and top-24 to top-32. The threshold swap is a
+lane-route-4 to lane-route-6 and top-24 to top-33. The threshold swap is a
 step of `make lane-final` and `make top-final`, and the post-route ECO is the
 last stage of `make top-final`. The lane that a clean run builds is that of
 the committed lane flow, which gave the signed-off lane-route-6 by `make`
 alone. The top's committed flow gave top-30, whose placement was that of
-top-28, and its ECO stage gave top-32 by `make`. A detailed route needs up to
+top-28, and its ECO stage gave top-32 and top-33 by `make`. A detailed route needs up to
 29 GB, so no two may run at once, nor one beside a top sign-off.
 
 Build results go to `build/`, which may be a link to a cache folder.
