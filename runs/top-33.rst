@@ -195,14 +195,15 @@ Checks of our own on this layout and lane-route-6:
 * Clock-path slew fails: 72.7 ps at TT at the inputs of the four
   second-level buffers below one clock gate (70.9 ps on top-32).
 * Scan: 106 chains, the longest 664 flops, shift with 0 wrong bits; on the
-  whole chip 0 wrong bits in shift, and 63,544 bits with 0 wrong in the
-  capture that pulses only ``clk``.
+  whole chip 0 wrong bits in shift, and 63,544 bits checked with 0 wrong in
+  each capture, the one that pulses only ``clk`` and the one that pulses only
+  ``aclk``.
 * MBIST on the whole chip's netlists: 2,568 cycles, no flag, as in RTL; a
   stuck bit in two banks sets exactly their two flags.
 
-Not run on this layout: the ``aclk`` capture simulation (running when this
-record was written), the top's idle-power simulation and sign-off power
-windows, the hand-off and its checks, the MBIST map and the report tables.
+Not finished on this layout when this record was written: the top's
+idle-power simulation and sign-off power windows, the hand-off and its
+checks, the MBIST map and the report tables.
 
 Next
 ----
