@@ -23,9 +23,9 @@ Sources
      - ``2568447``
      - ``1165958``
    * - ``nairn_lce``
-     - top-32, on the views of lane-route-6 (top-30 with the post-route ECO)
+     - top-33, on the views of lane-route-6 with input-transition arcs (top-30 with the post-route ECO)
      - ``cf687f5``
-     - ``b8cfc75``, ECO of ``5d84311``
+     - ``b8cfc75``, ECO of ``e902a60``
 
 The parasitics and the flattened mode constraints come from each level's
 sign-off run on the same final database. The manifest step fails unless each
@@ -110,10 +110,12 @@ vias were traced to the cells' pins, with no shorts and no opens) and DRC (on
 54 of the lane's 266 windows and 337 of the top's 1,682). The netlist is
 equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, every loaded net
 has parasitics at each corner, and the constraints pass sign-off's SDC checks.
-Both runs pass sign-off as a whole (``SIGNOFF PASS`` at each level).
+The lane passes sign-off as a whole (``SIGNOFF PASS nairn_lane``). The top
+does not: its sign-off fails on setup at two inputs of lane 3 and on slew on
+eight pins of those nets (run top-33).
 
 The hand-off adds the checks below. The results are those of the final
-databases of lane-route-6 and top-32, and each check has a target that must
+databases of lane-route-6 and top-33, and each check has a target that must
 fail on a bad input.
 
 .. list-table::
@@ -315,9 +317,6 @@ Open
 * Each output has one clock to output table, from its latest path, and the
   top times hold at the lane outputs with it too. Hold there is optimistic
   where an output's earliest path is shorter.
-* The files gathered are those of top-32, which was repaired, routed and
-  signed off on lane-route-6's views with ideal input edges. The top's final
-  layout is now top-33, built on the views with input-transition tables, and
-  its hand-off has not been gathered or checked. The lane's views in
-  ``build/flow/nairn_lane/views`` are the new ones, and the Liberty check
-  above ran on them.
+* The top of this hand-off, top-33, is not signed off (see above). Top-32,
+  the earlier hand-off, passed sign-off on lane views with ideal input
+  edges.

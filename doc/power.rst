@@ -137,7 +137,7 @@ Figures
 Lane
 ~~~~
 
-These figures are from the final lane netlist of run lane-route-5 with its
+These figures are from the final lane netlist of run lane-route-6 with its
 typical-corner SPEF (``make lane-idle-power``). Both testbenches pass on it,
 and the workload run moves 500 lines a kilocycle each way with a decode
 latency of 5 cycles. The bank figures rest on the typical-only model of the
@@ -152,23 +152,25 @@ macro and are estimates.
      - banks, left out (mW)
      - share of load
    * - load, 299.874 to 3128.874 ns
-     - 48.83
+     - 48.85
      - 12.82
      - 23.34
      - 100%
    * - idle run, 203.688 to 2089.688 ns
      - 0.315
-     - 0.198
+     - 0.197
      - 0.516
      - 0.65%
    * - end of the workload run, 4596.182 to 6482.182 ns
-     - 2.156
-     - 0.198
+     - 2.158
+     - 0.197
      - 0.516
      - 4.42%
 
-Activity was annotated on 99.65% of the 290,358 cell pins in every window.
-On lane-route-4 the same target read 4.72% at the end of the workload, and
+Activity was annotated on 99.65% of the 290,730 cell pins in every window.
+The sign-off power windows of the same run (``make lane-idle-ratio``) give
+4.43%. On lane-route-5 the target read 4.42% at the end of the workload, on
+lane-route-4 4.72%, and
 with ``cfg_gate_force`` held high in the idle run the ratio was 37.07% and the
 script failed, as it must.
 
@@ -182,10 +184,10 @@ Whole chip
 ~~~~~~~~~~
 
 ``make top-idle-power`` runs both testbenches on the top's final netlist of
-run top-28 with four copies of the lane-route-5 netlist, each with its
+run top-33 with four copies of the lane-route-6 netlist, each with its
 typical-corner SPEF, and links the design hierarchically so that each lane
-SPEF lands in its own instance. Both benches pass. The two Verilator builds
-took 1,149 s and 1,074 s on two threads.
+SPEF lands in its own instance. Both benches pass. The workload build took
+1,158 s on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -196,26 +198,27 @@ took 1,149 s and 1,074 s on two threads.
      - banks, left out (mW)
      - share of load
    * - load, 620.259 to 3449.259 ns
-     - 175.79
-     - 51.15
+     - 176.88
+     - 51.37
      - 140.24
      - 100%
    * - idle run, 199.916 to 2085.916 ns
-     - 5.972
-     - 3.916
+     - 5.992
+     - 3.910
      - 3.094
-     - 3.40%
+     - 3.39%
    * - end of the workload run, 3489.808 to 5375.808 ns
-     - 7.460
-     - 3.916
+     - 7.489
+     - 3.910
      - 3.094
-     - 4.24%
+     - 4.23%
 
-Activity was annotated on 99.63% of the 1,370,832 cell pins. The bank figures
+Activity was annotated on 99.64% of the 1,376,140 cell pins. On top-28 with
+lane-route-5 the ratios were 3.40% and 4.24%. The bank figures
 are estimates, as on the lane. These figures count the cells of the four lanes
 as well as the top's own. The sign-off power windows of the top count the
 lanes as macros and give the ratio of the top's own cells only (8.36% on
-top-24, ``top-idle-ratio``), which was not run again on top-28.
+top-24, ``top-idle-ratio``), which was not run again on top-28 or top-33.
 
 Open items
 ----------

@@ -35,7 +35,7 @@ top-views:
 # database, and the top's sign-off must have read the lane files handed off
 # (the manifest checks both).
 HANDOFF_LANE_RUN := lane-route-6
-HANDOFF_TOP_RUN := top-32
+HANDOFF_TOP_RUN := top-33
 HANDOFF_SIGNOFF := $(TOP_ROOT)/build/signoff
 HANDOFF_CHECKS = $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF

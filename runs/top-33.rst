@@ -201,9 +201,13 @@ Checks of our own on this layout and lane-route-6:
 * MBIST on the whole chip's netlists: 2,568 cycles, no flag, as in RTL; a
   stuck bit in two banks sets exactly their two flags.
 
+* Hand-off (``make handoff``, ``make handoff-checks``, ``make mbist-map``):
+  53 files with their manifest; the LEF checks, the merged GDS (190 lane
+  cells, 0 differences) and the lane Liberty's tables (15,408 setup and hold
+  values a corner, within 2 ps) pass.
+
 Not finished on this layout when this record was written: the top's
-idle-power simulation and sign-off power windows, the hand-off and its
-checks, the MBIST map and the report tables.
+idle-power simulation and sign-off power windows, and the report tables.
 
 Next
 ----

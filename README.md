@@ -92,7 +92,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass | top sign-off, top-33 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-33 |
 | setup slack at SRAM pins | at least 60 ps | lane 255.2 ps (worst, out of bank 3, lane-route-6); top 116.5 ps into the banks and 201.5 ps out, 16 pin groups pass (top-33) | own, lane-route-6 and top-33 |
-| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.24% and 3.40% (top-28 with four lane-route-5 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 8.36% of its own cells (top-24) | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
+| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.23% and 3.39% (top-33 with four lane-route-6 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 8.36% of its own cells (top-24) | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-6); top 17.9% (top-33) | own, lane-route-6 and top-33 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-6); top 8.6% (5,253 of 61,417 cells, top-33); chip 8.0% | own, lane-route-6 and top-33 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-6); top 106 chains through its ports, the longest 664 flops (top-33) | own chain list |
@@ -109,7 +109,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
-| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; lane Liberty, now with input-transition tables, within 2 ps of the lane's own timing at every table point at SS, TT and FF (15,408 setup and hold values a corner); merged top GDS holds the lanes (190 cells, 0 differences) and 53 files with a manifest on top-32, not gathered again for top-33 | own hand-off checks, lane-route-6 and top-32 |
+| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; lane Liberty, now with input-transition tables, within 2 ps of the lane's own timing at every table point at SS, TT and FF (15,408 setup and hold values a corner); merged top GDS holds the lanes (190 cells, 0 differences); 53 files with a manifest | own hand-off checks, lane-route-6 and top-33 |
 | flat timing across both levels | WNS 0 | passes at FF in every mode and at SS in shift; at SS in func and mbist setup -67.8 ps into `u_lane3`'s completion counter from `cmp_ready`; hold +8.8 ps at SS and +4.5 ps at FF; port registers within 37.2 ps of the mean; no net without parasitics (top-32 read -72.3 ps setup and -12.1 ps hold at SS) | own, top-33 with lane-route-6 |
 
 ## Using it
