@@ -46,12 +46,12 @@ $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/fl
 # nets rerouted and the other wires kept, it stopped after 20 minutes in
 # its second pass on a flop's D pin that it found no access point for, on a
 # net that the ECO had not touched (second form of run top-33).
-# BUFx4f repeaters every 80 um took 83 to 139 ps each on the routed strip
-# wires into lane 3 (20 to 37 fF a step), 69 ps short of setup on top-33,
-# so the repeaters are BUFx12f every 60 um.
+# BUFx12f repeaters every 60 um missed setup by 153.6 ps (run top-34), since
+# the wires between them detoured through the strip's south band, so the
+# repeaters stay BUFx4f every 80 um as in top-33.
 TOP_ECO_SDC = $(NAIRN_ROOT)/flow/nairn_lce/eco.sdc
 TOP_ECO_ARGS = NAIRN_ECO_SDC=$(TOP_ECO_SDC) NAIRN_ECO_BLOCK_LEFS=$(LANE_LEF) \
-  NAIRN_ECO_REPEATER_SPACING=60 NAIRN_ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_L NAIRN_ECO_REROUTE_ALL=1
+  NAIRN_ECO_REPEATER_SPACING=80 NAIRN_ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L NAIRN_ECO_REROUTE_ALL=1
 
 $(TOP_STAMPS)/eco.sha: flow-always
 	$(call stamp,$(NAIRN_ROOT)/flow/eco.tcl $(NAIRN_ROOT)/flow/eco_vt.tcl $(TOP_ECO_SDC) $(TOP_SDC))

@@ -581,6 +581,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - as top-30
      - 109 delay cells in the ECO, 507 repeaters and buffers on lane inputs
      - every net routed again on its guides; 0 violations in 66 min (27.6 GB)
+   * - `top-34 <top-34.rst>`_
+     - top-30's final database, ``make top-eco`` at ``0c601a4`` (``BUFx12f`` repeaters every 60 um instead of ``BUFx4f`` every 80 um), lane-route-6's views, 12 threads; failed
+     - final, GDS; sign-off stopped after a minute
+     - -184.8 after the detailed route and -153.6 after the swap, extracted (lane 3 ``cmp_ready``, repeater wires detoured 68 to 181 um for 51 um)
+     - -260.1 extracted
+     - -24.0 at FF extracted
+     - as top-30
+     - 109 delay cells in the ECO, 673 repeaters and buffers on lane inputs
+     - every net routed again on its guides; 0 violations in 69 min (27.5 GB)
 
 Sign-off runs
 -------------
