@@ -584,7 +584,7 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
    * - `top-34 <top-34.rst>`_
      - top-30's final database, ``make top-eco`` at ``0c601a4`` (``BUFx12f`` repeaters every 60 um instead of ``BUFx4f`` every 80 um), lane-route-6's views, 12 threads; failed
      - final, GDS; sign-off stopped after a minute
-     - -184.8 after the detailed route and -153.6 after the swap, extracted (lane 3 ``cmp_ready``, repeater wires detoured 68 to 181 um for 51 um)
+     - -184.8 after the detailed route and -153.6 after the swap, extracted (lane 3 ``cmp_ready``, repeater wires routed 68 to 181 um for 51 to 54 um)
      - -260.1 extracted
      - -24.0 at FF extracted
      - as top-30

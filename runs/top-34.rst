@@ -58,7 +58,7 @@ registers fill M2 to M5. The routes between them detour:
    :header-rows: 1
 
    * - net
-     - distance between its pins (um)
+     - distance between its cells (um)
      - routed length (um)
      - of it on M2 and M3 (um)
    * - ``eco_lane_repeater_net14358``
@@ -66,15 +66,15 @@ registers fill M2 to M5. The routes between them detour:
      - 134.9
      - 57.7
    * - ``eco_lane_repeater_net14357``
-     - 52
+     - 54
      - 181.1
      - 29.7
    * - ``eco_lane_repeater_net14356``
-     - 52
+     - 51
      - 68.0
      - 48.7
    * - ``eco_lane_repeater_net14355``
-     - 51
+     - 52
      - 92.6
      - 62.1
 
