@@ -6,9 +6,10 @@ host write path, the read return with its eight merge banks, the registers and
 the MBIST controller, and it sits above four copies of the hardened lane
 ``nairn_lane`` (``u_lane0`` at the west end to ``u_lane3`` at the east end),
 each with four line-buffer banks. The figures here are those of the lane's
-run lane-route-4 and of the top's run top-24, which was built and signed off
-on lane-route-4's views. Neither level is signed off yet. The misses of each
-run are in its run record.
+run lane-route-6 and of the top's run top-33, which was built on
+lane-route-6's views. The lane passes its sign-off. The top misses setup on
+two inputs of lane 3 and the slew limit on the nets into them, and its
+record gives the cause.
 
 Every figure is read from the outputs of those two runs: the sign-off
 command's reports of each level, our own layout checks (see "Layout and timing
@@ -52,24 +53,24 @@ holds the strip alone, and the chip row adds four lanes to it.
    * - ``nairn_lane``
      - 300 to 3129
      - 4596 to 6482
-     - 48.21
-     - 2.28
-     - 4.73%
-     - lane-route-4
+     - 48.73
+     - 2.16
+     - 4.43%
+     - lane-route-6
    * - ``nairn_lce``
      - 620 to 3449
      - 3490 to 5376
-     - 68.56
-     - 5.73
-     - 8.36%
-     - top-24
+     - 56.31
+     - 5.87
+     - 10.43%
+     - top-33
    * - chip (four lanes and the top)
      -
      -
-     - 261.40
-     - 14.86
-     - 5.68%
-     - lane-route-4, top-24
+     - 251.23
+     - 14.51
+     - 5.78%
+     - lane-route-6, top-33
 
 .. end of generated table idle_power
 
@@ -91,7 +92,7 @@ write address, write data, write enable, read enable and read data. The write
 masks are tied high and carry no path.
 
 The four lane banks are timed in the lane's own sign-off context (run
-lane-route-4). Their paths start and end at lane registers on the lane's own
+lane-route-6). Their paths start and end at lane registers on the lane's own
 tree, so the same figures hold for all four placements, and the table repeats
 them for each lane. Flat timing reports no bank pin, so the lanes' in-context
 figures were not measured.
@@ -115,196 +116,196 @@ own check at every bank pin (setup). They must agree within 0.05 ps.
      - run
    * - ``u_lane0/u_line_buffer/u_bank0``
      - 0
-     - +463.0
-     - +571.8
-     - +517.7
-     - +559.0
-     - +378.5
-     - lane-route-4
+     - +483.6
+     - +580.5
+     - +527.4
+     - +578.3
+     - +377.6
+     - lane-route-6
    * - ``u_lane0/u_line_buffer/u_bank1``
      - 1
-     - +479.3
-     - +558.0
-     - +521.8
-     - +574.5
-     - +341.5
-     - lane-route-4
+     - +477.1
+     - +547.9
+     - +509.0
+     - +586.9
+     - +354.1
+     - lane-route-6
    * - ``u_lane0/u_line_buffer/u_bank2``
      - 2
-     - +472.7
-     - +547.0
-     - +544.0
-     - +573.3
-     - +275.1
-     - lane-route-4
+     - +496.6
+     - +569.9
+     - +553.2
+     - +593.9
+     - +280.8
+     - lane-route-6
    * - ``u_lane0/u_line_buffer/u_bank3``
      - 3
-     - +410.9
-     - +533.5
-     - +522.2
-     - +559.6
-     - +276.5
-     - lane-route-4
+     - +431.2
+     - +537.5
+     - +523.5
+     - +588.8
+     - +255.2
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank0``
      - 4
-     - +463.0
-     - +571.8
-     - +517.7
-     - +559.0
-     - +378.5
-     - lane-route-4
+     - +483.6
+     - +580.5
+     - +527.4
+     - +578.3
+     - +377.6
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank1``
      - 5
-     - +479.3
-     - +558.0
-     - +521.8
-     - +574.5
-     - +341.5
-     - lane-route-4
+     - +477.1
+     - +547.9
+     - +509.0
+     - +586.9
+     - +354.1
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank2``
      - 6
-     - +472.7
-     - +547.0
-     - +544.0
-     - +573.3
-     - +275.1
-     - lane-route-4
+     - +496.6
+     - +569.9
+     - +553.2
+     - +593.9
+     - +280.8
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank3``
      - 7
-     - +410.9
-     - +533.5
-     - +522.2
-     - +559.6
-     - +276.5
-     - lane-route-4
+     - +431.2
+     - +537.5
+     - +523.5
+     - +588.8
+     - +255.2
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank0``
      - 8
-     - +463.0
-     - +571.8
-     - +517.7
-     - +559.0
-     - +378.5
-     - lane-route-4
+     - +483.6
+     - +580.5
+     - +527.4
+     - +578.3
+     - +377.6
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank1``
      - 9
-     - +479.3
-     - +558.0
-     - +521.8
-     - +574.5
-     - +341.5
-     - lane-route-4
+     - +477.1
+     - +547.9
+     - +509.0
+     - +586.9
+     - +354.1
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank2``
      - 10
-     - +472.7
-     - +547.0
-     - +544.0
-     - +573.3
-     - +275.1
-     - lane-route-4
+     - +496.6
+     - +569.9
+     - +553.2
+     - +593.9
+     - +280.8
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank3``
      - 11
-     - +410.9
-     - +533.5
-     - +522.2
-     - +559.6
-     - +276.5
-     - lane-route-4
+     - +431.2
+     - +537.5
+     - +523.5
+     - +588.8
+     - +255.2
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank0``
      - 12
-     - +463.0
-     - +571.8
-     - +517.7
-     - +559.0
-     - +378.5
-     - lane-route-4
+     - +483.6
+     - +580.5
+     - +527.4
+     - +578.3
+     - +377.6
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank1``
      - 13
-     - +479.3
-     - +558.0
-     - +521.8
-     - +574.5
-     - +341.5
-     - lane-route-4
+     - +477.1
+     - +547.9
+     - +509.0
+     - +586.9
+     - +354.1
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank2``
      - 14
-     - +472.7
-     - +547.0
-     - +544.0
-     - +573.3
-     - +275.1
-     - lane-route-4
+     - +496.6
+     - +569.9
+     - +553.2
+     - +593.9
+     - +280.8
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank3``
      - 15
-     - +410.9
-     - +533.5
-     - +522.2
-     - +559.6
-     - +276.5
-     - lane-route-4
+     - +431.2
+     - +537.5
+     - +523.5
+     - +588.8
+     - +255.2
+     - lane-route-6
    * - ``u_merge_buffer/u_bank0``
      - 16
-     - +304.3
-     - +283.0
-     - +184.3
-     - +123.8
-     - +363.1
-     - top-24
+     - +445.6
+     - +529.5
+     - +554.1
+     - +116.5
+     - +330.8
+     - top-33
    * - ``u_merge_buffer/u_bank1``
      - 17
-     - +260.8
-     - +310.0
-     - +156.6
-     - +424.9
-     - +393.2
-     - top-24
+     - +413.3
+     - +539.2
+     - +564.1
+     - +483.2
+     - +341.4
+     - top-33
    * - ``u_merge_buffer/u_bank2``
      - 18
-     - +265.7
-     - +183.8
-     - +123.9
-     - +252.4
-     - +339.9
-     - top-24
+     - +400.9
+     - +507.3
+     - +592.8
+     - +407.9
+     - +287.0
+     - top-33
    * - ``u_merge_buffer/u_bank3``
      - 19
-     - +234.5
-     - +159.3
-     - +152.8
-     - +263.0
-     - +334.5
-     - top-24
+     - +361.3
+     - +538.8
+     - +532.9
+     - +402.4
+     - +270.7
+     - top-33
    * - ``u_merge_buffer/u_bank4``
      - 20
-     - +137.2
-     - +120.3
-     - +59.2
-     - +418.7
-     - +372.0
-     - top-24
+     - +306.4
+     - +529.8
+     - +564.1
+     - +366.0
+     - +285.1
+     - top-33
    * - ``u_merge_buffer/u_bank5``
      - 21
-     - +102.6
-     - +162.2
-     - +30.4
-     - +442.3
-     - +361.9
-     - top-24
+     - +270.3
+     - +519.2
+     - +667.9
+     - +478.6
+     - +277.9
+     - top-33
    * - ``u_merge_buffer/u_bank6``
      - 22
-     - +75.0
-     - +139.2
-     - +7.1
-     - +391.9
-     - +340.4
-     - top-24
+     - +265.4
+     - +457.4
+     - +570.3
+     - +468.2
+     - +203.8
+     - top-33
    * - ``u_merge_buffer/u_bank7``
      - 23
-     - +72.7
-     - +146.0
-     - -22.2
-     - +433.9
-     - +290.0
-     - top-24
+     - +264.5
+     - +529.6
+     - +553.9
+     - +404.8
+     - +201.5
+     - top-33
 
 .. end of generated table bank_setup
 
@@ -323,196 +324,196 @@ own check at every bank pin (setup). They must agree within 0.05 ps.
      - run
    * - ``u_lane0/u_line_buffer/u_bank0``
      - 0
-     - +117.5
-     - +109.9
-     - +210.9
-     - +170.1
-     - +236.2
-     - lane-route-4
+     - +116.1
+     - +102.8
+     - +203.3
+     - +155.7
+     - +189.4
+     - lane-route-6
    * - ``u_lane0/u_line_buffer/u_bank1``
      - 1
-     - +147.3
-     - +107.9
-     - +192.6
-     - +162.8
-     - +238.8
-     - lane-route-4
+     - +156.6
+     - +131.7
+     - +210.4
+     - +159.0
+     - +185.2
+     - lane-route-6
    * - ``u_lane0/u_line_buffer/u_bank2``
      - 2
-     - +153.2
-     - +114.8
-     - +178.8
-     - +155.9
-     - +231.0
-     - lane-route-4
+     - +158.1
+     - +123.4
+     - +171.8
+     - +141.2
+     - +185.7
+     - lane-route-6
    * - ``u_lane0/u_line_buffer/u_bank3``
      - 3
-     - +168.1
-     - +131.2
-     - +197.0
-     - +168.2
-     - +219.0
-     - lane-route-4
+     - +163.4
+     - +131.3
+     - +197.2
+     - +144.0
+     - +187.6
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank0``
      - 4
-     - +117.5
-     - +109.9
-     - +210.9
-     - +170.1
-     - +236.2
-     - lane-route-4
+     - +116.1
+     - +102.8
+     - +203.3
+     - +155.7
+     - +189.4
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank1``
      - 5
-     - +147.3
-     - +107.9
-     - +192.6
-     - +162.8
-     - +238.8
-     - lane-route-4
+     - +156.6
+     - +131.7
+     - +210.4
+     - +159.0
+     - +185.2
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank2``
      - 6
-     - +153.2
-     - +114.8
-     - +178.8
-     - +155.9
-     - +231.0
-     - lane-route-4
+     - +158.1
+     - +123.4
+     - +171.8
+     - +141.2
+     - +185.7
+     - lane-route-6
    * - ``u_lane1/u_line_buffer/u_bank3``
      - 7
-     - +168.1
-     - +131.2
-     - +197.0
-     - +168.2
-     - +219.0
-     - lane-route-4
+     - +163.4
+     - +131.3
+     - +197.2
+     - +144.0
+     - +187.6
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank0``
      - 8
-     - +117.5
-     - +109.9
-     - +210.9
-     - +170.1
-     - +236.2
-     - lane-route-4
+     - +116.1
+     - +102.8
+     - +203.3
+     - +155.7
+     - +189.4
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank1``
      - 9
-     - +147.3
-     - +107.9
-     - +192.6
-     - +162.8
-     - +238.8
-     - lane-route-4
+     - +156.6
+     - +131.7
+     - +210.4
+     - +159.0
+     - +185.2
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank2``
      - 10
-     - +153.2
-     - +114.8
-     - +178.8
-     - +155.9
-     - +231.0
-     - lane-route-4
+     - +158.1
+     - +123.4
+     - +171.8
+     - +141.2
+     - +185.7
+     - lane-route-6
    * - ``u_lane2/u_line_buffer/u_bank3``
      - 11
-     - +168.1
-     - +131.2
-     - +197.0
-     - +168.2
-     - +219.0
-     - lane-route-4
+     - +163.4
+     - +131.3
+     - +197.2
+     - +144.0
+     - +187.6
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank0``
      - 12
-     - +117.5
-     - +109.9
-     - +210.9
-     - +170.1
-     - +236.2
-     - lane-route-4
+     - +116.1
+     - +102.8
+     - +203.3
+     - +155.7
+     - +189.4
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank1``
      - 13
-     - +147.3
-     - +107.9
-     - +192.6
-     - +162.8
-     - +238.8
-     - lane-route-4
+     - +156.6
+     - +131.7
+     - +210.4
+     - +159.0
+     - +185.2
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank2``
      - 14
-     - +153.2
-     - +114.8
-     - +178.8
-     - +155.9
-     - +231.0
-     - lane-route-4
+     - +158.1
+     - +123.4
+     - +171.8
+     - +141.2
+     - +185.7
+     - lane-route-6
    * - ``u_lane3/u_line_buffer/u_bank3``
      - 15
-     - +168.1
-     - +131.2
-     - +197.0
-     - +168.2
-     - +219.0
-     - lane-route-4
+     - +163.4
+     - +131.3
+     - +197.2
+     - +144.0
+     - +187.6
+     - lane-route-6
    * - ``u_merge_buffer/u_bank0``
      - 16
-     - +121.1
-     - +77.1
-     - +252.5
-     - +350.9
-     - +130.0
-     - top-24
+     - +95.4
+     - +93.3
+     - +148.9
+     - +437.2
+     - +264.9
+     - top-33
    * - ``u_merge_buffer/u_bank1``
      - 17
-     - +120.5
-     - +85.5
-     - +277.9
-     - +127.2
-     - +178.7
-     - top-24
+     - +91.8
+     - +85.1
+     - +141.6
+     - +68.8
+     - +157.2
+     - top-33
    * - ``u_merge_buffer/u_bank2``
      - 18
-     - +172.9
-     - +175.0
-     - +292.7
-     - +213.0
-     - +198.1
-     - top-24
+     - +112.6
+     - +90.3
+     - +130.8
+     - +106.1
+     - +221.6
+     - top-33
    * - ``u_merge_buffer/u_bank3``
      - 19
-     - +174.0
-     - +170.4
-     - +269.0
-     - +172.1
-     - +188.5
-     - top-24
+     - +116.6
+     - +122.3
+     - +176.5
+     - +107.1
+     - +179.4
+     - top-33
    * - ``u_merge_buffer/u_bank4``
      - 20
-     - +256.5
-     - +91.6
-     - +370.2
-     - +133.3
-     - +138.0
-     - top-24
+     - +153.4
+     - +105.4
+     - +160.4
+     - +148.3
+     - +195.8
+     - top-33
    * - ``u_merge_buffer/u_bank5``
      - 21
-     - +258.0
-     - +106.1
-     - +396.3
-     - +121.3
-     - +135.1
-     - top-24
+     - +153.8
+     - +98.3
+     - +92.2
+     - +74.5
+     - +183.6
+     - top-33
    * - ``u_merge_buffer/u_bank6``
      - 22
-     - +289.2
-     - +104.5
-     - +412.7
-     - +107.0
-     - +145.3
-     - top-24
+     - +111.5
+     - +106.6
+     - +112.9
+     - +114.6
+     - +229.3
+     - top-33
    * - ``u_merge_buffer/u_bank7``
      - 23
-     - +290.5
-     - +104.6
-     - +439.8
-     - +109.0
-     - +140.8
-     - top-24
+     - +115.6
+     - +125.1
+     - +126.5
+     - +117.3
+     - +261.7
+     - top-33
 
 .. end of generated table bank_hold
 
@@ -532,27 +533,24 @@ well:
      - data out
      - run
    * - ``nairn_lane`` (4 banks)
-     - +25.2
-     - +9.4
-     - +49.3
-     - +42.1
-     - +219.6
-     - lane-route-4
-   * - ``nairn_lce`` (8 banks)
+     - +25.4
+     - +11.0
+     - +42.0
      - +32.2
-     - +12.9
-     - +128.2
-     - +14.2
-     - +114.2
-     - top-24
+     - +197.9
+     - lane-route-6
+   * - ``nairn_lce`` (8 banks)
+     - +10.6
+     - +6.5
+     - +11.3
+     - +14.6
+     - +183.7
+     - top-33
 
 .. end of generated table bank_hold_ff
 
-Setup at the write enables of merge banks 4 to 7, which hold line bits
-511:256, misses the 60 ps target, worst at bank 7. In the top's sign-off
-timing each of these paths starts at the valid flag of lane 2's return
-assembly register (``u_read_return.asm_valid[2]``). Every other pin group
-keeps the target, and the lane banks keep it by more than 200 ps.
+Every pin group keeps the 60 ps setup target at SS, the merge banks by
+116.5 ps at worst (bank 0) and the lane banks by 255.2 ps.
 
 Static IR drop
 --------------
@@ -569,7 +567,7 @@ sign-off configuration (1.5 mW a macro) state.
 
 .. generated table ir: written by scripts/reports/tables.py (make reports) from the ir check of build/signoff/nairn_{lane,lce}/report.json
 
-.. list-table:: Static IR drop, runs lane-route-4 and top-24 (estimates, generated)
+.. list-table:: Static IR drop, runs lane-route-6 and top-33 (estimates, generated)
    :header-rows: 1
 
    * - rail
@@ -580,13 +578,13 @@ sign-off configuration (1.5 mW a macro) state.
    * - VDD
      - 0.47% (3.3 mV, limit 0.8%)
      - 1.30% (9.1 mV, limit 1.7%) at ``u_lane3``
-     - 1.76%
-     - +0.74%
+     - 1.77%
+     - +0.73%
    * - VSS
      - 0.47% (3.3 mV, limit 0.8%)
-     - 1.58% (11.0 mV, limit 1.7%) at ``u_lane2``
-     - 2.05%
-     - +0.45%
+     - 1.59% (11.1 mV, limit 1.7%) at ``u_lane2``
+     - 2.06%
+     - +0.44%
 
 .. end of generated table ir
 
@@ -609,30 +607,27 @@ top.
      - SLVT share (at most 28%)
      - run
    * - ``nairn_lane``
-     - 6,609
-     - 8,339
-     - 67,232
-     - 8.0%
-     - lane-route-4
+     - 6,503
+     - 8,337
+     - 67,391
+     - 7.9%
+     - lane-route-6
    * - ``nairn_lce``
-     - 31,909
-     - 7,687
-     - 35,741
-     - 42.4%
-     - top-24
+     - 5,253
+     - 8,315
+     - 47,849
+     - 8.6%
+     - top-33
    * - chip (four lanes and the top)
-     - 58,345
-     - 41,043
-     - 304,669
-     - 14.4%
-     - lane-route-4, top-24
+     - 31,265
+     - 41,663
+     - 317,413
+     - 8.0%
+     - lane-route-6, top-33
 
 .. end of generated table vt_share
 
-The top misses its own share. It infers no clock gates in synthesis, so
-about 20,000 enable flops each take a mux, and the record of run top-24 finds
-those muxes to be most of its SLVT cells. The chip as a whole keeps the
-limit.
+Both levels and the chip keep the limit.
 
 Utilization
 -----------
@@ -657,19 +652,19 @@ lanes) as used area over the whole core.
      - sign-off placement figure
      - run
    * - ``nairn_lane``
-     - 11,521
+     - 11,548
      - 22,033
      - 4
-     - 52.3%
-     - 53.9%
-     - lane-route-4
+     - 52.4%
+     - 54.0%
+     - lane-route-6
    * - ``nairn_lce``
-     - 11,889
+     - 10,875
      - 60,749
      - 12
-     - 19.6%
-     - 68.7%
-     - top-24
+     - 17.9%
+     - 68.1%
+     - top-33
 
 .. end of generated table utilization
 
@@ -704,57 +699,57 @@ against. The flow measures it on its own extraction, which puts it 23 to
    * - ``nairn_lane``
      - SS
      - 12,383
-     - 395.2
-     - 439.0
-     - 489.2
-     - 94.0
-     - 416.0
-     - lane-route-4
+     - 407.4
+     - 431.9
+     - 472.4
+     - 65.0
+     - 408.8
+     - lane-route-6
    * - ``nairn_lane``
      - TT
      - 12,383
-     - 289.5
-     - 322.1
-     - 364.1
-     - 74.6
-     - 308.5
-     - lane-route-4
+     - 300.6
+     - 320.1
+     - 353.3
+     - 52.7
+     - 306.4
+     - lane-route-6
    * - ``nairn_lane``
      - FF
      - 12,383
-     - 230.1
-     - 257.2
-     - 296.3
-     - 66.2
-     - 248.1
-     - lane-route-4
+     - 240.7
+     - 257.5
+     - 290.9
+     - 50.2
+     - 248.3
+     - lane-route-6
    * - ``nairn_lce``
      - SS
-     - 13,424
-     - 759.7
-     - 808.9
-     - 879.6
-     - 119.9
-     - 783.9
-     - top-24
+     - 14,012
+     - 648.1
+     - 733.1
+     - 770.2
+     - 122.0
+     - 715.0
+     - top-33
    * - ``nairn_lce``
      - TT
-     - 13,424
-     - 533.5
-     - 600.6
-     - 660.7
-     - 127.2
-     - 585.5
-     - top-24
+     - 14,012
+     - 473.0
+     - 533.1
+     - 564.0
+     - 90.9
+     - 522.2
+     - top-33
    * - ``nairn_lce``
      - FF
-     - 13,424
-     - 401.9
-     - 483.2
-     - 534.8
-     - 132.9
-     - 473.0
-     - top-24
+     - 14,012
+     - 359.8
+     - 420.6
+     - 456.6
+     - 96.7
+     - 413.1
+     - top-33
 
 .. end of generated table clock_trees
 
@@ -763,7 +758,7 @@ own, which the lane port budgets take to be within 15 ps:
 
 .. generated table flat_clock: written by scripts/reports/tables.py (make reports) from build/flat/{SS,FF}/func.log
 
-.. list-table:: Flat timing of both levels, func mode, runs top-24 and lane-route-4 (generated)
+.. list-table:: Flat timing of both levels, func mode, runs top-33 and lane-route-6 (generated)
    :header-rows: 1
 
    * - corner
@@ -774,25 +769,25 @@ own, which the lane port budgets take to be within 15 ps:
      - ``u_lane3`` mean against the top's (ps)
      - worst port register against the mean (limit 47 ps)
    * - SS
-     - 791.2
-     - -11.2
-     - -29.5
-     - -36.3
-     - -14.1
-     - +54.8 at ``u_host_write.line_data[387]$_DFFE_PP_``
+     - 718.0
+     - -17.2
+     - -20.7
+     - -18.8
+     - -21.7
+     - +37.2 at ``u_host_write.line_data[231]$_DFFE_PP_``
    * - FF
-     - 470.6
-     - -4.7
-     - -23.7
-     - -29.9
-     - -7.7
-     - +55.1 at ``u_host_write.line_data[387]$_DFFE_PP_``
+     - 427.5
+     - +15.7
+     - +3.7
+     - +3.0
+     - +11.8
+     - -35.8 at ``u_host_write.line_data[438]$_DFFE_PP_``
 
 .. end of generated table flat_clock
 
-The top's tree was balanced against the lane view's mean of 416.0 ps at SS,
-and the lanes' registers are still clocked 11 to 36 ps ahead of the top's.
-Lanes 1 and 2 are beyond the 15 ps that the lane port budgets assume. What
+The top's tree was balanced against the lane view's mean of 408.8 ps at SS,
+and the lanes' registers are still clocked 17 to 22 ps ahead of the top's at
+SS, beyond the 15 ps that the lane port budgets assume. What
 the routed top takes of each budget is in "Lane port budgets against the
 routed top".
 

@@ -7,6 +7,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
@@ -168,8 +169,17 @@ def report_checks(report, path):
     return checks
 
 
+def final_database(level):
+    config = os.path.join("signoff", f"{level}.toml")
+    try:
+        with open(config, "rb") as handle:
+            return tomllib.load(handle)["files"]["odb"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        raise InputError(f"{config} gives no final database: {error}")
+
+
 def odb_hash(report, level, path):
-    key = f"build/flow/{level}/results/asap7/{level}/base/6_final.odb"
+    key = final_database(level)
     value = report.get("inputs", {}).get(key)
     if not value:
         raise InputError(f"{path} names no {key}")
