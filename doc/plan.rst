@@ -384,6 +384,22 @@ misses at the inputs showed only at sign-off. The global route, the threshold
 swap and the final report now read the constraints again on their own
 parasitics, which picks the reference afresh, as sign-off does.
 
+Placement estimates take each clock wire as a straight tree, and routed
+wires run longer where the strip is congested. Below one of the top's clock
+gates a net of four loads spread over 68 um was routed 117 um around the bus
+band and read 81.3 ps of slew at SS (top-33), where the estimate after the
+tree had been 18.5 ps. The estimate on the global routes read 74.9 ps, and
+such estimates came within about 10% of the extracted slews. Both levels
+therefore measure every tree net again once it is globally routed and
+repair each one over 55 ps at SS, in two rounds (flow/clock_slew.tcl): a
+buffer goes one size up to ``BUFx24`` and a gate to ``ICGx4``. In the lane a
+``BUFx24`` with more than eight loads also gets a copy halfway to the far
+half of them. The top only resizes, since copies on its tree left the
+wire-bound nets as slow and made the nets above them slow (run top-35). A
+net with few loads is bound by its wire, and neither remedy helps it. The tree step's own copies also stand halfway between their driver and
+their loads, since a copy beside a bank's far clock pin read 67.0 ps at its
+input (lane-route-6).
+
 Resets
 ------
 
@@ -648,7 +664,13 @@ was, with narrower side margins.
   encoders fill the middle from the banks down to the south edge. The decoder
   sits in the south half next to ``dram_rd_``.
 * **Top strip.** AXI4-Lite, reset synchronizers and the MBIST controller sit
-  at the west end. Each lane's write queue sits right above it. The eight
+  at the west end. Each lane's write queue sits right above it, in a 20 um
+  band fenced for global placement, with the registers that drive only that
+  lane's inputs (the readies of the completion merge and of the read
+  return, and the lane enable). Registers that drive every lane (the gate
+  force setting and the MBIST bus) are fenced in the channel between lanes 1
+  and 2, so that the long strip wires lie on their inputs, where the path
+  has a whole cycle (runs top-34 and top-35). The eight
   merge-buffer banks stand upright in one row at the north edge of the
   strip, in pairs whose pins face each other across a 14.04 um channel
   (turned banks put every pin on one M4 track, where the router found no

@@ -86,7 +86,8 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sha
 	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-cts
 
 $(LANE_STAMPS)/route.sha: $(LANE_RESULTS)/4_cts.odb flow-always
-	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_CONFIG) $(NAIRN_ROOT)/flow/nairn_lane/global_route.tcl)
+	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_CONFIG) $(NAIRN_ROOT)/flow/nairn_lane/global_route.tcl \
+	  $(NAIRN_ROOT)/flow/nairn_lane/global_route_post.tcl $(NAIRN_ROOT)/flow/clock_slew.tcl)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_STAMPS)/route.sha
 	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-grt

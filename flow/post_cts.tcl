@@ -510,7 +510,14 @@ for { set round 0 } { $round < $spread_rounds } { incr round } {
       incr sum_x $x
       incr sum_y $y
     }
-    $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+
+    # The copy stands halfway between the driver and the loads it takes, so
+    # that neither its input wire nor its output wire spans the whole
+    # distance. Placed beside its loads, at a bank's far clock pin, its input
+    # read 67.0 ps at SS once routed (clkbuf_split10, lane-route-6).
+    lassign [$driver getLocation] driver_x driver_y
+    $copy setLocation [expr { ($driver_x + $sum_x / [llength $moved]) / 2 }] \
+      [expr { ($driver_y + $sum_y / [llength $moved]) / 2 }]
     $copy setPlacementStatus PLACED
     utl::info FLW 943 "$net_name: [llength $moved] of [llength $sinks] sinks moved to [$copy getName]"
     incr index

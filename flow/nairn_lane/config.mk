@@ -98,5 +98,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lane/global_route.tcl
+# Tree nets are held to 55 ps at SS again on the global routes, which read
+# closer to the routed slews than placement estimates (flow/clock_slew.tcl).
+# Lane-route-6 had four tree pins over 60 ps at SS once routed.
+export POST_GLOBAL_ROUTE_TCL = $(NAIRN_ROOT)/flow/nairn_lane/global_route_post.tcl
+export NAIRN_CLOCK_SLEW_GRT = 55
 export POST_FINAL_REPORT_TCL = $(NAIRN_ROOT)/flow/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*
