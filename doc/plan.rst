@@ -389,16 +389,22 @@ wires run longer where the strip is congested. Below one of the top's clock
 gates a net of four loads spread over 68 um was routed 117 um around the bus
 band and read 81.3 ps of slew at SS (top-33), where the estimate after the
 tree had been 18.5 ps. The estimate on the global routes read 74.9 ps, and
-such estimates came within about 10% of the extracted slews. Both levels
-therefore measure every tree net again once it is globally routed and
-repair each one over 55 ps at SS, in two rounds (flow/clock_slew.tcl): a
-buffer goes one size up to ``BUFx24`` and a gate to ``ICGx4``. In the lane a
-``BUFx24`` with more than eight loads also gets a copy halfway to the far
-half of them. The top only resizes, since copies on its tree left the
-wire-bound nets as slow and made the nets above them slow (run top-35). A
-net with few loads is bound by its wire, and neither remedy helps it. The tree step's own copies also stand halfway between their driver and
-their loads, since a copy beside a bank's far clock pin read 67.0 ps at its
-input (lane-route-6).
+such estimates came within about 10% of the extracted slews. The lane
+therefore measures every tree net again once it is globally routed and
+repairs each one over 55 ps at SS, in two rounds (flow/clock_slew.tcl): a
+buffer goes one size up to ``BUFx24``, a gate to ``ICGx4``, and a ``BUFx24``
+with more than eight loads gets a copy halfway to the far half of them. A
+net with few loads is bound by its wire, and neither remedy helps it. The
+tree step's own copies also stand halfway between their driver and their
+loads, since a copy beside a bank's far clock pin read 67.0 ps at its input
+(lane-route-6).
+
+At the top the same repair did harm on run top-35's global routes.
+Resizing alone moved the latest port registers from 88.9 to 126.8 ps after
+the mean and left 21 nets over 55 ps, and copies on top-30's tree left the
+wire-bound nets as slow and made the nets above them slow. The top's tree
+keeps its slew misses until its clock wires avoid the congested band (open
+list, clock_path_slew).
 
 Resets
 ------

@@ -29,17 +29,6 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 
-# CLOCK SLEW
-# Before the port registers are aligned, since each change moves the clock
-# at the registers below it. The top's nets are only resized: copies on
-# top-30's tree left its wire-bound nets as slow and made the nets above
-# them slow in turn (run top-35).
-if { [env_var_exists_and_non_empty NAIRN_CLOCK_SLEW_GRT] } {
-  source $::env(NAIRN_ROOT)/flow/clock_slew.tcl
-  set ::clock_slew::split_loads Inf
-  ::clock_slew::repair $::env(NAIRN_CLOCK_SLEW_GRT) 2
-}
-
 # PORT REGISTERS
 # Early port registers go below chains of their own, measured on the global
 # routes (flow/balance_tree.tcl). A second round catches a group that one

@@ -102,7 +102,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 
 $(TOP_STAMPS)/route.sha: $(TOP_RESULTS)/4_cts.odb flow-always
 	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROOT)/flow/nairn_lce/route_layers.tcl \
-	  $(TOP_ROOT)/flow/global_route.tcl $(TOP_ROOT)/flow/balance_tree.tcl $(TOP_ROOT)/flow/clock_slew.tcl)
+	  $(TOP_ROOT)/flow/global_route.tcl $(TOP_ROOT)/flow/balance_tree.tcl)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha
 	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) run RUN_SCRIPT=$(TOP_ROOT)/flow/global_route.tcl \

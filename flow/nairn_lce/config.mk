@@ -105,10 +105,6 @@ export NAIRN_SPLIT_GATED_SLEW = 50
 # 122.5 ps on five host register clock pins (run top-24), where the limit on
 # tree pins is 60 ps.
 export NAIRN_SPREAD_LEAF_SLEW = 35
-# The same nets are held to 55 ps at SS again on the global routes
-# (flow/clock_slew.tcl). Top-33 had 25 tree pins over 60 ps at SS once
-# routed, four of them below one gate at 81.3 ps on a detoured wire.
-export NAIRN_CLOCK_SLEW_GRT = 55
 
 # REPAIR CORNERS
 LANE_FAST_LIB = $(LANE_VIEWS)/nairn_lane_fast.lib
