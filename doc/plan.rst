@@ -671,12 +671,7 @@ was, with narrower side margins.
   sits in the south half next to ``dram_rd_``.
 * **Top strip.** AXI4-Lite, reset synchronizers and the MBIST controller sit
   at the west end. Each lane's write queue sits right above it, in a 20 um
-  band fenced for global placement, with the registers that drive only that
-  lane's inputs (the readies of the completion merge and of the read
-  return, and the lane enable). Registers that drive every lane (the gate
-  force setting and the MBIST bus) are fenced in the channel between lanes 1
-  and 2, so that the long strip wires lie on their inputs, where the path
-  has a whole cycle (runs top-34 and top-35). The eight
+  band fenced for global placement. The eight
   merge-buffer banks stand upright in one row at the north edge of the
   strip, in pairs whose pins face each other across a 14.04 um channel
   (turned banks put every pin on one M4 track, where the router found no

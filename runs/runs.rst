@@ -590,6 +590,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - as top-30
      - 109 delay cells in the ECO, 673 repeaters and buffers on lane inputs
      - every net routed again on its guides; 0 violations in 69 min (27.5 GB)
+   * - `top-35 <top-35.rst>`_
+     - top-30's netlist from the floorplan, lane-bound registers fenced above their lanes, tree copies halfway, clock repair on the global routes (trials on top-30's tree first), lane-route-6's views, 4 threads; withdrawn
+     - global route, stopped in its hold repair
+     - not recorded
+     - not recorded
+     - -72.2 on the global routes before repair (2,232 endpoints)
+     - port registers -75.9 to +88.9 ps of the mean on the global routes before alignment
+     - not recorded
+     - not routed
 
 Sign-off runs
 -------------

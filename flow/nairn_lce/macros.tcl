@@ -81,80 +81,13 @@ foreach inst [$block getInsts] {
     dict lappend queues $lane $inst
   }
 }
-
-# LANE-BOUND REGISTERS
-# The ready registers of the completion merge and the read return, and the
-# lane enables, each drive one lane's input, directly or through an inverter.
-# Left free they stood with the logic that loads them at the centre or the
-# west end, and the path into lane 3 crossed some 250 um of the strip's
-# congested south band in the lane's input budget (u_lane3/cmp_ready, runs
-# top-33 and top-34). They join their lane's band, so that the long wire lies
-# on their input side or on their loads in the top, each with a whole cycle.
-# Registers that drive every lane go to the channel between lanes 1 and 2,
-# except the reset synchronizer, whose second stage stays beside its first.
-proc lane_driver_chain { iterm } {
-  set chain {}
-  for { set depth 0 } { $depth < 3 } { incr depth } {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
-      return {}
-    }
-    set inst [[$net getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    lappend chain $inst
-    if { [regexp {^(SDF|DFF)} $master] } {
-      return $chain
-    }
-    if { ![regexp {^(BUF|INV)} $master] } {
-      return {}
-    }
-    set iterm [$inst findITerm A]
-  }
-  return {}
-}
-
-set bound [dict create]
-dict for {lane inst} $lanes {
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set chain [lane_driver_chain $iterm]
-    if { [llength $chain] == 0 || [regexp {^u_wq\d\.} [[lindex $chain end] getName]] } {
-      continue
-    }
-    dict set bound [[lindex $chain end] getName] chain $chain
-    dict set bound [[lindex $chain end] getName] lane $lane 1
-  }
-}
-set shared {}
-dict for {name entry} $bound {
-  set reached [dict keys [dict get $entry lane]]
-  if { [llength $reached] == 1 } {
-    dict lappend queues [lindex $reached 0] {*}[dict get $entry chain]
-  } elseif { [llength $reached] == 4 && ![string match u_reset.* $name] } {
-    lappend shared {*}[dict get $entry chain]
-  }
-}
-
-set west [[dict get $lanes 1] getBBox]
-set east [[dict get $lanes 2] getBBox]
-set region [odb::dbRegion_create $block lanes_shared]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$west xMax] $lane_top [$east xMin] [expr { $lane_top + $band }]
-set group [odb::dbGroup_create $region lanes_shared]
-foreach member [lsort -unique $shared] {
-  $group addInst $member
-}
-utl::info FLW 938 "[llength [lsort -unique $shared]] cells of registers that drive every lane fenced between u_lane1 and u_lane2"
-
 dict for {lane inst} $lanes {
   set box [$inst getBBox]
   set region [odb::dbRegion_create $block wq${lane}_band]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [$box xMin] $lane_top [$box xMax] [expr { $lane_top + $band }]
   set group [odb::dbGroup_create $region wq${lane}_band]
-  foreach member [lsort -unique [dict get $queues $lane]] {
+  foreach member [dict get $queues $lane] {
     $group addInst $member
   }
   utl::info FLW 937 "u_wq$lane: [llength [dict get $queues $lane]] cells fenced above [$inst getName]"
