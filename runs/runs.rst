@@ -324,6 +324,16 @@ over the core.
      - 0
      - not counted
      - 52.4% of the free core (own check)
+   * - `lane-route-7 <lane-route-7.rst>`_
+     - lane-route-6's RTL and placement inputs, flow of ``7c5f2b5`` (tree copies halfway, slow tree nets repaired on the global routes), in a clean clone, 8 threads
+     - GDS by make (detailed route 0 violations in 2 h 7 min), whole sign-off (SIGNOFF PASS)
+     - +13.1 extracted (sign-off)
+     - 0
+     - 0.3 (sign-off, FF)
+     - 0
+     - 0
+     - not counted
+     - 52.4% of the free core (own check)
 
 Top tree and route runs
 -----------------------
@@ -678,3 +688,7 @@ Sign-off runs
      - top-33, lane views of lane-route-6 with input-transition arcs
      - FAIL on slack and electrical; 27 passed (clocks, routing, DRC, LVS, IR, levels, mutants among them)
      - slack (setup -68.9 ps at SS on 2 endpoints, inputs of lane 3); electrical (8 pins over 320 ps at SS on those nets); hold +11.9 ps at SS and +3.9 ps at FF, port-register skew 43.7 ps, clock-pin slew 54.9 ps at TT
+   * - nairn_lane (whole, ``--record`` in a clone beside the project, 10 jobs)
+     - lane-route-7
+     - PASS, 28 passed
+     - none (setup +13.1 ps at SS, hold +0.3 ps at FF, port-register skew 39.9 ps, clock-pin slew 41.6 ps)

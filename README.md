@@ -42,10 +42,20 @@ Flat timing across both levels (top-33 with lane-route-6) passes at FF in
 every mode and in shift at SS, and misses at SS in func and mbist on the same
 lane 3 path, by 67.8 ps; hold passes (+8.8 ps at SS). The own clock-path slew
 check fails at one lane tree pin (64.2 ps at TT) and at four of the top's
-(72.7 ps at TT). `make signoff` from a clean clone reached the lane's
-detailed route, where the kernel ended it for memory while a top sign-off ran
-beside it. Each miss stands with its figure in
+(72.7 ps at TT). Each miss stands with its figure in
 [signoff/pending](signoff/pending).
+
+Two attempts on the lane 3 inputs have failed since top-33. Stronger
+repeaters (run top-34) missed by 153.6 ps, because their wires detoured
+through the strip's congested south band, and fencing the driving registers
+above their lanes (run top-35, taken to global route) put the read return's
+port registers 88.9 ps after the register mean, so it was withdrawn. The
+lane's tree is now held to its slew limit on the global routes as well. Run
+lane-route-7, built by `make` in a clean clone of the project, gives
+`SIGNOFF PASS nairn_lane` with 28 checks passed and passes every own check,
+with 51.3 ps of clock-path slew at TT at worst
+([runs/lane-route-7.rst](runs/lane-route-7.rst)). The top has not yet been
+rebuilt on it.
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit. These
@@ -76,7 +86,7 @@ check on the RTL; "own" marks the project's own scripts.
 |---|---|---|---|
 | lane setup at SS, extracted | WNS 0 | +16.7 ps, hold +0.7 ps at FF, with no cell swapped by the threshold-swap step | lane sign-off, lane-route-6 |
 | lane detailed route | no violation | 0 after 2 h 14 min on 8 threads (29.0 GB) | lane-route-6 |
-| lane clock-pin slew at TT | at most 60 ps | 42.8 ps at register pins, passes; 64.2 ps at 1 tree buffer input of 18,633 (own check) | lane sign-off clocks check and own clock-slew script, lane-route-6 |
+| lane clock-pin slew at TT | at most 60 ps | 42.8 ps at register pins, passes; 64.2 ps at 1 tree buffer input of 18,633 (own check); run lane-route-7, not yet under the top, 51.3 ps at TT and 54.5 ps at SS on every tree pin, passes | lane sign-off clocks check and own clock-slew script, lane-route-6 and lane-route-7 |
 | lane port-register skew | within 5% of the period of the mean | 40.5 ps at SS, none of 1,364 over 47.2 | lane sign-off clocks check, lane-route-6 |
 | lane static IR drop | at most 0.8% | 0.47% | lane sign-off, lane-route-6 |
 | lane slew, capacitance, fanout | Liberty and SDC limits | pass (270.1 ps worst at SS) | lane sign-off electrical check, lane-route-6 |
@@ -92,7 +102,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass | top sign-off, top-33 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-33 |
 | setup slack at SRAM pins | at least 60 ps | lane 255.2 ps (worst, out of bank 3, lane-route-6); top 116.5 ps into the banks and 201.5 ps out, 16 pin groups pass (top-33) | own, lane-route-6 and top-33 |
-| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.23% and 3.39% (top-33 with four lane-route-6 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 8.36% of its own cells (top-24) | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
+| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.23% and 3.39% (top-33 with four lane-route-6 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 10.43% of its own cells (top-33), chip 5.78% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-6); top 17.9% (top-33) | own, lane-route-6 and top-33 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-6); top 8.6% (5,253 of 61,417 cells, top-33); chip 8.0% | own, lane-route-6 and top-33 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-6); top 106 chains through its ports, the longest 664 flops (top-33) | own chain list |
@@ -140,17 +150,17 @@ fails on a miss and has a target that shows it failing on a bad input:
 `chip-capture-bad`, `handoff-checks-bad`, `reports-bad`,
 `bench-lane-enable-bad` and `bench-drain-bad`.
 
-`make signoff` has not yet run end to end from a clean checkout. A run from a
-fresh clone built the lane through its global route, and the kernel ended its
-detailed route for memory while a top sign-off ran beside it; `make` resumes
-it at that stage. The steps have run one by one on the layouts of runs
-lane-route-4 to lane-route-6 and top-24 to top-33. The threshold swap is a
-step of `make lane-final` and `make top-final`, and the post-route ECO is the
-last stage of `make top-final`. The lane that a clean run builds is that of
-the committed lane flow, which gave the signed-off lane-route-6 by `make`
-alone. The top's committed flow gave top-30, whose placement was that of
-top-28, and its ECO stage gave top-32 and top-33 by `make`. A detailed route needs up to
-29 GB, so no two may run at once, nor one beside a top sign-off.
+`make signoff` has not yet run end to end from a clean checkout. The steps
+have run one by one on the layouts of runs lane-route-4 to lane-route-7 and
+top-24 to top-33. The threshold swap is a step of `make lane-final` and
+`make top-final`, and the post-route ECO is the last stage of
+`make top-final`. The committed flow is no longer the one that built the
+final layouts: the lane's tree step places its split copies halfway and its
+global route step repairs slow tree nets (lane-route-7), and the top's tree
+step places its copies the same way. `make` therefore rebuilds the lane from
+its tree and the top from its tree, and the top has not been rebuilt so. A
+detailed route needs up to 29 GB, so no two may run at once, nor one beside a
+top sign-off.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
