@@ -20,8 +20,9 @@ limit, the own clock-path slew check fails at a few tree pins of each level,
 and a clean `make signoff` run is still open (below and in
 [signoff/pending](signoff/pending)).
 
-The lane's run lane-route-6, built by `make` with the committed lane flow
-from the RTL of `2568447` and with no hand ECO, gives `SIGNOFF PASS
+The lane's run lane-route-6, under the top's final layout, built by `make`
+with the lane flow of `1165958` from the RTL of `2568447` and with no hand
+ECO, gives `SIGNOFF PASS
 nairn_lane` with 27 checks passed, setup +16.7 ps at SS, hold +0.7 ps at FF
 and port-register skew 40.5 ps against 47.2 ps.
 
