@@ -609,6 +609,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - port registers -75.9 to +88.9 ps of the mean on the global routes before alignment
      - not recorded
      - not routed
+   * - `top-36 <top-36.rst>`_
+     - ``make top-route-global`` and ``make top-final`` at ``b4d7f71`` in a clone of the project, from synthesis, on lane-route-7's views, 8 threads to the global route and 10 after; a fence trial beside it stopped at the global route
+     - final (ECO variant), GDS and a whole sign-off run
+     - +12.7 on global routes (flow constraints), +17.9 in our session with the sign-off constraints; -1.5 extracted after the base swap; -1.8 after the ECO (1 endpoint, out of ``u_lane3/rd_valid``)
+     - -1.8 extracted
+     - +16.4 at SS, +1.2 at FF extracted (sign-off)
+     - port registers -41.9 to +30.7 ps of the mean on the global routes; 48.8 ps at ``bank_room[0]`` extracted (sign-off)
+     - 33 delay cells in the ECO, 2,821 in the final netlist
+     - 0; detailed routes 0 violations in 69 and 67 min (27.3 and 26.9 GB)
 
 Sign-off runs
 -------------
@@ -692,3 +701,7 @@ Sign-off runs
      - lane-route-7
      - PASS, 28 passed
      - none (setup +13.1 ps at SS, hold +0.3 ps at FF, port-register skew 39.9 ps, clock-pin slew 41.6 ps)
+   * - nairn_lce (whole, ``--record`` in a clone beside the project, 10 jobs)
+     - top-36, lane views of lane-route-7
+     - FAIL, 26 passed (routing, DRC, LVS, IR, equiv, gatesim, bench, mutants among them)
+     - slack (setup -1.8 ps at SS in func and mbist on 1 endpoint, open), clocks (port-register skew 48.8 ps on 1 of 2,242), electrical (only its stale open row); hold +16.4 ps at SS and +1.2 ps at FF, clock-pin slew 55.4 ps

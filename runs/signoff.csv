@@ -6,18 +6,18 @@ nairn_lane,bench_load_end_ns,3128.87
 nairn_lane,bench_load_start_ns,299.874
 nairn_lane,bench_rd_lines_per_kcycle,500
 nairn_lane,bench_wr_lines_per_kcycle,500
-nairn_lane,cell_area_um2,11464.6
+nairn_lane,cell_area_um2,11454.4
 nairn_lane,core_area_um2,23467
 nairn_lane,die_area_um2,24825.7
 nairn_lane,excepted_endpoints,0
 nairn_lane,exceptions,8
-nairn_lane,hold_slack_ns,0.000691
+nairn_lane,hold_slack_ns,0.000308
 nairn_lane,period_ns,0.943
-nairn_lane,power_mw,57.4443
-nairn_lane,setup_slack_ns,0.01665
+nairn_lane,power_mw,57.446
+nairn_lane,setup_slack_ns,0.013081
 nairn_lane,synth_cells,69495
 nairn_lane,timed_endpoints,90022
-nairn_lane,wire_length_um,676395
+nairn_lane,wire_length_um,676438
 nairn_lce,bench_decode_latency_cycles,7
 nairn_lce,bench_drain_lines_per_kcycle,1000
 nairn_lce,bench_idle_end_ns,5375.81
@@ -28,16 +28,16 @@ nairn_lce,bench_mbist_cycles,2568
 nairn_lce,bench_random_wr_lines_per_kcycle,993
 nairn_lce,bench_rd_lines_per_kcycle,1000
 nairn_lce,bench_wr_lines_per_kcycle,1000
-nairn_lce,cell_area_um2,10699.6
+nairn_lce,cell_area_um2,10727.7
 nairn_lce,core_area_um2,165105
 nairn_lce,die_area_um2,167024
 nairn_lce,excepted_endpoints,392
 nairn_lce,exceptions,13
-nairn_lce,hold_slack_ns,0.003897
+nairn_lce,hold_slack_ns,0.00119
 nairn_lce,max_delays_ns,0.943
 nairn_lce,period_ns,0.943
-nairn_lce,power_mw,303.717
-nairn_lce,setup_slack_ns,-0.068919
+nairn_lce,power_mw,303.902
+nairn_lce,setup_slack_ns,-0.001783
 nairn_lce,synth_cells,43767
 nairn_lce,timed_endpoints,113012
-nairn_lce,wire_length_um,1.23651e+06
+nairn_lce,wire_length_um,1.23373e+06

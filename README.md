@@ -11,52 +11,37 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after the post-route ECO, run top-33: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-33.png)
+![Top level after the post-route ECO, run top-36: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-36.png)
 
 The lane passes the sign-off command on its own layout, but the top does not,
-and the design is **not signed off**: two inputs of lane 3 miss setup at the
-top and in flat timing, eight buffer inputs on those nets are over the slew
-limit, the own clock-path slew check fails at a few tree pins of each level,
-and a clean `make signoff` run is still open (below and in
-[signoff/pending](signoff/pending)).
+and the design is **not signed off**. At the top, setup misses by 1.8 ps at SS
+on one endpoint and one port register lies 48.8 ps from the register mean
+against 47.15 ps. Flat timing, the SRAM-path slack into one merge bank and the
+top's own clock-path slew check fail too, and a single clean `make signoff`
+run is still open (below and in [signoff/pending](signoff/pending)).
 
-The lane's run lane-route-6, under the top's final layout, built by `make`
-with the lane flow of `1165958` from the RTL of `2568447` and with no hand
-ECO, gives `SIGNOFF PASS
-nairn_lane` with 27 checks passed, setup +16.7 ps at SS, hold +0.7 ps at FF
-and port-register skew 40.5 ps against 47.2 ps.
+Both final layouts were built by `make` in a clone of the project. The lane's
+run lane-route-7 (the lane flow of `7c5f2b5`, RTL of `2568447`) gives
+`SIGNOFF PASS nairn_lane` with 28 checks passed: setup +13.1 ps at SS, hold
++0.3 ps at FF, port-register skew 39.9 ps against 47.2 ps, and 51.3 ps of
+clock-path slew at TT at worst in the own check.
 
-The top's run top-33 is the post-route ECO stage, run by `make top-eco` at
-`e902a60`, on top-30 (RTL of `cf687f5` with 13 inferred clock gates, a
-common clock trunk, a `scan_en` tree, delay cells for hold, and port
-registers aligned to the register mean on the global routes). Its lane views
-now give every lane input setup and hold arcs over its input transition and
-a 320 ps limit. `signoff` gives `SIGNOFF FAIL nairn_lce`: setup -68.9 ps at SS
-in func and mbist on two endpoints (`u_lane3/cmp_ready` and
-`u_lane3/cfg_gate_force`) and slew over 320 ps on eight pins of those nets.
-Hold passes in every mode (+11.9 ps at SS, +3.9 ps at FF). The earlier run
-top-32 passed the command, but its lane views took every input with an ideal
-edge: the top drove 1,297 lane inputs with edges over 100 ps, and flat timing
-missed setup into the lanes by 72.3 ps at SS.
+The top's run top-36 is `make top-route-global` and `make top-final` at
+`b4d7f71` (RTL of `cf687f5`), from synthesis through the post-route ECO, on
+lane-route-7's layout and views. `signoff` gives `SIGNOFF FAIL nairn_lce`:
+setup -1.8 ps at SS in func and mbist from `u_lane3/rd_valid` into the read
+return, and port-register skew 48.8 ps at `u_merge_buffer.bank_room[0]`.
+Hold passes in every mode. The two lane 3 inputs that the earlier top-33
+missed by 68.9 ps now meet timing, with no fence and no stronger repeater, and
+the slew violators on their nets are gone.
 
-Flat timing across both levels (top-33 with lane-route-6) passes at FF in
-every mode and in shift at SS, and misses at SS in func and mbist on the same
-lane 3 path, by 67.8 ps; hold passes (+8.8 ps at SS). The own clock-path slew
-check fails at one lane tree pin (64.2 ps at TT) and at four of the top's
-(72.7 ps at TT). Each miss stands with its figure in
-[signoff/pending](signoff/pending).
-
-Two attempts on the lane 3 inputs have failed since top-33. Stronger
-repeaters (run top-34) missed by 153.6 ps, because their wires detoured
-through the strip's congested south band, and fencing the driving registers
-above their lanes (run top-35, taken to global route) put the read return's
-port registers 88.9 ps after the register mean, so it was withdrawn. The
-lane's tree is now held to its slew limit on the global routes as well. Run
-lane-route-7, built by `make` in a clean clone of the project, gives
-`SIGNOFF PASS nairn_lane` with 28 checks passed and passes every own check,
-with 51.3 ps of clock-path slew at TT at worst
-([runs/lane-route-7.rst](runs/lane-route-7.rst)). The top has not yet been
-rebuilt on it.
+Flat timing across both levels (top-36 with lane-route-7) fails in every
+mode: setup -9.6 ps at SS on the same lane 3 path, hold -0.2 ps at FF from
+`host_rd_ready`, and port registers up to 66.0 ps from the chip's register
+mean at SS, where the lanes are clocked some 30 ps before the top's registers.
+The own checks fail at merge bank 0's `ren_in` (34.0 ps of setup against 60)
+and at 32 of the top's 19,950 clock-tree pins (71.4 ps at TT against 60). Each
+miss stands with its figure in [signoff/pending](signoff/pending).
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit. These
@@ -85,43 +70,43 @@ check on the RTL; "own" marks the project's own scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane setup at SS, extracted | WNS 0 | +16.7 ps, hold +0.7 ps at FF, with no cell swapped by the threshold-swap step | lane sign-off, lane-route-6 |
-| lane detailed route | no violation | 0 after 2 h 14 min on 8 threads (29.0 GB) | lane-route-6 |
-| lane clock-pin slew at TT | at most 60 ps | 42.8 ps at register pins, passes; 64.2 ps at 1 tree buffer input of 18,633 (own check); run lane-route-7, not yet under the top, 51.3 ps at TT and 54.5 ps at SS on every tree pin, passes | lane sign-off clocks check and own clock-slew script, lane-route-6 and lane-route-7 |
-| lane port-register skew | within 5% of the period of the mean | 40.5 ps at SS, none of 1,364 over 47.2 | lane sign-off clocks check, lane-route-6 |
-| lane static IR drop | at most 0.8% | 0.47% | lane sign-off, lane-route-6 |
-| lane slew, capacitance, fanout | Liberty and SDC limits | pass (270.1 ps worst at SS) | lane sign-off electrical check, lane-route-6 |
-| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-6 |
-| top setup at SS, extracted | WNS 0 | -68.9 ps in func and mbist on 2 endpoints, inputs of lane 3 (+118.3 ps at TT, +179.1 ps at FF); top-30 read -74.0 ps with the new lane views before the ECO | top sign-off, top-33 |
-| top hold, extracted | 0 | +11.9 ps at SS, +20.0 ps at TT, +3.9 ps at FF, in every mode; top-30 read -21.9 ps at FF | top sign-off, top-33 |
-| top slew, capacitance, fanout | Liberty and SDC limits | fails: 8 pins over 320 ps at SS (worst 346.0 ps at `wire14291/A`), 1 at TT, all on the repeated nets into lane 3 | top sign-off electrical check, top-33 |
-| top clock tree | port registers within 47 ps of the mean | 43.7 ps at SS, 25.9 ps at TT, 29.1 ps at FF, none of 2,242 over (`u_host_write.line_lane[3]` the earliest); mean 733.3 ps at SS | top sign-off clocks check, top-33 |
-| top clock-pin slew at TT | at most 60 ps | register clock pins 54.9 ps at worst, pass (sign-off); 72.7 ps at 4 of 19,758 tree pins, the inputs of the buffers below one clock gate (own check) | top sign-off clocks check and own clock-slew script, top-33 |
-| top routing | no overflow, no violation | top-30: global route 0 overflow, detailed route 0 violations in 64 min (27.3 GB on 12 threads); ECO of top-33: every net routed again on its guides, 0 violations in 66 min (27.6 GB); sign-off routing check passes | top-30, top-33 |
-| top static IR drop | at most 1.7% | passes | top sign-off IR check, top-33 |
-| top DRC | clean | clean on the windows that the deck ran on (stock classes only) | top sign-off, top-33 |
-| top LVS, equivalence | clean | pass | top sign-off, top-33 |
-| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-33 |
-| setup slack at SRAM pins | at least 60 ps | lane 255.2 ps (worst, out of bank 3, lane-route-6); top 116.5 ps into the banks and 201.5 ps out, 16 pin groups pass (top-33) | own, lane-route-6 and top-33 |
+| lane setup at SS, extracted | WNS 0 | +13.1 ps, hold +0.3 ps at FF, after the threshold-swap step's 28 cells | lane sign-off, lane-route-7 |
+| lane detailed route | no violation | 0 after 2 h 7 min on 8 threads (29.9 GB) | lane-route-7 |
+| lane clock-pin slew at TT | at most 60 ps | 41.6 ps at register pins, passes; 51.3 ps at TT and 54.5 ps at SS at worst over every tree pin (own check), passes | lane sign-off clocks check and own clock-slew script, lane-route-7 |
+| lane port-register skew | within 5% of the period of the mean | 39.9 ps at SS, none of 1,364 over 47.2 | lane sign-off clocks check, lane-route-7 |
+| lane static IR drop | at most 0.8% | 0.47% | lane sign-off, lane-route-7 |
+| lane slew, capacitance, fanout | Liberty and SDC limits | pass | lane sign-off electrical check, lane-route-7 |
+| lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-7 |
+| top setup at SS, extracted | WNS 0 | -1.8 ps in func and mbist on 1 of 31,128 endpoints, from `u_lane3/rd_valid` into the read return (+120.7 ps at TT, +179.9 ps at FF); top-33 read -68.9 ps on two lane 3 inputs | top sign-off, top-36 |
+| top hold, extracted | 0 | +16.4 ps at SS, +17.6 ps at TT, +1.2 ps at FF, in every mode | top sign-off, top-36 |
+| top slew, capacitance, fanout | Liberty and SDC limits | pass (the check fails only on its stale open row from top-33) | top sign-off electrical check, top-36 |
+| top clock tree | port registers within 47 ps of the mean | fails: 48.8 ps at SS on 1 of 2,242 (`u_merge_buffer.bank_room[0]`, early), mean 740.7 ps at SS | top sign-off clocks check, top-36 |
+| top clock-pin slew at TT | at most 60 ps | register clock pins 55.4 ps at worst, pass (sign-off); 71.4 ps at 32 of 19,950 tree pins, fails (own check) | top sign-off clocks check and own clock-slew script, top-36 |
+| top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations in 69 min (27.3 GB on 10 threads); ECO: every net routed again on its guides, 0 violations in 67 min (26.9 GB); sign-off routing check passes | top-36 |
+| top static IR drop | at most 1.7% | 1.59% | top sign-off IR check, top-36 |
+| top DRC | clean | clean on the windows that the deck ran on (337 of 1,682, stock classes only) | top sign-off, top-36 |
+| top LVS, equivalence | clean | pass | top sign-off, top-36 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-36 |
+| setup slack at SRAM pins | at least 60 ps | lane 359.0 ps (lane-route-7); top fails at merge bank 0's `ren_in`, 34.0 ps, and every other merge-bank pin group keeps 217.0 ps or more (top-36) | own, lane-route-7 and top-36 |
 | idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.23% and 3.39% (top-33 with four lane-route-6 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 10.43% of its own cells (top-33), chip 5.78% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
-| utilization per partition | 54% | lane 52.4% after routing (lane-route-6); top 17.9% (top-33) | own, lane-route-6 and top-33 |
-| SLVT share | at most 28% of cells | lane 7.9% (lane-route-6); top 8.6% (5,253 of 61,417 cells, top-33); chip 8.0% | own, lane-route-6 and top-33 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-6); top 106 chains through its ports, the longest 664 flops (top-33) | own chain list |
-| scan shift | every chain | lane 21 chains, 0 wrong bits (lane-route-6); top 106 of 106 chains, 0 wrong bits (1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-33 with lane-route-6) | own |
-| scan capture, one clock each | every captured bit | only `clk`: 63,544 bits checked, 0 wrong; only `aclk`: 63,544 bits checked, 0 wrong | own whole-chip simulation, top-33 with lane-route-6 |
+| utilization per partition | 54% | lane 52.4% after routing (lane-route-7); top 17.9% (top-36) | own, lane-route-7 and top-36 |
+| SLVT share | at most 28% of cells | lane 7.9% (lane-route-7); top 8.7% (5,378 of 61,788 cells, top-36); chip 8.0% | own, lane-route-7 and top-36 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-7); top 106 chains through its ports, the longest 664 flops (top-36) | own chain list |
+| scan shift | every chain | lane 21 chains, 0 wrong bits (lane-route-7); top 106 of 106 chains, 0 wrong bits (1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-36 with lane-route-7) | own |
+| scan capture, one clock each | every captured bit | only `clk`: 63,544 bits checked, 0 wrong; only `aclk`: 63,544 bits checked, 0 wrong | own whole-chip simulation, top-36 with lane-route-7 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
 | lane throughput each way | 495 lines a kcycle | 500 and 500 | bench, lane `test=workload` |
 | decode latency, top | at most 8 cycles | 7 | bench, s2_top_bench3 |
 | decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
-| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-33 with lane-route-6 |
+| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-36 with lane-route-7 |
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
 | top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
 | hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; lane Liberty, now with input-transition tables, within 2 ps of the lane's own timing at every table point at SS, TT and FF (15,408 setup and hold values a corner); merged top GDS holds the lanes (190 cells, 0 differences); 53 files with a manifest | own hand-off checks, lane-route-6 and top-33 |
-| flat timing across both levels | WNS 0 | passes at FF in every mode and at SS in shift; at SS in func and mbist setup -67.8 ps into `u_lane3`'s completion counter from `cmp_ready`; hold +8.8 ps at SS and +4.5 ps at FF; port registers within 37.2 ps of the mean; no net without parasitics (top-32 read -72.3 ps setup and -12.1 ps hold at SS) | own, top-33 with lane-route-6 |
+| flat timing across both levels | WNS 0 | fails: setup -9.6 ps at SS in func and mbist on the lane 3 path that the top misses; hold -0.2 ps at FF from `host_rd_ready`; port registers up to 66.0 ps from the chip's mean at SS (47.4 ps at FF); hold +5.7 ps at SS; no net without parasitics | own, top-36 with lane-route-7 |
 
 ## Using it
 
@@ -151,17 +136,16 @@ fails on a miss and has a target that shows it failing on a bad input:
 `chip-capture-bad`, `handoff-checks-bad`, `reports-bad`,
 `bench-lane-enable-bad` and `bench-drain-bad`.
 
-`make signoff` has not yet run end to end from a clean checkout. The steps
-have run one by one on the layouts of runs lane-route-4 to lane-route-7 and
-top-24 to top-33. The threshold swap is a step of `make lane-final` and
-`make top-final`, and the post-route ECO is the last stage of
-`make top-final`. The committed flow is no longer the one that built the
-final layouts: the lane's tree step places its split copies halfway and its
-global route step repairs slow tree nets (lane-route-7), and the top's tree
-step places its copies the same way. `make` therefore rebuilds the lane from
-its tree and the top from its tree, and the top has not been rebuilt so. A
-detailed route needs up to 29 GB, so no two may run at once, nor one beside a
-top sign-off.
+`make signoff` has not yet run end to end from a clean checkout as one
+command. Both final layouts were built by `make` in a clone of the project:
+the lane by `make lane-final` (lane-route-7) and the top by
+`make top-route-global` and `make top-final` (top-36). The sign-off command
+and the project's scripts then ran on that clone's results one step at a
+time. The threshold swap is a step of `make lane-final` and `make top-final`,
+and the post-route ECO is the last stage of `make top-final`. A detailed
+route needs up to 30 GB, so no two may run at once, nor one beside a top
+sign-off. The lane's detailed route takes about 2 h 10 min on 8 threads, and
+the top's two about 70 min each on 10 threads.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
