@@ -6,10 +6,10 @@ host write path, the read return with its eight merge banks, the registers and
 the MBIST controller, and it sits above four copies of the hardened lane
 ``nairn_lane`` (``u_lane0`` at the west end to ``u_lane3`` at the east end),
 each with four line-buffer banks. The figures here are those of the lane's
-run lane-route-6 and of the top's run top-33, which was built on
-lane-route-6's views. The lane passes its sign-off. The top misses setup on
-two inputs of lane 3 and the slew limit on the nets into them, and its
-record gives the cause.
+run lane-route-7 and of the top's run top-36, which was built on
+lane-route-7's views. The lane passes its sign-off. The top misses setup by
+1.8 ps on one path out of lane 3 and the port-register window by 1.6 ps on
+one register, and its record gives the cause.
 
 Every figure is read from the outputs of those two runs: the sign-off
 command's reports of each level, our own layout checks (see "Layout and timing
@@ -54,23 +54,23 @@ holds the strip alone, and the chip row adds four lanes to it.
      - 300 to 3129
      - 4596 to 6482
      - 48.73
-     - 2.16
-     - 4.43%
-     - lane-route-6
+     - 2.17
+     - 4.45%
+     - lane-route-7
    * - ``nairn_lce``
      - 620 to 3449
      - 3490 to 5376
-     - 56.31
-     - 5.87
-     - 10.43%
-     - top-33
+     - 56.64
+     - 5.85
+     - 10.34%
+     - top-36
    * - chip (four lanes and the top)
      -
      -
-     - 251.23
-     - 14.51
+     - 251.54
+     - 14.53
      - 5.78%
-     - lane-route-6, top-33
+     - lane-route-7, top-36
 
 .. end of generated table idle_power
 
@@ -92,7 +92,7 @@ write address, write data, write enable, read enable and read data. The write
 masks are tied high and carry no path.
 
 The four lane banks are timed in the lane's own sign-off context (run
-lane-route-6). Their paths start and end at lane registers on the lane's own
+lane-route-7). Their paths start and end at lane registers on the lane's own
 tree, so the same figures hold for all four placements, and the table repeats
 them for each lane. Flat timing reports no bank pin, so the lanes' in-context
 figures were not measured.
@@ -116,196 +116,196 @@ own check at every bank pin (setup). They must agree within 0.05 ps.
      - run
    * - ``u_lane0/u_line_buffer/u_bank0``
      - 0
-     - +483.6
-     - +580.5
-     - +527.4
-     - +578.3
-     - +377.6
-     - lane-route-6
+     - +483.4
+     - +573.2
+     - +522.0
+     - +587.9
+     - +378.8
+     - lane-route-7
    * - ``u_lane0/u_line_buffer/u_bank1``
      - 1
-     - +477.1
-     - +547.9
-     - +509.0
-     - +586.9
-     - +354.1
-     - lane-route-6
+     - +467.5
+     - +560.3
+     - +500.1
+     - +592.4
+     - +359.0
+     - lane-route-7
    * - ``u_lane0/u_line_buffer/u_bank2``
      - 2
-     - +496.6
-     - +569.9
-     - +553.2
-     - +593.9
-     - +280.8
-     - lane-route-6
+     - +494.4
+     - +562.8
+     - +547.1
+     - +602.8
+     - +276.9
+     - lane-route-7
    * - ``u_lane0/u_line_buffer/u_bank3``
      - 3
-     - +431.2
-     - +537.5
-     - +523.5
-     - +588.8
-     - +255.2
-     - lane-route-6
+     - +431.3
+     - +538.1
+     - +511.7
+     - +601.6
+     - +252.8
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank0``
      - 4
-     - +483.6
-     - +580.5
-     - +527.4
-     - +578.3
-     - +377.6
-     - lane-route-6
+     - +483.4
+     - +573.2
+     - +522.0
+     - +587.9
+     - +378.8
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank1``
      - 5
-     - +477.1
-     - +547.9
-     - +509.0
-     - +586.9
-     - +354.1
-     - lane-route-6
+     - +467.5
+     - +560.3
+     - +500.1
+     - +592.4
+     - +359.0
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank2``
      - 6
-     - +496.6
-     - +569.9
-     - +553.2
-     - +593.9
-     - +280.8
-     - lane-route-6
+     - +494.4
+     - +562.8
+     - +547.1
+     - +602.8
+     - +276.9
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank3``
      - 7
-     - +431.2
-     - +537.5
-     - +523.5
-     - +588.8
-     - +255.2
-     - lane-route-6
+     - +431.3
+     - +538.1
+     - +511.7
+     - +601.6
+     - +252.8
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank0``
      - 8
-     - +483.6
-     - +580.5
-     - +527.4
-     - +578.3
-     - +377.6
-     - lane-route-6
+     - +483.4
+     - +573.2
+     - +522.0
+     - +587.9
+     - +378.8
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank1``
      - 9
-     - +477.1
-     - +547.9
-     - +509.0
-     - +586.9
-     - +354.1
-     - lane-route-6
+     - +467.5
+     - +560.3
+     - +500.1
+     - +592.4
+     - +359.0
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank2``
      - 10
-     - +496.6
-     - +569.9
-     - +553.2
-     - +593.9
-     - +280.8
-     - lane-route-6
+     - +494.4
+     - +562.8
+     - +547.1
+     - +602.8
+     - +276.9
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank3``
      - 11
-     - +431.2
-     - +537.5
-     - +523.5
-     - +588.8
-     - +255.2
-     - lane-route-6
+     - +431.3
+     - +538.1
+     - +511.7
+     - +601.6
+     - +252.8
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank0``
      - 12
-     - +483.6
-     - +580.5
-     - +527.4
-     - +578.3
-     - +377.6
-     - lane-route-6
+     - +483.4
+     - +573.2
+     - +522.0
+     - +587.9
+     - +378.8
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank1``
      - 13
-     - +477.1
-     - +547.9
-     - +509.0
-     - +586.9
-     - +354.1
-     - lane-route-6
+     - +467.5
+     - +560.3
+     - +500.1
+     - +592.4
+     - +359.0
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank2``
      - 14
-     - +496.6
-     - +569.9
-     - +553.2
-     - +593.9
-     - +280.8
-     - lane-route-6
+     - +494.4
+     - +562.8
+     - +547.1
+     - +602.8
+     - +276.9
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank3``
      - 15
-     - +431.2
-     - +537.5
-     - +523.5
-     - +588.8
-     - +255.2
-     - lane-route-6
+     - +431.3
+     - +538.1
+     - +511.7
+     - +601.6
+     - +252.8
+     - lane-route-7
    * - ``u_merge_buffer/u_bank0``
      - 16
-     - +445.6
-     - +529.5
-     - +554.1
-     - +116.5
-     - +330.8
-     - top-33
+     - +453.9
+     - +529.7
+     - +556.8
+     - +34.0
+     - +328.9
+     - top-36
    * - ``u_merge_buffer/u_bank1``
      - 17
-     - +413.3
-     - +539.2
-     - +564.1
-     - +483.2
-     - +341.4
-     - top-33
+     - +423.0
+     - +518.6
+     - +567.0
+     - +485.0
+     - +329.8
+     - top-36
    * - ``u_merge_buffer/u_bank2``
      - 18
-     - +400.9
-     - +507.3
-     - +592.8
-     - +407.9
-     - +287.0
-     - top-33
+     - +405.0
+     - +486.5
+     - +593.7
+     - +415.8
+     - +290.3
+     - top-36
    * - ``u_merge_buffer/u_bank3``
      - 19
-     - +361.3
-     - +538.8
-     - +532.9
-     - +402.4
-     - +270.7
-     - top-33
+     - +367.4
+     - +524.3
+     - +545.2
+     - +420.5
+     - +276.3
+     - top-36
    * - ``u_merge_buffer/u_bank4``
      - 20
-     - +306.4
-     - +529.8
-     - +564.1
-     - +366.0
-     - +285.1
-     - top-33
+     - +312.3
+     - +496.4
+     - +564.4
+     - +340.6
+     - +286.3
+     - top-36
    * - ``u_merge_buffer/u_bank5``
      - 21
-     - +270.3
-     - +519.2
-     - +667.9
-     - +478.6
-     - +277.9
-     - top-33
+     - +277.5
+     - +540.9
+     - +672.6
+     - +333.1
+     - +280.2
+     - top-36
    * - ``u_merge_buffer/u_bank6``
      - 22
-     - +265.4
-     - +457.4
-     - +570.3
-     - +468.2
-     - +203.8
-     - top-33
+     - +262.4
+     - +469.8
+     - +556.2
+     - +505.9
+     - +217.0
+     - top-36
    * - ``u_merge_buffer/u_bank7``
      - 23
-     - +264.5
-     - +529.6
-     - +553.9
-     - +404.8
-     - +201.5
-     - top-33
+     - +260.7
+     - +548.5
+     - +548.0
+     - +514.7
+     - +220.7
+     - top-36
 
 .. end of generated table bank_setup
 
@@ -324,196 +324,196 @@ own check at every bank pin (setup). They must agree within 0.05 ps.
      - run
    * - ``u_lane0/u_line_buffer/u_bank0``
      - 0
-     - +116.1
-     - +102.8
-     - +203.3
-     - +155.7
-     - +189.4
-     - lane-route-6
+     - +114.0
+     - +90.2
+     - +207.0
+     - +145.5
+     - +204.2
+     - lane-route-7
    * - ``u_lane0/u_line_buffer/u_bank1``
      - 1
-     - +156.6
-     - +131.7
-     - +210.4
-     - +159.0
-     - +185.2
-     - lane-route-6
+     - +158.4
+     - +123.3
+     - +217.3
+     - +155.4
+     - +191.7
+     - lane-route-7
    * - ``u_lane0/u_line_buffer/u_bank2``
      - 2
-     - +158.1
-     - +123.4
-     - +171.8
-     - +141.2
-     - +185.7
-     - lane-route-6
+     - +159.0
+     - +115.2
+     - +174.6
+     - +133.2
+     - +192.8
+     - lane-route-7
    * - ``u_lane0/u_line_buffer/u_bank3``
      - 3
-     - +163.4
+     - +153.4
      - +131.3
-     - +197.2
-     - +144.0
-     - +187.6
-     - lane-route-6
+     - +205.8
+     - +131.0
+     - +196.0
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank0``
      - 4
-     - +116.1
-     - +102.8
-     - +203.3
-     - +155.7
-     - +189.4
-     - lane-route-6
+     - +114.0
+     - +90.2
+     - +207.0
+     - +145.5
+     - +204.2
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank1``
      - 5
-     - +156.6
-     - +131.7
-     - +210.4
-     - +159.0
-     - +185.2
-     - lane-route-6
+     - +158.4
+     - +123.3
+     - +217.3
+     - +155.4
+     - +191.7
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank2``
      - 6
-     - +158.1
-     - +123.4
-     - +171.8
-     - +141.2
-     - +185.7
-     - lane-route-6
+     - +159.0
+     - +115.2
+     - +174.6
+     - +133.2
+     - +192.8
+     - lane-route-7
    * - ``u_lane1/u_line_buffer/u_bank3``
      - 7
-     - +163.4
+     - +153.4
      - +131.3
-     - +197.2
-     - +144.0
-     - +187.6
-     - lane-route-6
+     - +205.8
+     - +131.0
+     - +196.0
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank0``
      - 8
-     - +116.1
-     - +102.8
-     - +203.3
-     - +155.7
-     - +189.4
-     - lane-route-6
+     - +114.0
+     - +90.2
+     - +207.0
+     - +145.5
+     - +204.2
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank1``
      - 9
-     - +156.6
-     - +131.7
-     - +210.4
-     - +159.0
-     - +185.2
-     - lane-route-6
+     - +158.4
+     - +123.3
+     - +217.3
+     - +155.4
+     - +191.7
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank2``
      - 10
-     - +158.1
-     - +123.4
-     - +171.8
-     - +141.2
-     - +185.7
-     - lane-route-6
+     - +159.0
+     - +115.2
+     - +174.6
+     - +133.2
+     - +192.8
+     - lane-route-7
    * - ``u_lane2/u_line_buffer/u_bank3``
      - 11
-     - +163.4
+     - +153.4
      - +131.3
-     - +197.2
-     - +144.0
-     - +187.6
-     - lane-route-6
+     - +205.8
+     - +131.0
+     - +196.0
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank0``
      - 12
-     - +116.1
-     - +102.8
-     - +203.3
-     - +155.7
-     - +189.4
-     - lane-route-6
+     - +114.0
+     - +90.2
+     - +207.0
+     - +145.5
+     - +204.2
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank1``
      - 13
-     - +156.6
-     - +131.7
-     - +210.4
-     - +159.0
-     - +185.2
-     - lane-route-6
+     - +158.4
+     - +123.3
+     - +217.3
+     - +155.4
+     - +191.7
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank2``
      - 14
-     - +158.1
-     - +123.4
-     - +171.8
-     - +141.2
-     - +185.7
-     - lane-route-6
+     - +159.0
+     - +115.2
+     - +174.6
+     - +133.2
+     - +192.8
+     - lane-route-7
    * - ``u_lane3/u_line_buffer/u_bank3``
      - 15
-     - +163.4
+     - +153.4
      - +131.3
-     - +197.2
-     - +144.0
-     - +187.6
-     - lane-route-6
+     - +205.8
+     - +131.0
+     - +196.0
+     - lane-route-7
    * - ``u_merge_buffer/u_bank0``
      - 16
-     - +95.4
-     - +93.3
-     - +148.9
-     - +437.2
-     - +264.9
-     - top-33
+     - +102.3
+     - +94.2
+     - +146.3
+     - +463.0
+     - +149.1
+     - top-36
    * - ``u_merge_buffer/u_bank1``
      - 17
-     - +91.8
-     - +85.1
-     - +141.6
-     - +68.8
-     - +157.2
-     - top-33
+     - +107.9
+     - +84.8
+     - +138.6
+     - +100.9
+     - +161.1
+     - top-36
    * - ``u_merge_buffer/u_bank2``
      - 18
-     - +112.6
-     - +90.3
-     - +130.8
-     - +106.1
-     - +221.6
-     - top-33
+     - +114.3
+     - +91.6
+     - +129.4
+     - +135.6
+     - +187.2
+     - top-36
    * - ``u_merge_buffer/u_bank3``
      - 19
-     - +116.6
-     - +122.3
-     - +176.5
-     - +107.1
-     - +179.4
-     - top-33
+     - +113.6
+     - +92.0
+     - +166.3
+     - +131.9
+     - +205.7
+     - top-36
    * - ``u_merge_buffer/u_bank4``
      - 20
-     - +153.4
-     - +105.4
-     - +160.4
-     - +148.3
-     - +195.8
-     - top-33
+     - +140.6
+     - +104.8
+     - +160.1
+     - +197.4
+     - +152.0
+     - top-36
    * - ``u_merge_buffer/u_bank5``
      - 21
-     - +153.8
-     - +98.3
-     - +92.2
-     - +74.5
-     - +183.6
-     - top-33
+     - +149.8
+     - +91.1
+     - +88.2
+     - +231.5
+     - +148.3
+     - top-36
    * - ``u_merge_buffer/u_bank6``
      - 22
-     - +111.5
-     - +106.6
-     - +112.9
-     - +114.6
-     - +229.3
-     - top-33
+     - +121.1
+     - +88.9
+     - +127.8
+     - +70.2
+     - +170.5
+     - top-36
    * - ``u_merge_buffer/u_bank7``
      - 23
-     - +115.6
-     - +125.1
-     - +126.5
-     - +117.3
-     - +261.7
-     - top-33
+     - +129.4
+     - +94.5
+     - +134.6
+     - +61.2
+     - +171.3
+     - top-36
 
 .. end of generated table bank_hold
 
@@ -533,24 +533,26 @@ well:
      - data out
      - run
    * - ``nairn_lane`` (4 banks)
-     - +25.4
-     - +11.0
-     - +42.0
-     - +32.2
-     - +197.9
-     - lane-route-6
+     - +22.7
+     - +1.0
+     - +43.6
+     - +20.7
+     - +205.5
+     - lane-route-7
    * - ``nairn_lce`` (8 banks)
-     - +10.6
-     - +6.5
-     - +11.3
-     - +14.6
-     - +183.7
-     - top-33
+     - +14.0
+     - +7.2
+     - +9.0
+     - +15.5
+     - +156.8
+     - top-36
 
 .. end of generated table bank_hold_ff
 
-Every pin group keeps the 60 ps setup target at SS, the merge banks by
-116.5 ps at worst (bank 0) and the lane banks by 255.2 ps.
+Every pin group keeps the 60 ps setup target at SS but one: merge bank 0's
+read enable has 34.0 ps, where bank 0's clock pins arrive 46 ps before the
+register mean. The other merge-bank groups keep 217.0 ps or more, and the
+lane banks 252.8 ps.
 
 Static IR drop
 --------------
@@ -567,7 +569,7 @@ sign-off configuration (1.5 mW a macro) state.
 
 .. generated table ir: written by scripts/reports/tables.py (make reports) from the ir check of build/signoff/nairn_{lane,lce}/report.json
 
-.. list-table:: Static IR drop, runs lane-route-6 and top-33 (estimates, generated)
+.. list-table:: Static IR drop, runs lane-route-7 and top-36 (estimates, generated)
    :header-rows: 1
 
    * - rail
@@ -607,23 +609,23 @@ top.
      - SLVT share (at most 28%)
      - run
    * - ``nairn_lane``
-     - 6,503
-     - 8,337
-     - 67,391
+     - 6,472
+     - 8,367
+     - 67,275
      - 7.9%
-     - lane-route-6
+     - lane-route-7
    * - ``nairn_lce``
-     - 5,253
-     - 8,315
-     - 47,849
-     - 8.6%
-     - top-33
+     - 5,378
+     - 9,085
+     - 47,325
+     - 8.7%
+     - top-36
    * - chip (four lanes and the top)
-     - 31,265
-     - 41,663
-     - 317,413
+     - 31,266
+     - 42,553
+     - 316,425
      - 8.0%
-     - lane-route-6, top-33
+     - lane-route-7, top-36
 
 .. end of generated table vt_share
 
@@ -652,19 +654,19 @@ lanes) as used area over the whole core.
      - sign-off placement figure
      - run
    * - ``nairn_lane``
-     - 11,548
+     - 11,538
      - 22,033
      - 4
      - 52.4%
      - 54.0%
-     - lane-route-6
+     - lane-route-7
    * - ``nairn_lce``
-     - 10,875
+     - 10,903
      - 60,749
      - 12
      - 17.9%
      - 68.1%
-     - top-33
+     - top-36
 
 .. end of generated table utilization
 
@@ -679,8 +681,9 @@ pins, in func mode on the sign-off parasitics of each corner. An arrival is
 the midpoint of the early and late arrival under the 5% derate, as the port
 budgets count it, and skew is the spread between the earliest and latest
 register. The mean in each level's timing view is what the parent balances
-against. The flow measures it on its own extraction, which puts it 23 to
-25 ps earlier at SS than the sign-off extraction does.
+against. The flow measures it on its own extraction, which puts it 23.6 ps
+earlier at SS than the sign-off extraction does in the lane, and 16.7 ps
+earlier at the top.
 
 .. generated table clock_trees: written by scripts/reports/tables.py (make reports) from build/checks/nairn_{lane,lce}/{SS,TT,FF}_func.txt and the level views
 
@@ -699,57 +702,57 @@ against. The flow measures it on its own extraction, which puts it 23 to
    * - ``nairn_lane``
      - SS
      - 12,383
-     - 407.4
-     - 431.9
-     - 472.4
-     - 65.0
-     - 408.8
-     - lane-route-6
+     - 412.5
+     - 434.3
+     - 474.3
+     - 61.8
+     - 410.7
+     - lane-route-7
    * - ``nairn_lane``
      - TT
      - 12,383
-     - 300.6
-     - 320.1
-     - 353.3
-     - 52.7
-     - 306.4
-     - lane-route-6
+     - 305.3
+     - 321.7
+     - 358.8
+     - 53.6
+     - 307.7
+     - lane-route-7
    * - ``nairn_lane``
      - FF
      - 12,383
-     - 240.7
-     - 257.5
-     - 290.9
-     - 50.2
-     - 248.3
-     - lane-route-6
+     - 244.2
+     - 258.6
+     - 295.6
+     - 51.4
+     - 249.2
+     - lane-route-7
    * - ``nairn_lce``
      - SS
      - 14,012
-     - 648.1
-     - 733.1
-     - 770.2
-     - 122.0
-     - 715.0
-     - top-33
+     - 667.1
+     - 740.4
+     - 790.4
+     - 123.3
+     - 723.7
+     - top-36
    * - ``nairn_lce``
      - TT
      - 14,012
-     - 473.0
-     - 533.1
-     - 564.0
-     - 90.9
-     - 522.2
-     - top-33
+     - 473.7
+     - 539.9
+     - 588.2
+     - 114.5
+     - 529.8
+     - top-36
    * - ``nairn_lce``
      - FF
      - 14,012
-     - 359.8
-     - 420.6
-     - 456.6
-     - 96.7
-     - 413.1
-     - top-33
+     - 360.3
+     - 426.6
+     - 475.5
+     - 115.2
+     - 419.7
+     - top-36
 
 .. end of generated table clock_trees
 
@@ -758,7 +761,7 @@ own, which the lane port budgets take to be within 15 ps:
 
 .. generated table flat_clock: written by scripts/reports/tables.py (make reports) from build/flat/{SS,FF}/func.log
 
-.. list-table:: Flat timing of both levels, func mode, runs top-33 and lane-route-6 (generated)
+.. list-table:: Flat timing of both levels, func mode, runs top-36 and lane-route-7 (generated)
    :header-rows: 1
 
    * - corner
@@ -769,25 +772,26 @@ own, which the lane port budgets take to be within 15 ps:
      - ``u_lane3`` mean against the top's (ps)
      - worst port register against the mean (limit 47 ps)
    * - SS
-     - 718.0
-     - -17.2
-     - -20.7
-     - -18.8
-     - -21.7
-     - +37.2 at ``u_host_write.line_data[231]$_DFFE_PP_``
+     - 717.3
+     - -29.1
+     - -29.4
+     - -30.2
+     - -30.8
+     - +66.0 at ``u_read_return.g_slice[6].read_select[2]$_SDFFE_PP0P_``
    * - FF
-     - 427.5
-     - +15.7
-     - +3.7
-     - +3.0
-     - +11.8
-     - -35.8 at ``u_host_write.line_data[438]$_DFFE_PP_``
+     - 425.6
+     - +4.0
+     - -5.1
+     - -8.1
+     - +2.5
+     - +47.4 at ``u_read_return.g_slice[6].read_select[2]$_SDFFE_PP0P_``
 
 .. end of generated table flat_clock
 
-The top's tree was balanced against the lane view's mean of 408.8 ps at SS,
-and the lanes' registers are still clocked 17 to 22 ps ahead of the top's at
-SS, beyond the 15 ps that the lane port budgets assume. What
+The top's tree was balanced against the lane view's mean of 410.7 ps at SS,
+and the lanes' registers are clocked 29 to 31 ps ahead of the top's at SS,
+beyond the 15 ps that the lane port budgets assume. At FF they lie within
+8 ps of the top's. What
 the routed top takes of each budget is in "Lane port budgets against the
 routed top".
 

@@ -34,8 +34,8 @@ top-views:
 # constraints come from each level's sign-off, which must have read the same
 # database, and the top's sign-off must have read the lane files handed off
 # (the manifest checks both).
-HANDOFF_LANE_RUN := lane-route-6
-HANDOFF_TOP_RUN := top-33
+HANDOFF_LANE_RUN := lane-route-7
+HANDOFF_TOP_RUN := top-36
 HANDOFF_SIGNOFF := $(TOP_ROOT)/build/signoff
 HANDOFF_CHECKS = $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF

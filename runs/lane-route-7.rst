@@ -95,8 +95,8 @@ Routed
 The own checks (``make lane-own-checks`` in the clone, on the sign-off
 parasitics) pass: clock-path slew 51.3 ps at worst at TT, 54.5 ps at SS and
 52.0 ps at FF, all at ``clkbuf_split10/A``, against 64.2 ps at TT and
-67.0 ps at SS on lane-route-6; no tree pin is over 55 ps at SS. Skew, SRAM pins (359.0 ps
-at worst), SLVT 7.9% and utilization 52.4% pass as well.
+67.0 ps at SS on lane-route-6; no tree pin is over 55 ps at SS. Skew, SRAM pins (252.8 ps
+at worst, out of bank 3), SLVT 7.9% and utilization 52.4% pass as well.
 
 .. list-table::
    :header-rows: 1

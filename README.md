@@ -87,7 +87,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top DRC | clean | clean on the windows that the deck ran on (337 of 1,682, stock classes only) | top sign-off, top-36 |
 | top LVS, equivalence | clean | pass | top sign-off, top-36 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-36 |
-| setup slack at SRAM pins | at least 60 ps | lane 359.0 ps (lane-route-7); top fails at merge bank 0's `ren_in`, 34.0 ps, and every other merge-bank pin group keeps 217.0 ps or more (top-36) | own, lane-route-7 and top-36 |
+| setup slack at SRAM pins | at least 60 ps | lane 252.8 ps (worst, out of bank 3, lane-route-7); top fails at merge bank 0's `ren_in`, 34.0 ps, and every other merge-bank pin group keeps 217.0 ps or more (top-36) | own, lane-route-7 and top-36 |
 | idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.23% and 3.39% (top-33 with four lane-route-6 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 10.43% of its own cells (top-33), chip 5.78% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-7); top 17.9% (top-36) | own, lane-route-7 and top-36 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-7); top 8.7% (5,378 of 61,788 cells, top-36); chip 8.0% | own, lane-route-7 and top-36 |
