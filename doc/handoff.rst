@@ -19,13 +19,13 @@ Sources
      - RTL
      - flow
    * - ``nairn_lane``
-     - lane-route-6
+     - lane-route-7
      - ``2568447``
-     - ``1165958``
+     - ``7c5f2b5``
    * - ``nairn_lce``
-     - top-33, on the views of lane-route-6 with input-transition arcs (top-30 with the post-route ECO)
+     - top-36, on the views of lane-route-7, with the post-route ECO
      - ``cf687f5``
-     - ``b8cfc75``, ECO of ``e902a60``
+     - ``b4d7f71``
 
 The parasitics and the flattened mode constraints come from each level's
 sign-off run on the same final database. The manifest step fails unless each
@@ -111,11 +111,11 @@ vias were traced to the cells' pins, with no shorts and no opens) and DRC (on
 equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, every loaded net
 has parasitics at each corner, and the constraints pass sign-off's SDC checks.
 The lane passes sign-off as a whole (``SIGNOFF PASS nairn_lane``). The top
-does not: its sign-off fails on setup at two inputs of lane 3 and on slew on
-eight pins of those nets (run top-33).
+does not: its sign-off misses setup by 1.8 ps at SS on one path out of lane 3
+and the port-register window by 1.6 ps on one register (run top-36).
 
 The hand-off adds the checks below. The results are those of the final
-databases of lane-route-6 and top-33, and each check has a target that must
+databases of lane-route-7 and top-36, and each check has a target that must
 fail on a bad input.
 
 .. list-table::
@@ -132,11 +132,11 @@ fail on a bad input.
      - ``wr_data[0]`` moved 48 nm (``handoff-lef-check-bad``)
    * - the top's GDS holds the lane's layout, cell for cell and shape for shape
      - ``handoff-gds-check``
-     - pass, 190 cells with 922,443 distinct shapes, 4 placements
+     - pass, 192 cells with 925,084 distinct shapes, 4 placements
      - one shape dropped (``handoff-gds-check-bad``)
    * - lane Liberty against the lane's timing on its final layout
      - ``handoff-liberty-check``
-     - pass at every corner on the views of lane-route-6, see below
+     - pass at every corner on the views of lane-route-7, see below
      - one setup arc 20 ps larger, one input limit beyond its table
        (``handoff-liberty-check-bad``)
    * - MBIST map: one macro a bit, bit as documented
@@ -317,6 +317,6 @@ Open
 * Each output has one clock to output table, from its latest path, and the
   top times hold at the lane outputs with it too. Hold there is optimistic
   where an output's earliest path is shorter.
-* The top of this hand-off, top-33, is not signed off (see above). Top-32,
-  the earlier hand-off, passed sign-off on lane views with ideal input
+* The top of this hand-off, top-36, is not signed off (see above). Top-32,
+  an earlier hand-off, passed sign-off on lane views with ideal input
   edges.

@@ -137,7 +137,7 @@ Figures
 Lane
 ~~~~
 
-These figures are from the final lane netlist of run lane-route-6 with its
+These figures are from the final lane netlist of run lane-route-7 with its
 typical-corner SPEF (``make lane-idle-power``). Both testbenches pass on it,
 and the workload run moves 500 lines a kilocycle each way with a decode
 latency of 5 cycles. The bank figures rest on the typical-only model of the
@@ -153,23 +153,24 @@ macro and are estimates.
      - share of load
    * - load, 299.874 to 3128.874 ns
      - 48.85
-     - 12.82
+     - 12.86
      - 23.34
      - 100%
    * - idle run, 203.688 to 2089.688 ns
      - 0.315
      - 0.197
      - 0.516
-     - 0.65%
+     - 0.64%
    * - end of the workload run, 4596.182 to 6482.182 ns
-     - 2.158
+     - 2.168
      - 0.197
      - 0.516
-     - 4.42%
+     - 4.44%
 
-Activity was annotated on 99.65% of the 290,730 cell pins in every window.
+Activity was annotated on 99.65% of the 290,496 cell pins in every window.
 The sign-off power windows of the same run (``make lane-idle-ratio``) give
-4.43%. On lane-route-5 the target read 4.42% at the end of the workload, on
+4.45%. On lane-route-6 the target read 4.42% at the end of the workload, on
+lane-route-5 4.42%, on
 lane-route-4 4.72%, and
 with ``cfg_gate_force`` held high in the idle run the ratio was 37.07% and the
 script failed, as it must.
