@@ -218,8 +218,8 @@ Activity was annotated on 99.64% of the 1,376,140 cell pins. On top-28 with
 lane-route-5 the ratios were 3.40% and 4.24%. The bank figures
 are estimates, as on the lane. These figures count the cells of the four lanes
 as well as the top's own. The sign-off power windows of the top count the
-lanes as macros and give the ratio of the top's own cells only (8.36% on
-top-24, ``top-idle-ratio``), which was not run again on top-28 or top-33.
+lanes as macros and give the ratio of the top's own cells only: 10.34% on
+top-36 (``make top-idle-ratio``), 10.43% on top-33 and 8.36% on top-24.
 
 Open items
 ----------

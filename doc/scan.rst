@@ -28,7 +28,7 @@ Chains of the final layouts
 ---------------------------
 
 The chain lists of the hand-off are traced from the final databases of runs
-lane-route-6 and top-33. Every chain runs from ``scan_in[p]`` to
+lane-route-7 and top-36. Every chain runs from ``scan_in[p]`` to
 ``scan_out[p]`` of the same bit ``p``.
 
 .. list-table::
