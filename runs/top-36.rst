@@ -200,7 +200,11 @@ The lane 3 inputs are closed. The top's open items are small:
 * setup -1.8 ps out of ``u_lane3/rd_valid`` and hold -0.2 ps in flat timing
   at FF from ``host_rd_ready``, for a second pass of the ECO on this
   database that reroutes only what it changes;
-* ``bank_room[0]`` 1.6 ps beyond the skew window and merge bank 0's
-  ``ren_in`` 26 ps short of 60 ps, both on the read clock's tree;
+* ``bank_room[0]`` 1.6 ps beyond the skew window;
+* merge bank 0's ``ren_in`` 26 ps short of 60 ps. Its enable leaves
+  ``u_merge_buffer.bank_empty[0]``, clocked 174 ps after the bank's read
+  clock, and passes three ``BUFx2`` buffers of fanout 10 with edges up to
+  197 ps, which the flow's repair left because its constraints set no 60 ps
+  margin at bank pins;
 * the top's clock-path slew, now on 32 pins, and the lanes clocked 30 ps
   ahead of the top at SS in flat timing.
