@@ -185,10 +185,10 @@ Whole chip
 ~~~~~~~~~~
 
 ``make top-idle-power`` runs both testbenches on the top's final netlist of
-run top-33 with four copies of the lane-route-6 netlist, each with its
+run top-36 with four copies of the lane-route-7 netlist, each with its
 typical-corner SPEF, and links the design hierarchically so that each lane
 SPEF lands in its own instance. Both benches pass. The workload build took
-1,158 s on two threads.
+961 s on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -199,23 +199,24 @@ SPEF lands in its own instance. Both benches pass. The workload build took
      - banks, left out (mW)
      - share of load
    * - load, 620.259 to 3449.259 ns
-     - 176.88
-     - 51.37
+     - 177.61
+     - 51.88
      - 140.24
      - 100%
    * - idle run, 199.916 to 2085.916 ns
-     - 5.992
-     - 3.910
+     - 5.941
+     - 3.858
      - 3.094
-     - 3.39%
+     - 3.34%
    * - end of the workload run, 3489.808 to 5375.808 ns
      - 7.489
-     - 3.910
+     - 3.858
      - 3.094
-     - 4.23%
+     - 4.22%
 
-Activity was annotated on 99.64% of the 1,376,140 cell pins. On top-28 with
-lane-route-5 the ratios were 3.40% and 4.24%. The bank figures
+Activity was annotated on 99.64% of the 1,375,946 cell pins. On top-33 with
+lane-route-6 the ratios were 3.39% and 4.23%, and on top-28 with
+lane-route-5 3.40% and 4.24%. The bank figures
 are estimates, as on the lane. These figures count the cells of the four lanes
 as well as the top's own. The sign-off power windows of the top count the
 lanes as macros and give the ratio of the top's own cells only: 10.34% on

@@ -88,7 +88,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass | top sign-off, top-36 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-36 |
 | setup slack at SRAM pins | at least 60 ps | lane 252.8 ps (worst, out of bank 3, lane-route-7); top fails at merge bank 0's `ren_in`, 34.0 ps, and every other merge-bank pin group keeps 217.0 ps or more (top-36) | own, lane-route-7 and top-36 |
-| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.42% at the end of the workload and 0.65% in the idle run (lane-route-6); whole chip 4.23% and 3.39% (top-33 with four lane-route-6 lanes); sign-off power windows: lane 4.43% (lane-route-6), top 10.43% of its own cells (top-33), chip 5.78% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
+| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.44% at the end of the workload and 0.64% in the idle run (lane-route-7); whole chip 4.22% and 3.34% (top-36 with four lane-route-7 lanes); sign-off power windows: lane 4.45% (lane-route-7), top 10.34% of its own cells (top-36), chip 5.78% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-7); top 17.9% (top-36) | own, lane-route-7 and top-36 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-7); top 8.7% (5,378 of 61,788 cells, top-36); chip 8.0% | own, lane-route-7 and top-36 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-7); top 106 chains through its ports, the longest 664 flops (top-36) | own chain list |
@@ -105,7 +105,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
-| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; lane Liberty, now with input-transition tables, within 2 ps of the lane's own timing at every table point at SS, TT and FF (15,408 setup and hold values a corner); merged top GDS holds the lanes (190 cells, 0 differences); 53 files with a manifest | own hand-off checks, lane-route-6 and top-33 |
+| hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; lane Liberty, with input-transition tables, within 2 ps of the lane's own timing at every table point at SS, TT and FF (15,408 setup and hold values a corner); merged top GDS holds the lanes (192 cells, 0 differences); 53 files with a manifest | own hand-off checks, lane-route-7 and top-36 |
 | flat timing across both levels | WNS 0 | fails: setup -9.6 ps at SS in func and mbist on the lane 3 path that the top misses; hold -0.2 ps at FF from `host_rd_ready`; port registers up to 66.0 ps from the chip's mean at SS (47.4 ps at FF); hold +5.7 ps at SS; no net without parasitics | own, top-36 with lane-route-7 |
 
 ## Using it
