@@ -31,6 +31,11 @@ set_input_delay {*}$axi -min 0 $axi_in
 set_output_delay {*}$axi -max 850 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
+# The response valids are also gated by the aresetn pin itself. A master must
+# see them low from the first aclk edge that comes a full aclk period after
+# the pin falls, so this path gets one aclk period less the output delay.
+set_max_delay 1886 -ignore_clock_latency -from [get_ports aresetn] -to [get_ports {axi_bvalid axi_rvalid}]
+
 # scan ports
 # scan_in reaches only SI, which scan_en = 0 deselects (func.sdc and
 # mbist.sdc cut its setup arcs), and scan_out is held low outside test_mode.

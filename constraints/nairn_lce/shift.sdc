@@ -30,6 +30,9 @@ set_input_delay {*}$axi -min 0 $axi_in
 set_output_delay {*}$axi -max 4000 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
+# aresetn to the gated response valids, one tester period as in mission mode
+set_max_delay 10000 -ignore_clock_latency -from [get_ports aresetn] -to [get_ports {axi_bvalid axi_rvalid}]
+
 set core_in [get_ports -filter "direction == input" {test_mode scan_en mbist_mode scan_in[*] host_* dram*}]
 set core_out [get_ports -filter "direction == output" {scan_out[*] host_* dram*}]
 set_input_delay {*}$core -max 4000 $core_in

@@ -4,6 +4,7 @@ module lce_axi_slave
 (
   input  logic                          aclk,
   input  logic                          axi_reset,
+  input  logic                          aresetn,      // pin
 
   // AXI4-Lite
   input  logic                          axi_awvalid,
@@ -134,11 +135,14 @@ module lce_axi_slave
 
   // Hold every ready and valid low in the cycle that first samples axi_reset,
   // because the flops behind them only clear at the following edge.
+  // The AXI standard also wants RVALID and BVALID low for as long as ARESETn
+  // is low, power-up included, and axi_reset comes three edges after the pin,
+  // so those two are gated by the pin as well.
   assign axi_arready = arready_q && !axi_reset;
   assign axi_awready = awready_q && !axi_reset;
   assign axi_wready  = awready_q && !axi_reset;
-  assign axi_rvalid  = rvalid_q && !axi_reset;
-  assign axi_bvalid  = bvalid_q && !axi_reset;
+  assign axi_rvalid  = rvalid_q && !axi_reset && aresetn;
+  assign axi_bvalid  = bvalid_q && !axi_reset && aresetn;
 
   // REQUEST
   // Every writable field lies in bits 5:0, so only those and their strobe

@@ -6,6 +6,7 @@ module lce_control
   input  logic                          aclk,
   input  logic                          core_reset,
   input  logic                          axi_reset,
+  input  logic                          aresetn,      // pin, for the response valids
   input  logic                          mbist_mode,
   // AXI4-Lite (aclk), the top's axi_* ports one to one
   input  logic                          axi_awvalid,
@@ -72,6 +73,7 @@ module lce_control
   lce_axi_slave u_axi_slave (
     .aclk        (aclk),
     .axi_reset   (axi_reset),
+    .aresetn     (aresetn),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awaddr  (axi_awaddr),

@@ -187,6 +187,7 @@ module nairn_lce
     .aclk             (aclk),
     .core_reset       (core_reset),
     .axi_reset        (axi_reset),
+    .aresetn          (aresetn),
     .mbist_mode       (mbist_mode),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
