@@ -53,9 +53,11 @@ registers clocked 11 to 36 ps ahead of the top's at SS.
 Resets
 ------
 
-Both resets are asserted and released synchronously inside the block: each
+Both resets are asserted and released synchronously inside the block. Each
 is sampled by two plain flip-flops on its own clock, with no asynchronous
-clear. A reset therefore acts only while its clock runs.
+clear, so a reset acts only while its clock runs. The one exception is the
+pair of AXI4-Lite response valids, which ``aresetn`` holds low through a gate
+("Nairn-LCE interface", section "Resets").
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +159,11 @@ Each lane ``k`` talks to the memory controller of channel ``k`` through the
   complete.
 * A controller that is reset on its own is first quiesced by clearing its
   bit of ``LANE_EN`` (section "Writes"), which holds back new lines for its
-  channel without dropping any.
+  channel without dropping any. That quiesces writes only. The controller
+  must also finish every read line that it has begun on ``dram<k>_rd_``
+  before its reset, because the lane completes a half-sent line with the next
+  beat that arrives, so that line comes back wrong and the one after it is
+  cut.
 * ``dram<k>_rd_ready`` is low for the cycle after a one-beat line (section
   "Lane timing"), so a controller that returns lines back to back sees one
   idle cycle after each one-beat line.
@@ -174,8 +180,8 @@ The host link must keep these rules:
 * Completions are ordered only within a channel, and read returns only within
   a channel (sections "Writes" and "Reads"). The link must match each
   completion and return by its tag.
-* A change to ``CHAN_SEL`` takes effect only for lines accepted after the
-  write response (section "Writes").
+* A ``CHAN_SEL`` write applies to lines from the edge that section "Writes"
+  gives, so lines sent before its response keep the old channel selection.
 * The AXI4-Lite slave serves one access at a time (section "Registers").
 
 Physical

@@ -18,8 +18,10 @@ Conventions
   a rising edge of its clock where valid and ready are both high. Once valid is
   high, the sender holds valid and every field of the transfer until the
   transfer takes place. Ready may rise and fall freely.
-* Every port is registered at both levels. No combinational path runs from an
-  input port to an output port. Every ready output is driven from a register.
+* Every port is registered at both levels, and every ready output is driven
+  from a register. The only path from an input port to an output port runs
+  from ``aresetn`` through a gate to ``axi_bvalid`` and ``axi_rvalid``
+  (section "Resets").
 * A line is 64 bytes. Byte ``i`` of a line is bits ``8i+7:8i``. Beat 0 of a
   line carries line bits 255:0 and beat 1 carries bits 511:256.
 * All multi-byte values are little-endian.
@@ -334,7 +336,8 @@ of equal ones the lower prefix.
 Payload: a 48-bit header whose bits ``3i+2:3i`` hold the prefix of word
 ``i``, then the data fields in word order, packed without gaps from bit 48,
 each least significant bit first. The size is ``ceil((48 + total data bits) /
-8)`` bytes, so 6 to 70.
+8)`` bytes, so 6 to 70. The bits between the last data field and ``8 * size``
+are zero when written and ignored when read.
 
 Reading an encoded line
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,13 +374,20 @@ on ``host_wr_``. When the last beat of a line is accepted on
 channel leave in that channel's order. Completions of different channels are
 merged round-robin, and their relative order is free.
 
-Each lane has a write queue of ``WQ_LINES`` lines ahead of its line buffer.
+Each lane has a write queue of ``WQ_LINES`` (3) lines ahead of its line buffer.
 ``host_wr_ready`` is low when the line in the input register cannot move to
 its lane's queue, and while the write path's clock gate is closed. The gate
-closes a few cycles after the last transfer on the host and memory-controller
-ports unless ``GATE_CTRL`` forces it open, and a ``host_wr_valid`` from idle
-opens it, so that line is accepted one edge later than from a busy top. With every memory controller ready, the top accepts one
-line a cycle for channel-interleaved addresses, at least 0.97 lines a cycle
+is held open while ``host_wr_valid`` is high, while a line waits in the input
+register or in a write queue, and while a lane holds a line or beat or offers
+a read beat or a completion. It closes after two cycles without any of these.
+Read traffic that only drains the merge buffer to ``host_rd_`` does not hold
+it open. A ``host_wr_valid`` from idle opens it, so that line is accepted one
+edge later than from a busy top. With ``GATE_CTRL[0]`` set the gate stays
+open, ``host_wr_ready`` is high at idle, and a line is accepted at the first
+edge.
+
+With every memory controller ready, the top accepts one line a cycle for
+channel-interleaved addresses, at least 0.97 lines a cycle
 for uniformly random channels, and half a line a cycle when every line goes to
 one channel. The line buffer of a lane holds 64 lines, so a memory controller
 that stops accepting writes stalls ``host_wr_`` only after its lane's buffer
@@ -387,14 +397,15 @@ Line-buffer slots are taken in order and freed in order, once the line's
 completion has left the lane. A slot is never reused before then, so a line
 that is still being sent is never overwritten.
 
-A change to ``CHAN_SEL`` takes effect for lines accepted on ``host_wr_`` after
-the write response of the register write. Lines accepted before keep their
-lane.
+Lines accepted on ``host_wr_`` at or before the ``aclk`` edge at which
+``axi_bvalid`` rises for a write to ``CHAN_SEL`` keep their lane, and later
+lines take the new value.
 
 Clearing bit ``k`` of ``LANE_EN`` stops lane ``k`` from taking new lines at
 its next line boundary. A line whose first beat the lane has already taken is
 completed, sent to ``dram<k>_wr_`` and answered on ``host_cmp_`` as usual, so
-the lane takes at most one more line after the register write. Lines for
+the lane takes at most one more line after the ``aclk`` edge at which
+``axi_bvalid`` rises for the register write. Lines for
 channel ``k`` are still accepted on ``host_wr_`` and wait in the lane's write
 queue. Once that queue is full, the next line for channel ``k`` waits in the
 input register, and ``host_wr_ready`` stays low for lines of every channel
@@ -420,8 +431,9 @@ host.
 
 Decode latency is counted from the edge at which the first beat of a line is
 accepted on ``dram<k>_rd_`` to the edge after which ``host_rd_valid`` is
-first high with that line, with ``host_rd_ready`` high and no older line
-waiting. It is 7 cycles, and at most 8 from idle.
+first high with that line, with ``host_rd_ready`` high. It is 7 cycles when
+no older line waits at the arbiter at any edge from this line's first beat on,
+and at most 8 from idle.
 
 Registers
 ~~~~~~~~~
@@ -499,13 +511,18 @@ every ``clk`` event, wrap, and are reset by ``rst_n``.
      - 0
      - [15:0] ``clk`` cycles taken by the last run
 
-* ``WSTRB`` selects the bytes written. Writes to RO registers are ignored and
-  answered OKAY. An address outside the map is answered SLVERR, and reads 0.
-* While the core domain is in reset, an access to any register but ``ID``
-  completes with SLVERR, reads 0, and has no effect.
-* The slave serves one access at a time. When a write and a read are both
-  pending in the same ``aclk`` cycle, the read is served first, so a read of
-  the register being written returns its old value.
+* Bits not listed read 0, and writes to them are ignored. ``WSTRB`` selects
+  the bytes written. Writes to RO registers are ignored and answered OKAY. An
+  address outside the map is answered SLVERR, and reads 0.
+* An access to any register but ``ID`` is judged at the ``clk`` edge at which
+  the core side takes the request, one ``clk`` edge after the ``aclk`` edge of
+  its address (and data) handshake. If the core's registered reset copy is
+  set at that edge, the access completes with SLVERR, reads 0 and has no
+  effect. Otherwise it is a normal access.
+* The slave serves one access at a time. When it is idle at an ``aclk`` edge,
+  it takes the read if ``axi_arvalid`` is high, else the write once
+  ``axi_awvalid`` and ``axi_wvalid`` are both high. A read that meets a write
+  of the same register there returns the old value.
 * A counter read returns the counter's value at one ``clk`` edge within the
   access, and the value stays stable for the rest of the read. An event
   appears in its counter at most three ``clk`` cycles after it took place.
@@ -515,7 +532,8 @@ every ``clk`` event, wrap, and are reset by ``rst_n``.
 * A write caught by ``aresetn`` takes effect if the core side saw it before
   the reset reached the slave, and is lost otherwise. Either way no response
   is sent.
-* Writing 1 to ``MBIST_CTRL[0]`` outside ``mbist`` mode has no effect.
+* Writing 1 to ``MBIST_CTRL[0]`` outside ``mbist`` mode, or while a run is
+  going, has no effect.
 
 MBIST macro map
 ~~~~~~~~~~~~~~~
@@ -544,10 +562,13 @@ Both resets are sampled by two plain flip-flops on their own clock, with no
 asynchronous clear, so assertion and release are both synchronous. The
 synchronizer output is registered once more as the domain's reset. Each lane
 registers the core synchronizer's output itself, at the same edge as the
-top's copy, so both levels enter and leave reset together. A domain is in reset from the first edge that
-samples its registered copy, and in that edge no port of the domain completes
-a transfer: every ready and valid of the domain is held low while its copy is
-asserted.
+top's copy, so both levels enter and leave reset together. A domain is in
+reset from the first edge that samples its registered copy, and in that edge
+no port of the domain completes a transfer, because every ready and valid of
+the domain is held low while its copy is asserted. ``axi_bvalid`` and
+``axi_rvalid`` are also gated by the ``aresetn`` pin itself, so they are low
+whenever ``aresetn`` is low, from power-up on, as the AXI protocol
+specification (section A3.1.2, Reset) requires of a slave.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +622,8 @@ Lane partition ports
 --------------------
 
 ``nairn_lane`` has ``clk`` alone and no asynchronous input. Its ``rst_n`` is
-the top's registered core reset. Fields follow the conventions above.
+the output of the top's core reset synchronizer, which the lane registers
+itself at the same edge as the top's copy. Fields follow the conventions above.
 
 .. list-table::
    :header-rows: 1
@@ -692,9 +714,10 @@ Lane timing
   cycle, when ``rd_ready`` stays high and the line's beats arrive back to back.
 * While the lane is idle its root clock gate is shut, and ``wr_ready`` and
   ``dram_rd_ready`` are low. A valid on ``wr_`` or ``dram_rd_`` wakes the lane
-  through a register, so the first beat after an idle stretch is accepted one
-  cycle after its valid rises at the earliest. Latency counts from the
-  accepting edge, so the wake-up does not enter it.
+  through a register, so the first beat after an idle stretch is accepted
+  exactly one cycle later than in a busy lane, at the second edge at which its
+  valid is high, or at the first while ``cfg_gate_force`` is high. Latency
+  counts from the accepting edge, so the wake-up does not enter it.
 * ``stat_busy`` is a status bit and may trail the lane's state by a few
   cycles. The root clock gate uses its own terms.
 

@@ -226,8 +226,9 @@ Top
   review C8 and C9). The completion merge and the control registers run on the free
   clock.
 
-Every valid/ready port has a registered ready, and no combinational path runs
-from an input port to an output port at either level.
+Every valid/ready port has a registered ready. The only combinational path
+from an input port to an output port, at either level, is the gate of the
+``aresetn`` pin on the AXI4-Lite response valids (section "Resets").
 
 Memories
 --------
@@ -437,7 +438,11 @@ every pipeline register, since every register clears at one edge.
 
 A domain is in reset from the first edge that samples its registered copy.
 Every ready and valid of its ports is gated by the same copy, so no port
-completes a transfer in the edge at which its logic is reset. A reset of
+completes a transfer in the edge at which its logic is reset. The AXI
+protocol specification (section A3.1.2, Reset) wants ``axi_bvalid`` and
+``axi_rvalid`` low for as long as ``aresetn`` is low, at power-up too, and the
+registered copy comes three ``aclk`` edges after the pin, so those two valids
+are also gated by the pin itself. A reset of
 ``rst_n`` alone drops every line, beat and completion held in the core and
 returns settings and counters to their reset values, while the AXI4-Lite slave
 keeps running and answers core-register accesses with SLVERR. A reset of
