@@ -1002,15 +1002,38 @@ module nairn_lce_tb;
       fail("bvalid without an open write");
     if (axi_rvalid === 1'b1 && axi_reads_open <= 0)
       fail("rvalid without an open read");
-    if (axi_prev_b && !axi_quiet(edge_after) && (axi_bvalid !== 1'b1 || axi_bresp !== axi_prev_bresp))
+    // A low aresetn pin drops a waiting response at once, so a response must hold only while the pin is high.
+    if (axi_prev_b && !axi_quiet(edge_after) && aresetn === 1'b1
+        && (axi_bvalid !== 1'b1 || axi_bresp !== axi_prev_bresp))
       fail("write response changed before bready");
-    if (axi_prev_r && !axi_quiet(edge_after) && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== axi_prev_r_fields))
+    if (axi_prev_r && !axi_quiet(edge_after) && aresetn === 1'b1
+        && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== axi_prev_r_fields))
       fail("read response changed before rready");
     axi_prev_b = axi_bvalid === 1'b1 && !axi_bready;
     axi_prev_r = axi_rvalid === 1'b1 && !axi_rready;
     axi_prev_bresp = axi_bresp;
     axi_prev_r_fields = {axi_rresp, axi_rdata};
   endtask
+
+  // RESPONSE VALIDS AGAINST THE ARESETN PIN
+  // Judged on the values held just before each aclk edge (#1step), as the
+  // master samples them, so that nothing changed at the edge itself counts.
+  // The bench cannot set the slave's flops. The check runs from time zero, and
+  // the gate-level runs start those flops random and at all ones, which covers power-up.
+  clocking axi_edge @(posedge aclk);
+    input #1step aresetn, axi_bvalid, axi_rvalid;
+  endclocking
+
+  longint axi_reset_edges = 0;            // aclk edges with aresetn low
+
+  always @(axi_edge) begin
+    if (axi_edge.aresetn === 1'b0) begin
+      axi_reset_edges++;
+      if (axi_edge.axi_bvalid !== 1'b0 || axi_edge.axi_rvalid !== 1'b0)
+        fail($sformatf("response valid at an aclk edge with aresetn low (b %b r %b)",
+                       axi_edge.axi_bvalid, axi_edge.axi_rvalid));
+    end
+  end
 
   function automatic bit axi_pick();
     return $urandom_range(99) < axi_ready_pct;
@@ -2170,6 +2193,59 @@ module nairn_lce_tb;
     print_latency();
   endtask
 
+  // A write or read response waits on a low ready when aresetn falls. The
+  // master drops every valid and ready with the pin, as a master in reset does.
+  task automatic reset_held_response(bit write, int offset, inout logic [31:0] chan_value);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit dropped;
+    longint first_edge;
+    longint last_edge;
+    longint edges_before;
+    int guard;
+    axi_ready_pct = 0;
+    fork
+      begin
+        if (write)
+          axi_write(REG_CHAN_SEL, chan_value + 1, 4'hF, resp, dropped);
+        else
+          axi_read(REG_CHAN_SEL, data, resp, dropped, first_edge, last_edge);
+        if (!dropped)
+          fail($sformatf("%s at offset %0d completed with its ready held low", write ? "write" : "read", offset));
+      end
+      begin
+        guard = 0;
+        do begin
+          @(axi_sample);
+          guard++;
+        end while ((write ? axi_bvalid : axi_rvalid) !== 1'b1 && guard < 50);
+        tick_aligned();
+        tick(offset);
+        if ((write ? axi_bvalid : axi_rvalid) !== 1'b1)
+          fail($sformatf("no %s response waiting before aresetn at offset %0d", write ? "write" : "read", offset));
+        edges_before = axi_reset_edges;
+        axi_reset_on();
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_bready = 1'b0;
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b0;
+        tick(8);
+        axi_reset_off();
+        if (axi_reset_edges - edges_before != 4)
+          fail($sformatf("%0d aclk edges judged with aresetn low, expected 4", axi_reset_edges - edges_before));
+      end
+    join
+    axi_ready_pct = 100;
+    if (write)
+      chan_value++;
+
+    // access in the first aclk cycle after the copy falls
+    while (aclk_edge < axi_release_edge + 2)
+      @(axi_sample);
+    check_reg(REG_CHAN_SEL, chan_value);
+  endtask
+
   task automatic test_reset_axi();
     logic [31:0] data;
     logic [1:0] resp;
@@ -2238,6 +2314,14 @@ module nairn_lce_tb;
       fail($sformatf("%0d lines left for the disabled lane, expected %0d", write_queue[1].size(), WQ_LINES));
     write_reg(REG_LANE_EN, 32'hF);
     drain(5000, "traffic after aresetn");
+
+    // held responses against aresetn, on each clk edge of aclk
+    data = 32'd9;
+    for (int offset = 0; offset < 4; offset++) begin
+      reset_held_response(1'b1, offset, data);
+      reset_held_response(1'b0, offset, data);
+    end
+    write_reg(REG_CHAN_SEL, 32'd9);
 
     // both resets together at their minimum length, on each clk edge of aclk
     for (int offset = 0; offset < 6; offset++) begin
