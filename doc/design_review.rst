@@ -321,3 +321,19 @@ run i1").
        wake term. Decode latency stays 7.
      - run top-23 (the failing paths); top bench 16 of 16 and the four-state
        check on the change; run top-24
+   * - C10
+     - Found after layout, against the AXI protocol specification (section
+       A3.1.2, Reset): a write response held by ``axi_bready`` low stayed on
+       ``axi_bvalid`` for three ``aclk`` edges after ``aresetn`` fell, until
+       the registered copy was set, and likewise ``axi_rvalid``. At power-up
+       the valid flops could show any state for those three edges.
+     - medium
+     - Both response valids are also gated by the ``aresetn`` pin, the only
+       path from an input port to an output port. The synchronizers and the
+       readies are unchanged. The gate's path has one ``aclk`` period less
+       the output delay.
+     - top ``test=reset_axi`` (a held write and a held read response against
+       ``aresetn``, four fall positions each) and a check in every top run
+       from time zero; the held-response cases fail at three edges on the RTL
+       before the gate, and a random flop start fails every run there; no
+       layout holds the gate yet

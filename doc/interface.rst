@@ -567,8 +567,10 @@ reset from the first edge that samples its registered copy, and in that edge
 no port of the domain completes a transfer, because every ready and valid of
 the domain is held low while its copy is asserted. ``axi_bvalid`` and
 ``axi_rvalid`` are also gated by the ``aresetn`` pin itself, so they are low
-whenever ``aresetn`` is low, from power-up on, as the AXI protocol
-specification (section A3.1.2, Reset) requires of a slave.
+while ``aresetn`` is low, from power-up on, as the AXI protocol specification
+(section A3.1.2, Reset) requires of a slave. The gate's path is timed to one
+``aclk`` period less the AXI4-Lite output delay, so only the ``aclk`` edge
+that first samples ``aresetn`` low may still see a response valid high.
 
 .. list-table::
    :header-rows: 1

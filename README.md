@@ -14,7 +14,11 @@ and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 ![Top level after the post-route ECO, run top-36: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-36.png)
 
 The lane passes the sign-off command on its own layout, but the top does not,
-and the design is **not signed off**. At the top, setup misses by 1.8 ps at SS
+and the design is **not signed off**. The top's RTL has changed since its last
+layout: `86e9ac1` gates the AXI4-Lite response valids with the `aresetn` pin
+(design review C10), so the top must be laid out again before its sign-off
+can stand, and the top figures below are those of top-36, on the RTL before
+that change. The lane is not affected. At the top, setup misses by 1.8 ps at SS
 on one endpoint and one port register lies 48.8 ps from the register mean
 against 47.15 ps. Flat timing, the SRAM-path slack into one merge bank and the
 top's own clock-path slew check fail too, and a single clean `make signoff`
@@ -58,9 +62,11 @@ have followed:
 | `5c1600f` | host write input register loads whenever it is free after the edge | -44.9 ps from `host_wr_valid` on 279 endpoints on top-23's global routes |
 | `45740a7` | read return output stage stepped in each slice, read gate enable as a register, one read-enable flag pair per merge bank, lane `rd_ready` as one flop | -147.5 ps from `host_rd_ready`, -91.5 ps from a lane `rd_valid`, -104.5 ps at the read gate enable, -68.1 ps at bank 6 `ren`, -49.2 ps at lane 3 `rd_ready` on top-23's global routes (design review C9) |
 | `cf687f5` | host read output stage as three entries a slice on registered write and read selects, completion output as two entries; merge-bank write enable, address and data from registers at each bank | -128.9 ps from `host_rd_ready` into the output stage's data enables (751 endpoints) in the top-24 sign-off; -22.2 ps at bank 7 `wen_in` against 60 ps in the own SRAM-path check of top-24 |
+| `86e9ac1` | `axi_bvalid` and `axi_rvalid` also gated by the `aresetn` pin | a held write or read response stayed valid for three `aclk` edges after `aresetn` fell, against the AXI protocol specification, section A3.1.2 (design review C10) |
 
-The frozen RTL is now `cf687f5`. Lane bench 14 of 14 and top bench 16 of
-16 pass on it, with decode latency 5 in the lane and 7 at the top.
+The frozen RTL is now `86e9ac1`. Lane bench 14 of 14 and top bench 16 of
+16 pass on it (the top bench of `f4c0602`), with decode latency 5 in the lane
+and 7 at the top.
 
 ## Targets and results
 
