@@ -2275,6 +2275,9 @@ module nairn_lce_tb;
       reads_on(-1, 20, 0);
       axi_ready_pct = offset % 3 == 0 ? 100 : 60;
       tick(20);
+      // These accesses keep their valids up across the fall of aresetn, which
+      // a master in reset must not do, so the slave may take one and drop its
+      // response. The held-response cases below follow the rule.
       fork
         begin
           if (offset % 2 == 0)
