@@ -47,3 +47,14 @@ set_input_delay {*}$core -min -30 [get_ports {host_cmp_ready host_rd_ready}]
 set_input_delay {*}$core -min -30 $dram_in
 set_input_delay {*}$axi -min -30 $axi_in
 set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]
+
+# SRAM PINS
+# Every functional path into a merge bank keeps 60 ps of setup at SS, so the
+# flow's repair sees the banks' clock pins with 60 ps more setup uncertainty.
+# Without it, merge bank 0's ren_in kept 34.0 ps behind a chain of BUFx2
+# buffers (run top-36). A pin's uncertainty replaces the clock's for both
+# checks, so hold keeps its 8 ps here.
+set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] \
+  -filter "name == rclk || name == wclk"]
+set_clock_uncertainty -setup [expr { 28 + 60 }] $bank_clocks
+set_clock_uncertainty -hold 8 $bank_clocks
