@@ -51,10 +51,18 @@ $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/fl
 # repeaters stay BUFx4f every 80 um as in top-33.
 TOP_ECO_SDC = $(NAIRN_ROOT)/flow/nairn_lce/eco.sdc
 TOP_ECO_ARGS = NAIRN_ECO_SDC=$(TOP_ECO_SDC) NAIRN_ECO_BLOCK_LEFS=$(LANE_LEF) \
-  NAIRN_ECO_REPEATER_SPACING=80 NAIRN_ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L NAIRN_ECO_REROUTE_ALL=1
+  NAIRN_ECO_REPEATER_SPACING=80 NAIRN_ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L NAIRN_ECO_REROUTE_ALL=1 \
+  NAIRN_ECO_HOLD_SETUP_MARGIN=10
+
+# The top's setup repair aims 20 ps above zero. In run top-36 it left +10 ps
+# on its estimates, and the route of every net took 12 ps of it back
+# (-1.8 ps). Delay cells still stop at 10 ps of setup, so that the hold
+# endpoints behind host_rd_ready keep what they got there.
+$(TOP_ECO_RESULTS)/6_final.gds: ECO_SETUP_MARGIN = 20
 
 $(TOP_STAMPS)/eco.sha: flow-always
-	$(call stamp,$(NAIRN_ROOT)/flow/eco.tcl $(NAIRN_ROOT)/flow/eco_vt.tcl $(TOP_ECO_SDC) $(TOP_SDC))
+	$(call stamp,$(NAIRN_ROOT)/flow/eco.tcl $(NAIRN_ROOT)/flow/eco_vt.tcl $(NAIRN_ROOT)/flow/eco.mk \
+	  $(TOP_ECO_SDC) $(TOP_SDC))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE)/6_final.gds $(TOP_STAMPS)/eco.sha
 	$(call eco_run,nairn_lce,$(TOP_TREE_ARGS) $(TOP_ECO_ARGS),$(TOP_ECO_SOURCE))

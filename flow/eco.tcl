@@ -347,7 +347,11 @@ if { $stage == "repair" } {
   # repair_timing can leave hold endpoints (RSZ-0064). On run top-30 it put
   # nothing in front of the lane DRAM pins, 22 ps short at FF with 154 ps of
   # setup slack there. Each endpoint left gets delay cells at its pin.
-  fix_hold_endpoints $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
+  set hold_setup_margin $::env(SETUP_SLACK_MARGIN)
+  if { [env_var_exists_and_non_empty NAIRN_ECO_HOLD_SETUP_MARGIN] } {
+    set hold_setup_margin $::env(NAIRN_ECO_HOLD_SETUP_MARGIN)
+  }
+  fix_hold_endpoints $::env(HOLD_SLACK_MARGIN) $hold_setup_margin
 
   # PLACEMENT
   # Cells that kept their master are locked, so that only new and resized
