@@ -28,7 +28,10 @@ Both final layouts were built by `make` in a clone of the project. The lane's
 run lane-route-7 (the lane flow of `7c5f2b5`, RTL of `2568447`) gives
 `SIGNOFF PASS nairn_lane` with 28 checks passed: setup +13.1 ps at SS, hold
 +0.3 ps at FF, port-register skew 39.9 ps against 47.2 ps, and 51.3 ps of
-clock-path slew at TT at worst in the own check.
+clock-path slew at TT at worst in the own check. `make lane-final` from an
+empty build folder gave the same layout again (run lane-route-8): every line
+of the global route, detailed route and swap that lane-route-7's record
+quotes came out the same.
 
 The top's run top-36 is `make top-route-global` and `make top-final` at
 `b4d7f71` (RTL of `cf687f5`), from synthesis through the post-route ECO, on
