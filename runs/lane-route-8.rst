@@ -50,10 +50,22 @@ twice the CPU time (110,337 s against 55,713 s) on this machine's 2.0 GHz
 cores, beside a CI dry run for part of it. The layout is taken as
 lane-route-7's, and its sign-off figures stand for it.
 
+Sign-off checks
+---------------
+
+``signoff run signoff/nairn_lane.toml --only slack,electrical -j 6`` on
+this layout gives lane-route-7's figures (setup +13.1 ps at SS, hold +0.3 ps
+at FF):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 528 s
+   PASS  slack        54 of 54 items passed, 530 s
+   figures: period_ns=0.943 setup_slack_ns=0.013081 hold_slack_ns=0.000308
+
 Not run
 -------
 
-Only the sign-off's slack and electrical checks were started on this
-layout (below). The whole sign-off run, the own checks, the scan and power
-simulations and the hand-off were not run again on it. The files were not
-compared byte by byte with lane-route-7's, which are gone.
+The whole sign-off run, the own checks, the scan and power simulations and
+the hand-off were not run again on this layout. The files were not compared
+byte by byte with lane-route-7's, which are gone.
