@@ -63,9 +63,31 @@ at FF):
    PASS  slack        54 of 54 items passed, 530 s
    figures: period_ns=0.943 setup_slack_ns=0.013081 hold_slack_ns=0.000308
 
+Whole sign-off
+--------------
+
+The whole run, ``signoff run signoff/nairn_lane.toml -j 6``, was then made
+in the project checkout beside the top's global route (64 min):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2635 s
+   PASS  lvs          7 of 7 items passed, 455 s
+   PASS  slack        54 of 54 items passed, 1446 s
+   PASS  clocks       15 of 15 items passed, 3861 s
+   PASS  ir           2 of 2 items passed, 2241 s
+   figures: ... setup_slack_ns=0.013081 hold_slack_ns=0.000308 timed_endpoints=90022
+   SIGNOFF PASS nairn_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make lane-own-checks lane-scan-chains lane-scan-shift`` passes with
+lane-route-7's figures: SRAM pins 252.8 ps at worst (``rdata_out[34]`` of
+bank 3), SLVT 7.9%, utilization 52.4%, clock-path slew 51.3 ps at TT and
+52.0 ps at FF (``clkbuf_split10/A``), skew at every corner, 21 chains and
+0 wrong bits in the shift simulation.
+
 Not run
 -------
 
-The whole sign-off run, the own checks, the scan and power simulations and
-the hand-off were not run again on this layout. The files were not compared
-byte by byte with lane-route-7's, which are gone.
+The idle-power simulations and the hand-off were not run again on this
+layout. The files were not compared byte by byte with lane-route-7's, which
+are gone.

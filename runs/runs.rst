@@ -336,7 +336,7 @@ over the core.
      - 52.4% of the free core (own check)
    * - `lane-route-8 <lane-route-8.rst>`_
      - lane-route-7 built again by ``make lane-final`` at ``86e9ac1`` from an empty build folder, 8 threads
-     - GDS by make (detailed route 0 violations in 4 h 9 min); sign-off slack and electrical checks only, both pass
+     - GDS by make (detailed route 0 violations in 4 h 9 min), whole sign-off (SIGNOFF PASS), own checks pass
      - +13.1 extracted (sign-off), as lane-route-7
      - 0
      - 0.3 (sign-off, FF), as lane-route-7

@@ -31,7 +31,8 @@ run lane-route-7 (the lane flow of `7c5f2b5`, RTL of `2568447`) gives
 clock-path slew at TT at worst in the own check. `make lane-final` from an
 empty build folder gave the same layout again (run lane-route-8): every line
 of the global route, detailed route and swap that lane-route-7's record
-quotes came out the same.
+quotes came out the same, and its whole sign-off run gives `SIGNOFF PASS
+nairn_lane` again, with 29 checks passed and the same figures.
 
 The top's run top-36 is `make top-route-global` and `make top-final` at
 `b4d7f71` (RTL of `cf687f5`), from synthesis through the post-route ECO, on
