@@ -628,6 +628,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - port registers -41.9 to +30.7 ps of the mean on the global routes; 48.8 ps at ``bank_room[0]`` extracted (sign-off)
      - 33 delay cells in the ECO, 2,821 in the final netlist
      - 0; detailed routes 0 violations in 69 and 67 min (27.3 and 26.9 GB)
+   * - `top-37 <top-37.rst>`_
+     - ``make top-route-global`` (8 threads) and ``make top-final`` (14 threads) at ``954f832`` in the project checkout, RTL ``86e9ac1`` (response valids gated by ``aresetn``), lane-route-8's views, 60 ps SRAM setup margin in the flow's constraints, ECO setup aim 20 ps
+     - base layout routed and swapped; ECO repaired, its detailed route running at the end of the session
+     - -4.9 on global routes (flow constraints and our session with the sign-off constraints, 1 endpoint, ``u_lane3/cmp_ready``); -37.6 extracted after the base swap; -5.2 on the ECO's estimates before its route
+     - -37.6 extracted (-6,397 before the swap)
+     - -89.6 at SS and -30.1 at FF on global routes at ``line_addr[13]``; -83.9 at SS and -25.5 at FF extracted (4 endpoints at FF)
+     - port registers -26.7 to +38.5 ps of the mean on the global routes
+     - 98 delay cells in the ECO; 4 endpoints left under its margin
+     - 0; base detailed route 0 violations in 93 min (27.9 GB)
 
 Sign-off runs
 -------------
@@ -715,3 +724,7 @@ Sign-off runs
      - top-36, lane views of lane-route-7
      - FAIL, 26 passed (routing, DRC, LVS, IR, equiv, gatesim, bench, mutants among them)
      - slack (setup -1.8 ps at SS in func and mbist on 1 endpoint, open), clocks (port-register skew 48.8 ps on 1 of 2,242), electrical (only its stale open row); hold +16.4 ps at SS and +1.2 ps at FF, clock-pin slew 55.4 ps
+   * - nairn_lane (whole, 6 jobs)
+     - lane-route-8
+     - PASS, 29 passed
+     - none (setup +13.1 ps at SS, hold +0.3 ps at FF)

@@ -1,0 +1,165 @@
+top-37: the top on the response-valid gate, to the base layout
+==============================================================
+
+This run is ``make top-route-global FLOW_THREADS=8`` and then ``make
+top-final FLOW_THREADS=14`` in the project checkout at ``954f832``, on the
+RTL of ``86e9ac1`` (``axi_bvalid`` and ``axi_rvalid`` gated by the
+``aresetn`` pin, design review C10) and lane-route-8's views. Its flow also
+carries the two changes that top-36 asked for: 60 ps more setup uncertainty
+at the merge banks' clock pins in the flow's constraints (``a67cb8d``), and
+setup repair to 20 ps in the post-route ECO (``e90db2a``).
+
+.. image:: top-37.png
+   :width: 300
+
+The picture is the base layout after its detailed route and swap.
+
+Global route
+------------
+
+The global route left no overflow. The port-register alignment moved the
+early groups twice and held three registers back for their launch slack:
+
+.. code-block:: text
+
+   Total          9395537       2090742           22.25%             0 /  0 /  0
+   [INFO FLW-0976] 2242 port registers from -140.5 to +43.9 ps of the mean of 726.2 ps
+   [INFO FLW-0976] 2242 port registers from -28.3 to +40.0 ps of the mean of 730.1 ps
+   [INFO FLW-0976] 2242 port registers from -26.7 to +38.5 ps of the mean of 731.5 ps
+   worst slack max -4.90
+   worst slack min -89.84
+
+A timing session of ours on the global routes, with the sign-off
+constraints of func read after the parasitics (so that the port reference is
+picked as sign-off picks it), found one endpoint over each bound:
+
+.. code-block:: text
+
+   DIAG slow setup -4.9 hold -89.6
+   DIAG fast setup 196.8 hold -30.1
+   DIAG setup violators 1, hold violators 1
+   u_lane3/cmp_ready (nairn_lane)       1108.18 1113.08   -4.90 (VIOLATED)
+   u_host_write.line_addr[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  805.30  715.70  -89.59 (VIOLATED)
+
+The hold miss is one host input register whose clock comes through the
+write gate and a port alignment buffer (``clkbuf_port1_0``, 48.6 ps), 103 ps
+after the port reference at SS with the 5% derates. The flow's hold repair
+already gave up on it after the tree (RSZ-0064), as on the line address
+registers of top-29. Its setup slack is 295 ps, so the ECO's delay cells can
+take it. The worst read enable of the merge banks, bank 0's ``ren_in``
+from ``u_merge_buffer.bank_room[0]``, keeps 85.3 ps at SS on these routes
+(34.0 ps in top-36).
+
+Our own clock-path slew script on the same routes (TT, func, global route
+estimate) finds 4 of 19,818 tree pins over 60 ps, at worst 64.9 ps at
+``clkbuf_5_1_0_read_clk/A``. Three of them are the four ``BUFx24`` inputs
+that one ``BUFx12`` (``clkbuf_3_0_0_read_clk``) drives. The tree step's
+spread repair, which works on placement estimates, reported 118 tree nets
+over 35 ps at SS in each of its three rounds, so its upsizing did not bring
+a single net under its limit.
+
+Detailed route and swap
+-----------------------
+
+The detailed route ended with no violation in 1 h 33 min on 14 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37088.
+   [INFO DRT-0199]   Number of violations = 7960.
+   [INFO DRT-0199]   Number of violations = 6152.
+   [INFO DRT-0199]   Number of violations = 298.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:33:16[h:]min:sec. CPU time: user 62881.83 sys 1884.48 (1157%). Peak memory: 27855276KB.
+
+The threshold swap on the flow's extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0990] before, slow: setup WNS -43.5 TNS -6397.4 ps, hold WNS -83.9 TNS -83.9 ps
+   [INFO FLW-0990] after, slow: setup WNS -37.6 TNS -37.6 ps, hold WNS -83.9 TNS -83.9 ps
+   [INFO FLW-0995] 1216 cells swapped to another threshold (1157 R to L, 55 L to SL, 4 R to SL), 0 swaps undone for hold, 0 for setup
+
+Our timing session on the base layout's extraction, with the sign-off
+constraints of func, reads setup -37.6 ps at SS on one endpoint, hold
+-83.9 ps at SS at ``line_addr[13]`` and, at FF, four hold misses:
+``line_addr[13]`` (-25.5 ps), ``u_host_write.ready_reg`` (-6.1 ps),
+``u_lane3/dram_rd_last`` (-3.3 ps) and ``u_lane0/dram_wr_ready`` (-0.3 ps).
+
+The setup miss is the lane 3 completion ready again, which top-36 met by
+44.8 ps on its base layout and top-33 missed by 68.9 ps:
+
+.. code-block:: text
+
+     23.0    1.1  766.4 ^ u_cmp_merge.lane_cmp_ready[3]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+     56.0   99.9  866.3 ^ u_cmp_merge.lane_cmp_ready[3]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+     33.9   19.2  885.5 v _40272_/Y (INVx3_ASAP7_75t_SL)
+     14.6   28.6  914.1 v load_slew6599/Y (BUFx16f_ASAP7_75t_SL)
+     30.3  124.1 1038.2 v wire6598/Y (BUFx16f_ASAP7_75t_SL)
+     24.2   89.0 1127.3 v wire6597/Y (BUFx16f_ASAP7_75t_SL)
+    102.6   33.0 1160.3 v u_lane3/cmp_ready (nairn_lane)
+                 -72.0 1122.7   library setup time
+                         -37.6   slack (VIOLATED)
+
+The register stands near x = 238 um, west of the die's centre, and lane 3's
+pin at x = 508 um. 275 ps of the path's 394 ps are the wire and its three
+buffers, set some 90 um apart (x = 238, 329 and 415 um). The middle span
+alone takes 124.1 ps into 31.2 fF. Its routed length was not read. Useful skew on
+lane 3's clock cannot mend it, since the worst path out of lane 3
+(``u_lane3/rd_valid`` into the read return) keeps only 12.7 ps. Worst setup
+at SS on the paths into and out of each lane, from the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - into the lane
+     - out of the lane
+   * - 0
+     - 35.3 ps
+     - 17.4 ps
+   * - 1
+     - 27.1 ps
+     - 46.0 ps
+   * - 2
+     - 17.3 ps
+     - 25.9 ps
+   * - 3
+     - -37.6 ps
+     - 12.7 ps
+
+``ready_reg`` takes ``host_wr_valid`` and the channel bits of the address.
+It keeps 25.9 ps of setup at SS, and its clock passes one of the alignment's
+buffers (``clkbuf_port166_0``, 38.4 ps), so a delay cell for its hold miss
+would take setup below the ECO's floor.
+
+ECO
+---
+
+The ECO stage repaired the base layout on its extracted parasitics:
+
+.. code-block:: text
+
+   ECO before slow: setup -37.6 ps, hold -103.9 ps, 0 slew and 0 capacitance violators
+   ECO before fast: setup 171.2 ps, hold -45.5 ps, 0 slew and 0 capacitance violators
+   ECO: 50 repeaters on 50 lane inputs farther than 80 um from their drivers
+   ECO: hold at u_host_write.line_addr[13]$_DFFE_PP_/D from -97.9 to 14.5 ps with 2 delay cells, setup 120.8 ps
+   ECO: hold at u_host_write.ready_reg$_DFF_P_/D from -30.1 to -30.1 ps with 0 delay cells, setup 19.8 ps
+   ECO: 98 hold endpoints under the margin, 98 delay cells, 4 endpoints left under 0
+   ECO: 176 cells changed, 348 nets repaired, 309 nets beside them, 657 nets to reroute
+
+Its setup repair, which aims at 20 ps, stopped at -25.2 ps against that aim
+on ``u_lane3/cmp_ready``, so -5.2 ps on its estimates before the route. The
+four hold endpoints left are ``ready_reg`` and ``line_lane[0]``, ``[1]`` and
+``[2]``, against the ECO's margin at the host inputs.
+
+Not run
+-------
+
+The ECO's detailed route was still running when this record was written.
+No sign-off run, own check, flat timing, whole-chip simulation or hand-off
+has been made on top-37 yet, so top-36 stays the top's final layout for the
+figures elsewhere.
