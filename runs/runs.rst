@@ -630,13 +630,13 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 0; detailed routes 0 violations in 69 and 67 min (27.3 and 26.9 GB)
    * - `top-37 <top-37.rst>`_
      - ``make top-route-global`` (8 threads) and ``make top-final`` (14 threads) at ``954f832`` in the project checkout, RTL ``86e9ac1`` (response valids gated by ``aresetn``), lane-route-8's views, 60 ps SRAM setup margin in the flow's constraints, ECO setup aim 20 ps
-     - base layout routed and swapped; ECO repaired, its detailed route running at the end of the session
-     - -4.9 on global routes (flow constraints and our session with the sign-off constraints, 1 endpoint, ``u_lane3/cmp_ready``); -37.6 extracted after the base swap; -5.2 on the ECO's estimates before its route
-     - -37.6 extracted (-6,397 before the swap)
+     - ECO routed and swapped; finish, sign-off and checks not run
+     - -4.9 on global routes (flow constraints and our session with the sign-off constraints, 1 endpoint, ``u_lane3/cmp_ready``); -37.6 extracted after the base swap; -5.2 on the ECO's estimates before its route; -30.8 extracted after the ECO's route and swap (flow constraints)
+     - -30.8 extracted after the ECO (1 endpoint)
      - -89.6 at SS and -30.1 at FF on global routes at ``line_addr[13]``; -83.9 at SS and -25.5 at FF extracted (4 endpoints at FF)
      - port registers -26.7 to +38.5 ps of the mean on the global routes
      - 98 delay cells in the ECO; 4 endpoints left under its margin
-     - 0; base detailed route 0 violations in 93 min (27.9 GB)
+     - 0; detailed routes 0 violations in 93 and 93 min (27.9 GB)
 
 Sign-off runs
 -------------

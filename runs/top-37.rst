@@ -156,10 +156,32 @@ on ``u_lane3/cmp_ready``, so -5.2 ps on its estimates before the route. The
 four hold endpoints left are ``ready_reg`` and ``line_lane[0]``, ``[1]`` and
 ``[2]``, against the ECO's margin at the host inputs.
 
+The ECO's detailed route took every net again and ended with no violation
+in 1 h 33 min (27.9 GB). The swap after it, on the flow's extraction and
+constraints (whose hold figures carry the 30 ps input margin), changed 27
+cells and left setup where it was:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:32:42[h:]min:sec. CPU time: user 62979.24 sys 1941.54 (1167%). Peak memory: 27935444KB.
+   [INFO FLW-0990] before, slow: setup WNS -30.8 TNS -30.8 ps, hold WNS 19.4 TNS 0.0 ps
+   [INFO FLW-0990] after, slow: setup WNS -30.8 TNS -30.8 ps, hold WNS 19.5 TNS 0.0 ps
+   [INFO FLW-0990] after, fast: setup WNS 183.1 TNS 0.0 ps, hold WNS -24.2 TNS -233.5 ps
+
+The route of every net took back 25.6 ps of the repair's estimate on the one
+failing endpoint, as top-36's took 12 ps.
+
+A trial in a timing session of ours on the placed database moved each
+``lane_cmp_ready`` register halfway to its lane's pin, with nothing else
+changed. Lane 3's path went from +103.9 to -186.8 ps on placement estimates,
+because the register's repeaters stayed where they were. Moving the
+register must come with new buffering of its output net.
+
 Not run
 -------
 
-The ECO's detailed route was still running when this record was written.
-No sign-off run, own check, flat timing, whole-chip simulation or hand-off
-has been made on top-37 yet, so top-36 stays the top's final layout for the
-figures elsewhere.
+The ECO's finish and its own report were still running when this record was
+written. No sign-off run, own check, flat timing, whole-chip simulation or
+hand-off has been made on top-37 yet, so top-36 stays the top's final layout
+for the figures elsewhere.

@@ -19,10 +19,9 @@ layout: `86e9ac1` gates the AXI4-Lite response valids with the `aresetn` pin
 (design review C10), so the top must be laid out again before its sign-off
 can stand, and the top figures below are those of top-36, on the RTL before
 that change. The lane is not affected. The top's run on the new RTL, top-37,
-has its base layout routed without violations, and its post-route ECO and
-sign-off are still open (the base layout misses setup by 37.6 ps at SS into
-`u_lane3/cmp_ready`, which the ECO's repair brought to -5.2 ps on its
-estimates before routing). On top-36, setup misses by 1.8 ps at SS
+is routed through its post-route ECO without violations, but its finish and
+sign-off are still open. On the flow's extraction it misses setup by 30.8 ps
+at SS into `u_lane3/cmp_ready` after the ECO (37.6 ps on the base layout). On top-36, setup misses by 1.8 ps at SS
 on one endpoint and one port register lies 48.8 ps from the register mean
 against 47.15 ps. Flat timing, the SRAM-path slack into one merge bank and the
 top's own clock-path slew check fail too, and a single clean `make signoff`
