@@ -717,9 +717,11 @@ Lane timing
 * While the lane is idle its root clock gate is shut, and ``wr_ready`` and
   ``dram_rd_ready`` are low. A valid on ``wr_`` or ``dram_rd_`` wakes the lane
   through a register, so the first beat after an idle stretch is accepted
-  exactly one cycle later than in a busy lane, at the second edge at which its
-  valid is high, or at the first while ``cfg_gate_force`` is high. Latency
-  counts from the accepting edge, so the wake-up does not enter it.
+  one cycle later than in a busy lane, at the second edge at which its valid
+  is high (the third for the lane's first ``dram_rd_`` line after ``rst_n``,
+  if neither a ``wr_`` line nor ``cfg_gate_force`` has run its clock since),
+  or at the first while ``cfg_gate_force`` is high. Latency counts from the
+  accepting edge, so the wake-up does not enter it.
 * ``stat_busy`` is a status bit and may trail the lane's state by a few
   cycles. The root clock gate uses its own terms.
 

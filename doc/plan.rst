@@ -180,8 +180,10 @@ of the registers at SS (run lane-cts-4), so an input valid with a 350 to
 430 ps port budget cannot reach its enable within the cycle. Every enable
 term is therefore a register: a valid on ``wr_`` or ``dram_rd_`` sets a wake
 register, and the lane's readies stay low until the gate is sure to pass the
-next edge. The first transfer after an idle stretch waits one cycle, which
-the decode latency, counted from the accepting edge, does not see.
+next edge. The first transfer after an idle stretch waits one cycle (two
+for the lane's first read line after ``rst_n``, if no write line or
+``cfg_gate_force`` has run its clock since), which the decode latency,
+counted from the accepting edge, does not see.
 
 Top
 ---
