@@ -104,7 +104,13 @@ $(LANE_STAMPS)/eco_vt.sha: flow-always
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_STAMPS)/eco_vt.sha
 	$(call eco_vt_run,nairn_lane,$(LANE_TREE_ARGS))
 
-$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(NAIRN_ROOT)/flow/final_timing.tcl
+# The finish's timing report is stamped by content, like every other input
+# taken from the checkout, so that a checkout laid anew over a kept build
+# folder does not run the finish again.
+$(LANE_STAMPS)/final.sha: flow-always
+	$(call stamp,$(NAIRN_ROOT)/flow/final_timing.tcl)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(LANE_STAMPS)/final.sha
 	$(call orfs,nairn_lane) $(LANE_TREE_ARGS) do-finish do-gds
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-floorplan-check lane-picture

@@ -119,7 +119,10 @@ $(TOP_STAMPS)/eco_vt.sha: flow-always
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco_vt.sha
 	$(call eco_vt_run,nairn_lce,$(TOP_TREE_ARGS))
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/flow/final_timing.tcl
+$(TOP_STAMPS)/final.sha: flow-always
+	$(call stamp,$(TOP_ROOT)/flow/final_timing.tcl)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(call orfs,nairn_lce) $(TOP_TREE_ARGS) do-finish do-gds
 
 .PHONY: top-cts top-route-global top-route top-final
