@@ -630,11 +630,11 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - 0; detailed routes 0 violations in 69 and 67 min (27.3 and 26.9 GB)
    * - `top-37 <top-37.rst>`_
      - ``make top-route-global`` (8 threads) and ``make top-final`` (14 threads) at ``954f832`` in the project checkout, RTL ``86e9ac1`` (response valids gated by ``aresetn``), lane-route-8's views, 60 ps SRAM setup margin in the flow's constraints, ECO setup aim 20 ps
-     - ECO routed and swapped; finish, sign-off and checks not run
+     - final (ECO variant), GDS, a whole sign-off run, own checks, flat timing and whole-chip runs
      - -4.9 on global routes (flow constraints and our session with the sign-off constraints, 1 endpoint, ``u_lane3/cmp_ready``); -37.6 extracted after the base swap; -5.2 on the ECO's estimates before its route; -30.8 extracted after the ECO's route and swap (flow constraints)
      - -30.8 extracted after the ECO (1 endpoint)
-     - -89.6 at SS and -30.1 at FF on global routes at ``line_addr[13]``; -83.9 at SS and -25.5 at FF extracted (4 endpoints at FF)
-     - port registers -26.7 to +38.5 ps of the mean on the global routes
+     - -89.6 at SS and -30.1 at FF on global routes at ``line_addr[13]``; -83.9 at SS and -25.5 at FF extracted on the base layout (4 endpoints at FF); +19.0 at SS and +1.0 at FF after the ECO (sign-off)
+     - port registers -26.7 to +38.5 ps of the mean on the global routes; 42.8 ps extracted (sign-off)
      - 98 delay cells in the ECO; 4 endpoints left under its margin
      - 0; detailed routes 0 violations in 93 and 93 min (27.9 GB)
 
@@ -728,3 +728,7 @@ Sign-off runs
      - lane-route-8
      - PASS, 29 passed
      - none (setup +13.1 ps at SS, hold +0.3 ps at FF)
+   * - nairn_lce (whole, ``--record``, 10 jobs)
+     - top-37 after its first ECO, lane views of lane-route-8
+     - FAIL, 26 passed (clocks on its own terms, electrical, routing, DRC, LVS, IR, equiv, gatesim, bench, mutants among them)
+     - slack (setup -30.8 ps at SS in func and mbist into ``u_lane3/cmp_ready``, open), rtl (497 registers' next states differ from the RTL, new for the top), clocks (only top-36's stale open row: port-register skew 42.8 ps passes); hold +1.0 ps at FF, clock-pin slew 42.2 ps

@@ -28,16 +28,16 @@ nairn_lce,bench_mbist_cycles,2568
 nairn_lce,bench_random_wr_lines_per_kcycle,993
 nairn_lce,bench_rd_lines_per_kcycle,1000
 nairn_lce,bench_wr_lines_per_kcycle,1000
-nairn_lce,cell_area_um2,10727.7
+nairn_lce,cell_area_um2,10707.7
 nairn_lce,core_area_um2,165105
 nairn_lce,die_area_um2,167024
-nairn_lce,excepted_endpoints,392
-nairn_lce,exceptions,13
-nairn_lce,hold_slack_ns,0.00119
-nairn_lce,max_delays_ns,0.943
+nairn_lce,excepted_endpoints,410
+nairn_lce,exceptions,15
+nairn_lce,hold_slack_ns,0.001046
+nairn_lce,max_delays_ns,12.829
 nairn_lce,period_ns,0.943
-nairn_lce,power_mw,303.902
-nairn_lce,setup_slack_ns,-0.001783
-nairn_lce,synth_cells,43767
+nairn_lce,power_mw,303.688
+nairn_lce,setup_slack_ns,-0.030841
+nairn_lce,synth_cells,43843
 nairn_lce,timed_endpoints,113012
-nairn_lce,wire_length_um,1.23373e+06
+nairn_lce,wire_length_um,1.21724e+06

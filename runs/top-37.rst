@@ -1,5 +1,5 @@
-top-37: the top on the response-valid gate, to the base layout
-==============================================================
+top-37: the top on the response-valid gate
+==========================================
 
 This run is ``make top-route-global FLOW_THREADS=8`` and then ``make
 top-final FLOW_THREADS=14`` in the project checkout at ``954f832``, on the
@@ -178,10 +178,119 @@ changed. Lane 3's path went from +103.9 to -186.8 ps on placement estimates,
 because the register's repeaters stayed where they were. Moving the
 register must come with new buffering of its output net.
 
-Not run
--------
+Finish and sign-off
+-------------------
 
-The ECO's finish and its own report were still running when this record was
-written. No sign-off run, own check, flat timing, whole-chip simulation or
-hand-off has been made on top-37 yet, so top-36 stays the top's final layout
-for the figures elsewhere.
+.. image:: top-37-eco.png
+   :width: 300
+
+The picture is the final layout after the ECO.
+
+The ECO's finish was stopped once, during its parasitic extraction. The last
+two lines of the ECO's recipe (``do-finish do-gds`` and the ECO report) were
+then run alone on the ECO's routed and swapped database, which the recipe
+would otherwise have repaired and routed again from the start. The ECO's own
+report on its constraints:
+
+.. code-block:: text
+
+   ECO after slow: setup -30.8 ps, hold -0.5 ps, 0 slew and 0 capacitance violators
+   ECO after fast: setup 183.1 ps, hold -18.8 ps, 0 slew and 0 capacitance violators
+   ECO after: 1 setup and 8 hold endpoints fail
+
+The hold figures carry the ECO's 20 ps early margin at the host inputs.
+``signoff run signoff/nairn_lce.toml --record -j 10`` in the checkout took
+1 h 46 min, of which DRC took most:
+
+.. code-block:: text
+
+   OPEN  slack        52 of 54 items passed, 596 s
+         fail setup/func/SS: -0.030841 ns (at least 0), u_cmp_merge.lane_cmp_ready[3]$_SDFF_PP0_/QN to u_lane3/cmp_ready; 1 of 31128 endpoints miss
+         fail setup/mbist/SS: -0.030841 ns (at least 0), u_cmp_merge.lane_cmp_ready[3]$_SDFF_PP0_/QN to u_lane3/cmp_ready; 1 of 31047 endpoints miss
+   FAIL  rtl          3 of 6 items passed, 2684 s
+         fail registers: 497 of 11855 registers' next states differ from the RTL: u_control.u_axi_slave.arready_q, ...
+   FAIL  clocks       24 of 25 items passed, 3365 s
+         fail pending/*: nothing fails under the pending row nairn_lce:clocks: remove the row
+   PASS  drc          3 of 3 items passed, 6141 s
+   SIGNOFF FAIL nairn_lce (not signed off): 26 passed; failed: rtl, clocks; open: slack
+
+Hold passes in every mode, at worst +1.0 ps at FF from ``host_wr_addr[13]``
+into ``u_host_write.ready_reg`` (+19.0 ps at SS, +5.3 ps at TT). The clocks
+check passes on its own terms: port registers lie within 42.8 ps of the
+mean at SS (``u_read_return.stage_count[0]``), so top-36's miss at
+``bank_room[0]`` is gone and its open row is removed. Electrical, routing,
+LVS, IR (1.30% VDD, 1.59% VSS), equivalence, gatesim, bench, mutants and
+coverage pass. DRC ran on 337 of the 1,682 windows, with no marker outside
+the stock classes.
+
+The rtl check is new for the top under this version of the command. It finds
+the next states of 497 registers different from the RTL: the AXI4-Lite
+slave's state, request, read data and response registers, the merge
+buffer's read side and the MBIST read enables and fail flags. It gives 2,223
+RTL registers and 2,198 netlist registers no partner. Among them are the
+side FIFO's 2,176 entries and the slave's state register, which synthesis
+recoded from three bits to seven (``state[0]`` to ``state[6]`` in the
+netlist). Equivalence with the synthesized netlist, the bench on both
+netlists and the whole-chip runs below pass. The cause was not found in this
+run and stands as an open row.
+
+Own checks and whole-chip runs
+------------------------------
+
+On the sign-off's parasitics (``make top-own-checks``, the scan targets and
+the whole-chip simulations, one by one in the checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-36
+     - top-37
+   * - SRAM-path slack into the merge banks at SS
+     - 34.0 ps at bank 0 ``ren_in`` (fails)
+     - 132.1 ps at bank 0 ``ren_in``, passes; 250.0 ps out of the banks
+   * - clock-path slew of the top's tree at TT
+     - 71.4 ps on 32 of 19,950 pins
+     - 70.0 ps on 6 of 19,818 pins (fails), at the ``BUFx24`` inputs below ``clkbuf_3_0_0_read_clk`` and at ``clkbuf_3_6_0_clk_regs/A``
+   * - SLVT share, top and chip
+     - 8.7% and 8.0%
+     - 8.1% and 7.9%
+   * - utilization of the top
+     - 17.9%
+     - 17.9%
+   * - bank clock pins from the register mean at SS
+     - not recorded
+     - -43.1 to -19.9 ps
+   * - scan chains and shift at the top
+     - 106 chains, longest 664, 0 wrong bits
+     - 106 chains, longest 664, 0 wrong bits
+   * - whole-chip MBIST, RTL and netlists
+     - 2,568 cycles, stuck flags 9 and 21
+     - 2,568 cycles, stuck flags 9 and 21
+   * - whole-chip scan shift and capture
+     - 0 wrong bits
+     - 0 wrong bits (63,544 bits in each capture)
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_JOBS=1`` on both levels' sign-off parasitics
+(lane-route-8's lane) fails at SS in every mode and passes at FF:
+
+.. code-block:: text
+
+   flat: setup chip -29.1 from u_cmp_merge.lane_cmp_ready[3]$_SDFF_PP0_/QN to u_lane3/u_write_ctrl.sent_count[3]$_SDFF_PP0_/D
+   flat: hold chip 3.0 from host_wr_addr[13] to u_host_write.ready_reg$_DFF_P_/D
+   flat: setup out_of_lanes 5.4 from u_lane3/u_decoder.port_valid$_SDFF_PP0_/QN to u_read_return.g_slice[6].take_copy[1]$_DFF_P_/D
+   flat: lane_mean u_lane0 -18.2 against_top
+   flat: lane_mean u_lane3 -28.0 against_top
+   flat: port_skew clk 60.2 at u_read_return.stage_count[0]$_SDFF_PP0_ limit 47.0 registers 5026 earliest -24.2 latest 60.2 other_endpoints 16
+   flat: FAIL setup chip, setup into_lanes, port skew
+
+The setup miss is the top's own miss seen through the lane, 1.7 ps less.
+The path out of lane 3 that top-36 missed by 9.6 ps keeps 5.4 ps. The port
+registers reach 60.2 ps from the chip's register mean (66.0 ps in top-36),
+since the lanes are still clocked 18.2 to 28.0 ps before the top's
+registers at SS. At FF the lanes lie within 13.1 ps of the top, hold reads
++1.0 ps and the port registers 36.0 ps, and every mode passes.
+
