@@ -52,7 +52,15 @@ $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_SOURCE)/6_final.odb $(NAIRN_ROOT)/fl
 TOP_ECO_SDC = $(NAIRN_ROOT)/flow/nairn_lce/eco.sdc
 TOP_ECO_ARGS = NAIRN_ECO_SDC=$(TOP_ECO_SDC) NAIRN_ECO_BLOCK_LEFS=$(LANE_LEF) \
   NAIRN_ECO_REPEATER_SPACING=80 NAIRN_ECO_REPEATER_CELL=BUFx4f_ASAP7_75t_L NAIRN_ECO_REROUTE_ALL=1 \
-  NAIRN_ECO_HOLD_SETUP_MARGIN=10
+  NAIRN_ECO_HOLD_SETUP_MARGIN=10 NAIRN_ECO_EARLY_CLOCKS="$(TOP_ECO_EARLY_CLOCKS)"
+
+# Register and tree levels of each early clock. Two levels up, the completion
+# ready into lane 3 launches some 80 ps earlier and read +55.0 ps against
+# -30.8 ps in a timing session of ours on top-37's first ECO layout, with 170 ps
+# left on the paths into it; the one hold miss that it made, -18.2 ps at FF
+# into the scan input of the next register of its chain, is the ECO's hold
+# repair's to mend.
+TOP_ECO_EARLY_CLOCKS = u_cmp_merge.lane_cmp_ready[3]* 2
 
 # The top's setup repair aims 20 ps above zero. In run top-36 it left +10 ps
 # on its estimates, and the route of every net took 12 ps of it back

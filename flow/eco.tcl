@@ -304,6 +304,45 @@ proc fix_hold_endpoints { hold_margin setup_margin } {
   puts "ECO: [llength $endpoints] hold endpoints under the margin, $count delay cells, [llength $left] endpoints left under 0"
 }
 
+# EARLY CLOCKS
+# A register whose output path misses setup while its input paths keep a
+# wide margin takes its clock from the tree net some levels above its leaf
+# buffer. On run top-37 the completion ready into lane 3 missed by 30.8 ps
+# after its repeaters, while the paths into that register kept 243 ps.
+proc early_clocks { block pairs } {
+  foreach { pattern levels } $pairs {
+    set cells [get_cells $pattern]
+    if { [llength $cells] == 0 } {
+      utl::error FLW 909 "no register matches $pattern"
+    }
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set clock_pin ""
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm isInputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+          set clock_pin $iterm
+        }
+      }
+      if { $clock_pin eq "" } {
+        utl::error FLW 907 "[$inst getName] has no clock pin on a clock net"
+      }
+      set old [$clock_pin getNet]
+      set net $old
+      for { set level 0 } { $level < $levels } { incr level } {
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
+          utl::error FLW 908 "[$net getName] above [$inst getName] has no buffer driving it"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+      puts "ECO: clock of [$inst getName] from [$old getName] to [$net getName], $levels levels up"
+    }
+  }
+}
+
 if { $stage == "repair" } {
   eco_load $::env(NAIRN_ECO_SOURCE) $::env(NAIRN_ECO_SPEF)
   if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -337,6 +376,9 @@ if { $stage == "repair" } {
   set before [layout_state $block]
   log_cmd remove_fillers
   log_cmd global_route -start_incremental
+  if { [env_var_exists_and_non_empty NAIRN_ECO_EARLY_CLOCKS] } {
+    early_clocks $block $::env(NAIRN_ECO_EARLY_CLOCKS)
+  }
   if { [env_var_exists_and_non_empty NAIRN_ECO_REPEATER_SPACING] } {
     lane_input_repeaters $block $::env(NAIRN_ECO_REPEATER_SPACING) $::env(NAIRN_ECO_REPEATER_CELL)
   }
