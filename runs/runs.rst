@@ -637,6 +637,15 @@ parasitics after the tree, in the flow's mode, unless the row says otherwise
      - port registers -26.7 to +38.5 ps of the mean on the global routes; 42.8 ps extracted (sign-off)
      - 98 delay cells in the ECO; 4 endpoints left under its margin
      - 0; detailed routes 0 violations in 93 and 93 min (27.9 GB)
+   * - `top-37, second ECO <top-37.rst>`_
+     - top-37's base layout, ``make top-eco ECO_VARIANT=eco_skew FLOW_THREADS=14`` with the ECO's early clock for ``u_cmp_merge.lane_cmp_ready[3]`` (two tree levels up)
+     - final (ECO variant), GDS, a sign-off run of the checks that the ECO touches
+     - +9.0 on the ECO's estimates before its repair and +11.5 after; +1.4 extracted after its route, +12.0 after the swap (flow constraints); +12.0 in func and +16.7 in mbist at SS (sign-off)
+     - 0 extracted
+     - +20.5 at SS and +0.3 at FF (sign-off)
+     - port registers 43.1 ps extracted (sign-off)
+     - 100 delay cells in the ECO, one of them at ``ready_reg``
+     - 0; detailed route 0 violations in 90 min (28.0 GB)
 
 Sign-off runs
 -------------
@@ -732,3 +741,7 @@ Sign-off runs
      - top-37 after its first ECO, lane views of lane-route-8
      - FAIL, 26 passed (clocks on its own terms, electrical, routing, DRC, LVS, IR, equiv, gatesim, bench, mutants among them)
      - slack (setup -30.8 ps at SS in func and mbist into ``u_lane3/cmp_ready``, open), rtl (497 registers' next states differ from the RTL, new for the top), clocks (only top-36's stale open row: port-register skew 42.8 ps passes); hold +1.0 ps at FF, clock-pin slew 42.2 ps
+   * - nairn_lce (15 checks that the ECO touches, scratch configuration, 12 jobs)
+     - top-37 after its second ECO
+     - FAIL, 14 passed (clocks, routing, LVS, IR, equiv, electrical among them)
+     - slack, only on its stale open row (setup +12.0 ps at SS, hold +0.3 ps at FF); port-register skew 43.1 ps

@@ -294,3 +294,109 @@ since the lanes are still clocked 18.2 to 28.0 ps before the top's
 registers at SS. At FF the lanes lie within 13.1 ps of the top, hold reads
 +1.0 ps and the port registers 36.0 ps, and every mode passes.
 
+Second ECO: an earlier clock for the completion ready
+-----------------------------------------------------
+
+The register that misses, ``u_cmp_merge.lane_cmp_ready[3]``, is fed from
+lane 3's own ``cmp_valid`` and drives lane 3's ``cmp_ready``, so both of its
+paths cross the strip. The paths into it keep 243.4 ps at SS, and it is not a
+port register, so it can take its clock earlier. Its clock comes through a
+leaf buffer and a ``BUFx24`` from ``clkbuf_3_2_1_clk_regs``, whose output
+arrives 84 ps before the register's pin at SS. A timing session of ours on
+the first ECO's layout moved the register's clock pin one and two levels up
+that tree, on the extracted parasitics of every other net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock net
+     - into ``u_lane3/cmp_ready``
+     - into the register
+     - worst hold at FF
+   * - leaf (as routed)
+     - -30.8 ps
+     - 243.4 ps
+     - +1.0 ps (sign-off; not printed in the session)
+   * - one level up
+     - +17.9 ps
+     - 202.4 ps
+     - +1.2 ps
+   * - two levels up
+     - +55.0 ps
+     - 170.1 ps
+     - -18.2 ps, into the scan input of the next register of its chain
+
+The post-route ECO stage now does this before its repair, for the registers
+and levels that a level lists (two levels for this register at the top), so
+that its hold repair and the route take the new clock net with them. The ECO
+was run again from top-37's base layout with ``make top-eco
+ECO_VARIANT=eco_skew FLOW_THREADS=14``, in a variant folder of its own so
+that the first ECO's results stayed for their checks:
+
+.. code-block:: text
+
+   ECO: clock of u_cmp_merge.lane_cmp_ready\[3\]$_SDFF_PP0_ from clknet_leaf_83_clk_regs to clknet_3_2_1_clk_regs, 2 levels up
+   ECO: 50 repeaters on 50 lane inputs farther than 80 um from their drivers
+   ECO: 99 hold endpoints under the margin, 100 delay cells, 4 endpoints left under 0
+   ECO: 174 cells changed, 348 nets repaired, 309 nets beside them, 657 nets to reroute
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:30:00[h:]min:sec. CPU time: user 59368.34 sys 1830.43 (1133%). Peak memory: 27967480KB.
+   [INFO FLW-0990] before, slow: setup WNS 1.4 TNS 0.0 ps, hold WNS 21.5 TNS 0.0 ps
+   [INFO FLW-0990] after, slow: setup WNS 12.0 TNS 0.0 ps, hold WNS 21.5 TNS 0.0 ps
+   ECO after slow: setup 12.0 ps, hold 1.5 ps, 0 slew and 0 capacitance violators
+   ECO after fast: setup 183.6 ps, hold -19.7 ps, 0 slew and 0 capacitance violators
+
+The ECO's setup repair started from +9.0 ps on its estimates instead of
+-25.2 ps and ended at +11.5 ps. The route left +1.4 ps on the flow's
+extraction, and the swap, 16 cells one threshold faster, +12.0 ps. The hold
+figures at FF carry the ECO's 20 ps early margin at the host inputs; this
+time a delay cell went in front of ``u_host_write.ready_reg``, whose setup
+stood at 11.2 ps.
+
+A run of the sign-off command on this layout, with only the checks that the
+ECO touches (``--only placement,macros,grid,routing,equiv,lvs,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,ir``
+from a scratch configuration in the build folder that names this variant's
+files), took 64 min on 12 jobs:
+
+.. code-block:: text
+
+   FAIL  slack        54 of 55 items passed, 1059 s
+         fail pending/*: nothing fails under the pending row nairn_lce:slack: remove the row
+   PASS  clocks       24 of 24 items passed, 3833 s
+   PASS  routing      6 of 6 items passed, 2884 s
+   SIGNOFF FAIL nairn_lce (not signed off): 14 passed; failed: slack; not run: lock, design, bench, ...
+
+Every timing item passes, so the slack row is removed. Setup reads +12.0 ps
+at SS in func (out of ``u_lane3`` into ``u_read_return.g_slice[6].take_copy[1]``)
+and +16.7 ps in mbist; hold +20.5 ps at SS and +0.3 ps at FF (into
+``u_host_write.ready_reg``); port registers 43.1 ps from the mean at SS;
+register clock pins 42.5 ps at TT; IR 1.30% and 1.59%; routing, LVS,
+equivalence and electrical pass.
+
+Flat timing on this run's sign-off parasitics (``scripts/flat_timing.py
+--jobs 3`` from a scratch folder whose sign-off links name this variant's
+folder) now meets setup and hold and fails only on the port registers at SS:
+
+.. code-block:: text
+
+   flat: setup chip 0.8 from u_read_return.g_slice[6].read_select[1]$_SDFFE_PP0P_/QN to host_rd_data[423]
+   flat: hold chip 2.5 from host_wr_addr[13] to u_host_write.ready_reg$_DFF_P_/D
+   flat: lane_mean u_lane3 -27.3 against_top
+   flat: port_skew clk 60.9 at u_read_return.stage_count[0]$_SDFF_PP0_ limit 47.0 registers 5026 earliest -23.1 latest 60.9 other_endpoints 16
+
+At FF every mode passes (hold +0.9 ps, port registers 36.7 ps).
+
+After these runs, the variant's folders were renamed to ``eco`` (the first
+ECO's to ``eco_first``) so that the build folder matches the committed flow.
+A ``make top-final`` then found the ECO's stamp newer than its GDS, since a
+comment in ``flow/eco.mk`` had changed after the ECO started, and its recipe
+deleted the variant's routed and final databases before it was stopped. The
+final database, netlist and parasitics were written again from the kept
+``6_1_fill.odb`` by the finish's report step, and the GDS copied from the
+kept merged GDS, as the finish does. The sign-off figures above were taken
+from the files that the sign-off run had exported before this.
+
+Not run on the second ECO: DRC, the rtl check, the bench on its netlist,
+mutants, power, the own checks, the whole-chip simulations and the hand-off.
+Its whole sign-off run is the next step.
+

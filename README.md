@@ -11,48 +11,62 @@ OpenROAD-flow-scripts on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), as
 a top level `nairn_lce` holding four copies of the hardened lane `nairn_lane`
 and 24 `fakeregfile_128x64` macros, with scan and MBIST.
 
-![Top level after the post-route ECO, run top-36: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-36.png)
+![Top level after the post-route ECO, run top-37: four lanes in a row, the merge banks at the north centre and the top logic in the strip above the lanes](runs/top-37-eco.png)
 
 The lane passes the sign-off command on its own layout, but the top does not,
-and the design is **not signed off**. The top's RTL has changed since its last
-layout: `86e9ac1` gates the AXI4-Lite response valids with the `aresetn` pin
-(design review C10), so the top must be laid out again before its sign-off
-can stand, and the top figures below are those of top-36, on the RTL before
-that change. The lane is not affected. The top's run on the new RTL, top-37,
-is routed through its post-route ECO without violations, but its finish and
-sign-off are still open. On the flow's extraction it misses setup by 30.8 ps
-at SS into `u_lane3/cmp_ready` after the ECO (37.6 ps on the base layout). On top-36, setup misses by 1.8 ps at SS
-on one endpoint and one port register lies 48.8 ps from the register mean
-against 47.15 ps. Flat timing, the SRAM-path slack into one merge bank and the
-top's own clock-path slew check fail too, and a single clean `make signoff`
-run is still open (below and in [signoff/pending](signoff/pending)).
+and the design is **not signed off**. The top's current layouts are from run
+top-37, on the frozen RTL of `86e9ac1`, built in the project checkout by
+`make top-route-global` and `make top-final` on lane-route-8's lane. The
+whole `signoff` run on its first post-route ECO gives `SIGNOFF FAIL
+nairn_lce`: setup misses by 30.8 ps at SS in func and mbist on one endpoint,
+the completion ready into lane 3 (`u_lane3/cmp_ready`), and the rtl check
+finds 497 registers whose next states differ from the RTL, a failure whose
+cause has not been found. Hold, clocks, electrical, routing, DRC, LVS, IR,
+equivalence and the gate-level bench pass. The ECO of the committed flow
+closes the setup miss (below). Flat timing and the top's own clock-path slew
+check fail, and a single clean `make signoff` run is still open (below and
+in [signoff/pending](signoff/pending)).
 
-Both final layouts were built by `make` in a clone of the project. The lane's
-run lane-route-7 (the lane flow of `7c5f2b5`, RTL of `2568447`) gives
-`SIGNOFF PASS nairn_lane` with 28 checks passed: setup +13.1 ps at SS, hold
-+0.3 ps at FF, port-register skew 39.9 ps against 47.2 ps, and 51.3 ps of
-clock-path slew at TT at worst in the own check. `make lane-final` from an
-empty build folder gave the same layout again (run lane-route-8): every line
-of the global route, detailed route and swap that lane-route-7's record
-quotes came out the same, and its whole sign-off run gives `SIGNOFF PASS
-nairn_lane` again, with 29 checks passed and the same figures.
+The lane's run lane-route-7 (the lane flow of `7c5f2b5`, RTL of `2568447`),
+built by `make` in a clone of the project, gives `SIGNOFF PASS nairn_lane`
+with 28 checks passed: setup +13.1 ps at SS, hold +0.3 ps at FF,
+port-register skew 39.9 ps against 47.2 ps, and 51.3 ps of clock-path slew at
+TT at worst in the own check. `make lane-final` from an empty build folder in
+the checkout gave the same layout again (run lane-route-8): every line of the
+global route, detailed route and swap that lane-route-7's record quotes came
+out the same, and its whole sign-off run gives `SIGNOFF PASS nairn_lane`
+again, with 29 checks passed and the same figures.
 
-The top's run top-36 is `make top-route-global` and `make top-final` at
-`b4d7f71` (RTL of `cf687f5`), from synthesis through the post-route ECO, on
-lane-route-7's layout and views. `signoff` gives `SIGNOFF FAIL nairn_lce`:
-setup -1.8 ps at SS in func and mbist from `u_lane3/rd_valid` into the read
-return, and port-register skew 48.8 ps at `u_merge_buffer.bank_room[0]`.
-Hold passes in every mode. The two lane 3 inputs that the earlier top-33
-missed by 68.9 ps now meet timing, with no fence and no stronger repeater, and
-the slew violators on their nets are gone.
+The top was laid out again for `86e9ac1`, which gates the AXI4-Lite response
+valids with the `aresetn` pin (design review C10), so no ECO script or patch
+was needed for that change. On top-37 the earlier top-36's misses are gone:
+the port registers lie within 42.8 ps of the mean (48.8 ps in top-36), the
+merge banks' read enable keeps 132.1 ps of setup against 60 ps (34.0 ps),
+and hold reads +1.0 ps at FF. The path into `u_lane3/cmp_ready`, which
+top-36 met on its base layout, misses instead: its register stands 288 um
+from lane 3's pin, while the paths into the register keep 243 ps.
 
-Flat timing across both levels (top-36 with lane-route-7) fails in every
-mode: setup -9.6 ps at SS on the same lane 3 path, hold -0.2 ps at FF from
-`host_rd_ready`, and port registers up to 66.0 ps from the chip's register
-mean at SS, where the lanes are clocked some 30 ps before the top's registers.
-The own checks fail at merge bank 0's `ren_in` (34.0 ps of setup against 60)
-and at 32 of the top's 19,950 clock-tree pins (71.4 ps at TT against 60). Each
-miss stands with its figure in [signoff/pending](signoff/pending).
+Flat timing across both levels (top-37's first ECO with lane-route-8) fails at SS in
+every mode and passes at FF: setup -29.1 ps on the same lane 3 path, and
+port registers up to 60.2 ps from the chip's register mean at SS, where the
+lanes are clocked 18 to 28 ps before the top's registers. The own clock-path
+slew check fails at 6 of the top's 19,818 clock-tree pins (70.0 ps at TT
+against 60). Each miss stands with its figure in
+[signoff/pending](signoff/pending).
+
+The post-route ECO now takes the clock of that one register from two levels
+higher up its tree, which launches it some 80 ps earlier (run top-37, second
+ECO, `make top-eco` from top-37's base layout in a variant of its own, at the
+flow of this commit). Its detailed route ended with no violation, and a
+sign-off run of the checks that the ECO touches (timing, clocks, electrical,
+routing, LVS, IR, equivalence, placement and the grid) reads setup +12.0 ps
+at SS and hold at worst +0.3 ps at FF, in every mode, so the top's timing closes on
+that layout. Its whole sign-off run, DRC, the rtl check, the own checks and
+the whole-chip runs have not been made on it yet, so the figures in the
+table below are those of the first ECO's layout unless marked otherwise.
+Flat timing on that layout meets setup (+0.8 ps at SS) and hold (+0.9 ps at
+FF) and fails only on the port registers at SS (60.9 ps), where the lanes
+are still clocked 19 to 27 ps before the top's registers.
 
 **RTL freeze** was declared at commit `d72f17f`. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit. These
@@ -90,36 +104,36 @@ check on the RTL; "own" marks the project's own scripts.
 | lane static IR drop | at most 0.8% | 0.47% | lane sign-off, lane-route-7 |
 | lane slew, capacitance, fanout | Liberty and SDC limits | pass | lane sign-off electrical check, lane-route-7 |
 | lane DRC, LVS, equivalence, crossings | clean | pass | lane sign-off, lane-route-7 |
-| top setup at SS, extracted | WNS 0 | -1.8 ps in func and mbist on 1 of 31,128 endpoints, from `u_lane3/rd_valid` into the read return (+120.7 ps at TT, +179.9 ps at FF); top-33 read -68.9 ps on two lane 3 inputs | top sign-off, top-36 |
-| top hold, extracted | 0 | +16.4 ps at SS, +17.6 ps at TT, +1.2 ps at FF, in every mode | top sign-off, top-36 |
-| top slew, capacitance, fanout | Liberty and SDC limits | pass (the check fails only on its stale open row from top-33) | top sign-off electrical check, top-36 |
-| top clock tree | port registers within 47 ps of the mean | fails: 48.8 ps at SS on 1 of 2,242 (`u_merge_buffer.bank_room[0]`, early), mean 740.7 ps at SS | top sign-off clocks check, top-36 |
-| top clock-pin slew at TT | at most 60 ps | register clock pins 55.4 ps at worst, pass (sign-off); 71.4 ps at 32 of 19,950 tree pins, fails (own check) | top sign-off clocks check and own clock-slew script, top-36 |
-| top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations in 69 min (27.3 GB on 10 threads); ECO: every net routed again on its guides, 0 violations in 67 min (26.9 GB); sign-off routing check passes | top-36 |
-| top static IR drop | at most 1.7% | 1.59% | top sign-off IR check, top-36 |
-| top DRC | clean | clean on the windows that the deck ran on (337 of 1,682, stock classes only) | top sign-off, top-36 |
-| top LVS, equivalence | clean | pass | top sign-off, top-36 |
-| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-36 |
-| setup slack at SRAM pins | at least 60 ps | lane 252.8 ps (worst, out of bank 3, lane-route-7); top fails at merge bank 0's `ren_in`, 34.0 ps, and every other merge-bank pin group keeps 217.0 ps or more (top-36) | own, lane-route-7 and top-36 |
+| top setup at SS, extracted | WNS 0 | second ECO: +12.0 ps in func (out of `u_lane3` into the read return), +16.7 ps in mbist, passes (partial sign-off run); first ECO: -30.8 ps in func and mbist on 1 of 31,128 endpoints, into `u_lane3/cmp_ready` (+127.8 ps at TT, +183.8 ps at FF) | top sign-off, top-37 |
+| top hold, extracted | 0 | second ECO: +20.5 ps at SS, +0.3 ps at FF, passes (partial sign-off run); first ECO: +19.0 ps at SS, +5.3 ps at TT, +1.0 ps at FF in func and shift, +21.4, +14.1 and +5.6 ps in mbist | top sign-off, top-37 |
+| top slew, capacitance, fanout | Liberty and SDC limits | pass | top sign-off electrical check, top-37 |
+| top clock tree | port registers within 47 ps of the mean | 42.8 ps at SS on 2,242 port registers (`u_read_return.stage_count[0]`, late), mean 737.8 ps at SS; 43.1 ps after the second ECO; passes | top sign-off clocks check, top-37 |
+| top clock-pin slew at TT | at most 60 ps | register clock pins 42.2 ps at worst, pass (sign-off); 70.0 ps at 6 of 19,818 tree pins, fails (own check) | top sign-off clocks check and own clock-slew script, top-37 |
+| top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations in 1 h 33 min (27.9 GB on 14 threads); ECO: every net routed again on its guides, 0 violations in 1 h 33 min (27.9 GB); sign-off routing check passes | top-37 |
+| top static IR drop | at most 1.7% | 1.30% VDD, 1.59% VSS | top sign-off IR check, top-37 |
+| top DRC | clean | clean on the windows that the deck ran on (337 of 1,682, stock classes only) | top sign-off, top-37 |
+| top LVS, equivalence | clean | pass; the final netlist against the RTL (rtl check) fails on 497 registers, cause not found | top sign-off, top-37 |
+| top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-37 |
+| setup slack at SRAM pins | at least 60 ps | lane 252.8 ps (worst, out of bank 3, lane-route-7); top 132.1 ps into the merge banks (bank 0 `ren_in`) and 250.0 ps out of them (top-37) | own, lane-route-7 and top-37 |
 | idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.44% at the end of the workload and 0.64% in the idle run (lane-route-7); whole chip 4.22% and 3.34% (top-36 with four lane-route-7 lanes); sign-off power windows: lane 4.45% (lane-route-7), top 10.34% of its own cells (top-36), chip 5.78% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
-| utilization per partition | 54% | lane 52.4% after routing (lane-route-7); top 17.9% (top-36) | own, lane-route-7 and top-36 |
-| SLVT share | at most 28% of cells | lane 7.9% (lane-route-7); top 8.7% (5,378 of 61,788 cells, top-36); chip 8.0% | own, lane-route-7 and top-36 |
-| scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-7); top 106 chains through its ports, the longest 664 flops (top-36) | own chain list |
-| scan shift | every chain | lane 21 chains, 0 wrong bits (lane-route-7); top 106 of 106 chains, 0 wrong bits (1,500 test cycles); whole chip through the top's ports, 0 wrong bits (top-36 with lane-route-7) | own |
-| scan capture, one clock each | every captured bit | only `clk`: 63,544 bits checked, 0 wrong; only `aclk`: 63,544 bits checked, 0 wrong | own whole-chip simulation, top-36 with lane-route-7 |
+| utilization per partition | 54% | lane 52.4% after routing (lane-route-7); top 17.9% (top-37) | own, lane-route-7 and top-37 |
+| SLVT share | at most 28% of cells | lane 7.9% (lane-route-7); top 8.1% (4,973 of 61,695 cells, top-37); chip 7.9% | own, lane-route-7 and top-37 |
+| scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-7); top 106 chains through its ports, the longest 664 flops (top-37) | own chain list |
+| scan shift | every chain | lane 21 chains, 0 wrong bits (lane-route-7); top 106 of 106 chains, 0 wrong bits; whole chip through the top's ports, 0 wrong bits (top-37 with lane-route-8) | own |
+| scan capture, one clock each | every captured bit | only `clk`: 63,544 bits checked, 0 wrong; only `aclk`: 63,544 bits checked, 0 wrong | own whole-chip simulation, top-37 with lane-route-8 |
 | host write throughput, interleaved channels | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host read throughput | 990 lines a kcycle | 1,000 | bench, top `test=workload` |
 | host writes on random channels | 0.97 lines a cycle | 0.993 (model 0.992) | bench, top `test=random` |
 | lane throughput each way | 495 lines a kcycle | 500 and 500 | bench, lane `test=workload` |
 | decode latency, top | at most 8 cycles | 7 | bench, s2_top_bench3 |
 | decode latency, lane | at most 8 cycles | 5 | bench, lane sign-off |
-| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-36 with lane-route-7 |
+| MBIST, 24 macros | at most 10,000 cycles | 2,568 in RTL and on the whole chip's netlists; a stuck bit in two banks reads exactly their two flags | bench; own whole-chip simulation, top-37 with lane-route-8 |
 | lane size in synthesis | the sign-off size check against twice the 26,000-cell estimate | 69,130 cells, passes | lane sign-off size check |
 | top size in synthesis | at most 1.5 times the planned 32,000 cells | 39,789 cells without buffers and ties, 13 inferred gates, passes | top sign-off size check, top-28 |
 | coverage | 90% lines and branches | lane 100% and 99.7%; top 99.8% and 99.6% | runs v3_lane_full, top sign-off of top-24 |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19 (mutant 95 survives, listed); top 30 and 20 on `cf687f5` with the drain check | run v3_lane_full; mutants check on the bench of `c9a655a` |
 | hand-off views | LEF, Liberty, GDS as the layout | lane LEF matches its GDS outline and pins; lane Liberty, with input-transition tables, within 2 ps of the lane's own timing at every table point at SS, TT and FF (15,408 setup and hold values a corner); merged top GDS holds the lanes (192 cells, 0 differences); 53 files with a manifest | own hand-off checks, lane-route-7 and top-36 |
-| flat timing across both levels | WNS 0 | fails: setup -9.6 ps at SS in func and mbist on the lane 3 path that the top misses; hold -0.2 ps at FF from `host_rd_ready`; port registers up to 66.0 ps from the chip's mean at SS (47.4 ps at FF); hold +5.7 ps at SS; no net without parasitics | own, top-36 with lane-route-7 |
+| flat timing across both levels | WNS 0 | second ECO: setup +0.8 ps at SS, hold +2.5 ps at SS and +0.9 ps at FF, port registers 60.9 ps from the chip's mean at SS (fails) and 36.7 ps at FF; first ECO: setup -29.1 ps at SS on the lane 3 path that the top missed, port registers 60.2 ps at SS; no net without parasitics | own, top-37 with lane-route-8 |
 
 ## Using it
 
@@ -136,7 +150,7 @@ from `signoff` counts as signed off.
 | `make lane-place`, `make top-place`, `make top-global-route` | the physical flow of each level; every stage reruns only when its inputs' content changes |
 | `make lane-final`, `make top-final` | each level from synthesis to GDS |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make top-eco`, `make lane-eco` | post-route ECO on a level's routed database in a variant of its own: repeaters on far lane inputs, repair on extracted parasitics, delay cells at the hold endpoints left, the stock detailed route (the top's on every net, on its guides), the threshold swap and the finish; the top's is the last stage of `top-final`, the lane's runs by hand |
+| `make top-eco`, `make lane-eco` | post-route ECO on a level's routed database in a variant of its own: an earlier clock for the registers that the level lists, repeaters on far lane inputs, repair on extracted parasitics, delay cells at the hold endpoints left, the stock detailed route (the top's on every net, on its guides), the threshold swap and the finish; the top's is the last stage of `top-final`, the lane's runs by hand |
 | `make chip-mbist`, `chip-mbist-stuck`, `chip-scan-shift`, `chip-capture-clk`, `chip-capture-aclk` | gate-level simulations of the whole chip (the top's netlist with four lanes) |
 | `make handoff-checks`, `make mbist-map`, `make reports` | the hand-off checks, the MBIST macro map and the report tables in `doc/` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` at each level and the project's own scripts (scan chain list and shift, own checks, flat timing, idle power, four-state check, whole-chip simulations, hand-off checks, reports) |
@@ -150,15 +164,18 @@ fails on a miss and has a target that shows it failing on a bad input:
 `bench-lane-enable-bad` and `bench-drain-bad`.
 
 `make signoff` has not yet run end to end from a clean checkout as one
-command. Both final layouts were built by `make` in a clone of the project:
-the lane by `make lane-final` (lane-route-7) and the top by
-`make top-route-global` and `make top-final` (top-36). The sign-off command
-and the project's scripts then ran on that clone's results one step at a
-time. The threshold swap is a step of `make lane-final` and `make top-final`,
-and the post-route ECO is the last stage of `make top-final`. A detailed
-route needs up to 30 GB, so no two may run at once, nor one beside a top
-sign-off. The lane's detailed route takes about 2 h 10 min on 8 threads, and
-the top's two about 70 min each on 10 threads.
+command. The lane's final layout was built by `make lane-final` in a clone
+of the project (lane-route-7) and again in the checkout (lane-route-8), and
+the top's by `make top-route-global` and `make top-final` in the checkout
+(top-37). The sign-off command and the project's scripts then ran on those
+results one step at a time. The threshold swap is a step of `make
+lane-final` and `make top-final`, and the post-route ECO is the last stage of
+`make top-final`. A detailed route needs up to 30 GB, so no two may run at
+once, nor one beside a top sign-off. The lane's detailed route takes about
+2 h 10 min on 8 threads, and the top's two about 1 h 35 min each on 14
+threads. Every stage runs again when the content of its inputs changes, and
+only then, so a checkout laid anew over a kept build folder rebuilds
+nothing.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
