@@ -115,7 +115,7 @@ check on the RTL; "own" marks the project's own scripts.
 | top LVS, equivalence | clean | pass; the final netlist against the RTL (rtl check) fails on 497 registers, cause not found | top sign-off, top-37 |
 | top gate-level MBIST and bench | pass | pass (24 of 24 gatesim items, 16 of 16 bench items) | top sign-off, top-37 |
 | setup slack at SRAM pins | at least 60 ps | lane 252.8 ps (worst, out of bank 3, lane-route-7); top 132.1 ps into the merge banks (bank 0 `ren_in`) and 250.0 ps out of them (top-37) | own, lane-route-7 and top-37 |
-| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.44% at the end of the workload and 0.64% in the idle run (lane-route-7); whole chip 4.22% and 3.34% (top-36 with four lane-route-7 lanes); sign-off power windows: lane 4.45% (lane-route-7), top 10.34% of its own cells (top-36), chip 5.78% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
+| idle standard-cell power | at most 14% of full load | own gate-level idle simulation: lane 4.44% at the end of the workload and 0.64% in the idle run (lane-route-7); whole chip 4.22% and 3.34% (top-36 with four lane-route-7 lanes); sign-off power windows: lane 4.45% (lane-route-8), top 10.23% of its own cells (top-37, first ECO), chip 5.75% | own, `make lane-idle-power` and `top-idle-power`, and two sign-off power windows of each level's workload |
 | utilization per partition | 54% | lane 52.4% after routing (lane-route-7); top 17.9% (top-37) | own, lane-route-7 and top-37 |
 | SLVT share | at most 28% of cells | lane 7.9% (lane-route-7); top 8.1% (4,973 of 61,695 cells, top-37); chip 7.9% | own, lane-route-7 and top-37 |
 | scan chains | at most 700 flops, none across a partition | lane 21 of up to 590 flops (lane-route-7); top 106 chains through its ports, the longest 664 flops (top-37) | own chain list |
