@@ -56,8 +56,8 @@ against 60). Each miss stands with its figure in
 
 The post-route ECO now takes the clock of that one register from two levels
 higher up its tree, which launches it some 80 ps earlier (run top-37, second
-ECO, `make top-eco` from top-37's base layout in a variant of its own, at the
-flow of this commit). Its detailed route ended with no violation, and a
+ECO, `make top-eco` from top-37's base layout in a variant of its own, with the
+flow of `da2cd8b`). Its detailed route ended with no violation, and a
 sign-off run of the checks that the ECO touches (timing, clocks, electrical,
 routing, LVS, IR, equivalence, placement and the grid) reads setup +12.0 ps
 at SS and hold at worst +0.3 ps at FF, in every mode, so the top's timing closes on
